@@ -1,0 +1,43 @@
+# Power grid of valencia_pfa
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M6 and M7 straps take about 7% and 13% of their tracks, which leaves M6 to the signals that cross the
+# arena. The parent feeds both nets at M7.
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
+
+# Thin M5 straps carry the rails up to M6. A via stack from M2 straight to M7 would pass the M6 straps of
+# the other net, and the generator then leaves whole rails unconnected. At a 5.4 um pitch each 6 um channel
+# between facing SRAMs holds a strap of each net, on M5 and on M7.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+
+# Vias between M6 and M7 need a wider cut pitch than the generator's default, or V6 spacing fails at
+# sign-off.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM grid, with M5 straps from the macro's M4 rails up to M6
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $srams} {
+    lappend srams $master
+  }
+}
+# The SRAM grid's halo stays inside the rows' halo, so the first rail beside a macro still meets the
+# core straps.
+define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

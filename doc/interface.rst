@@ -177,14 +177,16 @@ push beyond 255 frames or past virtual address 65,536             ``REQ_OVERFLOW
 ================================================================  ==================
 
 Requests take effect one at a time in the order in which they are accepted.
-Requests for different waves are accepted one per cycle. A request waits at
-the port (``req_ready`` is low) while its wave is busy: while a pop of that
-wave waits for its caller's frame to be restored from L1, while blocks of the
-wave are filled, while a push or resize needs blocks spilled first, and while
-payload accesses or hit records accepted before the request are still on
-their way to the arena. The same wave can be pushed and popped in back-to-back
-cycles when none of these holds. A pop right after a pop of the same wave
-waits until the first pop has restored its caller's frame.
+Requests for different waves are accepted one per cycle. A request of a busy
+wave is accepted and waits inside the block, and every later request waits
+behind it. ``req_ready`` is low while the block's two-entry request queue is
+full. A wave is busy while a pop of that wave waits for its caller's frame to
+be restored, while blocks of the wave are filled, while a push or resize needs
+blocks spilled first, and while payload accesses or hit records accepted
+before the request are still on their way to the arena. The same wave can be
+pushed and popped in back-to-back cycles when none of these holds. A pop right
+after a pop of the same wave waits until the first pop has restored its
+caller's frame.
 
 Payload accesses
 ----------------
@@ -254,7 +256,8 @@ Spill/fill link
 
 The link carries 64-byte lines. Writes carry spilled blocks and frame
 records. Reads fetch them back, and the L1 returns read data on
-``l1_rsp_*`` in the order of the reads. The L1 must return, for a read, the
+``l1_rsp_*`` in the order of the reads. ``l1_rsp_ready`` is low in reset and
+while the block has no read outstanding. The L1 must return, for a read, the
 data of the last write to that address that it accepted before the read. The
 link has no write response.
 
@@ -295,6 +298,11 @@ Background spill
 With ``CONTROL.BG_SPILL`` set, a wave that holds more than ``WATERMARK.HIGH``
 resident blocks has its deepest blocks spilled until it holds ``WATERMARK.LOW``
 blocks or less. Background spill never takes a block of the wave's top frame.
+
+Below 32 banks a region can be taken back from the wave that has been idle
+longest. All of that wave's resident blocks, its top frame included, are then
+spilled, and its next access, hit record or request waits until it has a
+region again and its top frame has been filled back.
 
 AXI4-Lite registers
 -------------------
@@ -372,8 +380,9 @@ is low, and the AXI4-Lite slave also keeps its ``awready``, ``wready`` and
 Both together
   Both of the above.
 
-Minimum lengths: ``core_rst_n`` four ``core_clk`` cycles, ``axi_rst_n`` four
-``axi_clk`` cycles. Two register stages re-time each reset, and one more cycle
+Minimum lengths: ``core_rst_n`` four ``core_clk`` cycles, or until the L1 has
+discarded every fill read that it accepted and did not answer, whichever is
+longer. ``axi_rst_n`` four ``axi_clk`` cycles. Two register stages re-time each reset, and one more cycle
 clears the widest state, so four cycles leave at least one cycle of margin.
 After the last cycle of reset, the ports' ready outputs rise within three
 cycles of their clock, and an access that is waiting then is accepted as

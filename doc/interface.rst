@@ -166,83 +166,36 @@ A request that can never succeed is dropped. It is counted in ``DROP_COUNT``,
 flagged in ``ERROR_STATUS`` and recorded in ``ERROR_INFO``, and the port goes
 on with the next request. Nothing else changes. The cases are:
 
-================================================================  ==================
-Request                                                           Flag
-================================================================  ==================
-operation 3, or a field that must be 0 is not                     ``REQ_FORMAT``
-push of more than 128 words                                       ``REQ_SIZE``
-resize to a size below 0 or above 128 words, or with no frame     ``REQ_SIZE``
-pop of an empty stack                                             ``REQ_EMPTY``
-push beyond 255 frames or past virtual address 65,536             ``REQ_OVERFLOW``
-================================================================  ==================
+==.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-Requests take effect one at a time in the order in which they are accepted.
-Requests for different waves are accepted one per cycle. A request of a busy
-wave is accepted and waits inside the block, and every later request waits
-behind it. ``req_ready`` is low while the block's two-entry request queue is
-full. A wave is busy while a pop of that wave waits for its caller's frame to
-be restored, while blocks of the wave are filled, while a push or resize needs
-blocks spilled first, and while payload accesses or hit records accepted
-before the request are still on their way to the arena. The same wave can be
-pushed and popped in back-to-back cycles when none of these holds. A pop right
-after a pop of the same wave waits until the first pop has restored its
-caller's frame.
-
-Payload accesses
-----------------
-
-A read or write names a wave and a word offset in that wave's top frame. The
-offset must be below the frame's size. A read past the frame returns a
-response with ``pl_rd_rsp_error`` high and data 0. A write past the frame is
-dropped. Both are counted and flagged (``RD_RANGE``, ``WR_RANGE``), and both
-are also the outcome for a wave with no frame.
-
-Each port takes at most one access per cycle. An access is held at its port,
-with its ready low, while its wave's top frame is not yet restored after a
-pop or is being filled. Read responses of one port come back in the order in
-which their requests were accepted, each with its tag. With no bank conflict
-and the response ready, ``pl_rd_rsp_valid`` rises on the sixth rising edge
-after the edge that accepted the request, or earlier. Eight consecutive words
-of a frame always lie in eight different banks, so eight ports that each take
-one of eight consecutive words per cycle never conflict, and a 32-lane wave's
-16-byte-per-lane payload (64 words) moves in 8 cycles.
-
-Hit records
------------
-
-A hit record for wave ``w`` and lane ``l`` writes ``hit_data[63:0]`` to the
-word at offset ``h + 2*l`` of the wave's top frame and ``hit_data[127:64]`` to
-offset ``h + 2*l + 1``, where ``h`` is the frame's hit-attribute offset. If
-the second word would lie past the frame, the record is dropped, counted and
-flagged (``HIT_RANGE``). A record is held at the port, like a payload access,
-while the top frame is not restored or is being filled.
-
-Order where requests meet
--------------------------
-
-An access, a hit record or a frame request is ordered by the cycle in which
-it is accepted. The rules below give the outcome wherever two of them meet on
-one word, one frame or one resource.
-
-==============================================================  =====================================================================
-Case                                                            Outcome
-==============================================================  =====================================================================
-access or hit record accepted in the same cycle as, or before,  it acts on the frame that was on top before the request
-a push, pop or resize of its wave
-access or hit record accepted after that request                it acts on the frame that is on top after the request
-read and write of one word on different ports                   order is free: the read returns the old or the new word
-two writes of one word on different ports, or a write and a     order is free: the word ends with one of the two values
-hit record
-writes of one word on one write port                            in acceptance order: the later write wins
-push and hit record for one wave in one cycle                   the record is written into the frame below the new one
-pop while a block of the caller's frame is being spilled        the pop waits until the L1 accepts that block, then fills it back
-fill of a wave and a new push of the same wave                  the push waits until the fill has written the arena
-fill of a wave and pushes of other waves                        independent
-AXI write of a counter in the cycle of an event                 the counter takes the written value plus that cycle's events
-AXI write of ``ERROR_STATUS`` in the cycle of a new error       the new error's flag is set
-AXI write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` while any     refused with SLVERR, and the register is unchanged
-block or frame record of any wave is in the L1
-==============================================================  =====================================================================
+   * - Case
+     - Outcome
+   * - An access or hit record accepted in the same cycle as, or before, a push, pop or resize of its wave
+     - It acts on the frame that was on top before the request.
+   * - An access or hit record accepted after that request
+     - It acts on the frame that is on top after the request.
+   * - A read and a write of one word on different ports
+     - Order is free. The read returns the old or the new word.
+   * - Two writes of one word on different ports, or a write and a hit record
+     - Order is free. The word ends with one of the two values.
+   * - Writes of one word on one write port
+     - They take effect in acceptance order, so the later write wins.
+   * - A push and a hit record for one wave in one cycle
+     - The record is written into the frame below the new one.
+   * - A pop while a block of the caller's frame is being spilled
+     - The pop waits until the L1 accepts that block, then fills it back.
+   * - A fill of a wave and a new push of the same wave
+     - The push waits until the fill has written the arena.
+   * - A fill of a wave and pushes of other waves
+     - They are independent.
+   * - An AXI write of a counter in the cycle of an event
+     - The counter takes the written value plus that cycle's events.
+   * - An AXI write of ``ERROR_STATUS`` in the cycle of a new error
+     - The new error's flag is set.
+   * - An AXI write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` while any block or frame record of any wave is in the L1, or the spill/fill engine is busy
+     - It is refused with SLVERR, and the register is unchanged.
 
 A push or resize that needs room waits until the L1 has accepted the spill of
 the blocks it needs, and before any block of a wave is read for a spill, every
@@ -307,36 +260,37 @@ region again and its top frame has been filled back.
 AXI4-Lite registers
 -------------------
 
-The registers are 32 bits wide at word addresses. A write takes effect in the
-``axi_clk`` cycle in which its address and data are both accepted, and
+The registers are 32 bits wide at word addresses. A write takes effect on the
+``core_clk`` edge after the ``axi_clk`` edge that accepts its address and data,
+and
 ``wstrb`` selects the bytes written. Writes to read-only or unmapped
 addresses, and reads of unmapped ones, answer SLVERR and change nothing (read
 data 0). The slave takes one transfer at a time. The configuration, counters
 and status are kept in ``core_clk`` registers that only ``core_rst_n`` resets.
 
-=======  =================  ======  ===========  ===========================================================
-Address  Name               Access  Reset        Contents
-=======  =================  ======  ===========  ===========================================================
-0x000    ``ID``             RO      0x50464131   identification
-0x004    ``GEOMETRY``       RO      see text     [7:0] BANKS, [15:8] regions S, [23:16] rows per region K
-0x008    ``CONTROL``        RW      0            [0] ``BG_SPILL``
-0x00C    ``WATERMARK``      RW      0x0000080C   [4:0] ``HIGH`` blocks, [12:8] ``LOW`` blocks
-0x010    ``SPILL_BASE_LO``  RW      0            [31:6] spill base address bits 31:6, [5:0] read 0
-0x014    ``SPILL_BASE_HI``  RW      0            [7:0] spill base address bits 39:32
-0x018    ``SPILL_STRIDE``   RW      0x00084000   [31:6] stride bits 31:6, [5:0] read 0
-0x01C    ``STATUS``         RO      0            [0] a block or record is in the L1, [1] spill/fill engine busy
-0x020    ``ERROR_STATUS``   W1C     0            flags, see below
-0x024    ``ERROR_INFO``     RO      0            last dropped item: [5:0] wave, [10:8] port, [13:12] source, [23:16] tag
-0x030    ``PUSH_COUNT``     RW      0            pushes done
-0x034    ``POP_COUNT``      RW      0            pops done
-0x038    ``RESIZE_COUNT``   RW      0            resizes done
-0x03C    ``SPILL_COUNT``    RW      0            blocks written to the L1
-0x040    ``FILL_COUNT``     RW      0            blocks read back from the L1
-0x044    ``RECORD_COUNT``   RW      0            frame records written to or read from the L1
-0x048    ``HIT_COUNT``      RW      0            hit records written
-0x04C    ``DROP_COUNT``     RW      0            requests, accesses and hit records dropped
-0x050    ``CONFLICT_COUNT`` RW      0            cycles in which a payload access waited for its bank
-=======  =================  ======  ===========  ===========================================================
+=======  ==================  ======  ===========  =====================================================================
+Address  Name                Access  Reset        Contents
+=======  ==================  ======  ===========  =====================================================================
+0x000    ``ID``              RO      0x50464131   identification
+0x004    ``GEOMETRY``        RO      see text     [7:0] BANKS, [15:8] regions S, [23:16] rows per region K
+0x008    ``CONTROL``         RW      0            [0] ``BG_SPILL``
+0x00C    ``WATERMARK``       RW      0x0000080C   [4:0] ``HIGH`` blocks, [12:8] ``LOW`` blocks
+0x010    ``SPILL_BASE_LO``   RW      0            [31:6] spill base address bits 31:6, [5:0] read 0
+0x014    ``SPILL_BASE_HI``   RW      0            [7:0] spill base address bits 39:32
+0x018    ``SPILL_STRIDE``    RW      0x00084000   [31:6] stride bits 31:6, [5:0] read 0
+0x01C    ``STATUS``          RO      0            [0] a block or record is in the L1, [1] spill/fill engine busy
+0x020    ``ERROR_STATUS``    W1C     0            flags, see below
+0x024    ``ERROR_INFO``      RO      0            last dropped item: [5:0] wave, [10:8] port, [13:12] source, [23:16] tag
+0x030    ``PUSH_COUNT``      RW      0            pushes done
+0x034    ``POP_COUNT``       RW      0            pops done
+0x038    ``RESIZE_COUNT``    RW      0            resizes done
+0x03C    ``SPILL_COUNT``     RW      0            blocks written to the L1
+0x040    ``FILL_COUNT``      RW      0            blocks read back from the L1
+0x044    ``RECORD_COUNT``    RW      0            frame records written to or read from the L1
+0x048    ``HIT_COUNT``       RW      0            hit records written
+0x04C    ``DROP_COUNT``      RW      0            requests, accesses and hit records dropped
+0x050    ``CONFLICT_COUNT``  RW      0            cycles in which a payload access waited for its bank
+=======  ==================  ======  ===========  =====================================================================
 
 ``ERROR_STATUS`` flags: [0] ``REQ_FORMAT``, [1] ``REQ_SIZE``, [2]
 ``REQ_EMPTY``, [3] ``REQ_OVERFLOW``, [4] ``RD_RANGE``, [5] ``WR_RANGE``, [6]

@@ -166,7 +166,70 @@ A request that can never succeed is dropped. It is counted in ``DROP_COUNT``,
 flagged in ``ERROR_STATUS`` and recorded in ``ERROR_INFO``, and the port goes
 on with the next request. Nothing else changes. The cases are:
 
-==.. list-table::
+================================================================  ==================
+Request                                                           Flag
+================================================================  ==================
+operation 3, or a field that must be 0 is not                     ``REQ_FORMAT``
+push of more than 128 words                                       ``REQ_SIZE``
+resize to a size below 0 or above 128 words, or with no frame     ``REQ_SIZE``
+pop of an empty stack                                             ``REQ_EMPTY``
+push beyond 255 frames, or push or resize to a top past 65,535    ``REQ_OVERFLOW``
+================================================================  ==================
+
+Requests take effect one at a time in the order in which they are accepted.
+Requests for different waves are accepted one per cycle. A request of a busy
+wave is accepted and waits inside the block, and every later request waits
+behind it. ``req_ready`` is low while the block's two-entry request queue is
+full. A wave is busy while a pop of that wave waits for its caller's frame to
+be restored, while blocks of the wave are filled, while a push or resize needs
+blocks spilled first, and while payload accesses or hit records accepted
+before the request are still on their way to the arena. The same wave can be
+pushed and popped in back-to-back cycles when none of these holds. A pop right
+after a pop of the same wave waits until the first pop has restored its
+caller's frame.
+
+Payload accesses
+----------------
+
+A read or write names a wave and a word offset in that wave's top frame. The
+offset must be below the frame's size. A read past the frame returns a
+response with ``pl_rd_rsp_error`` high and data 0. A write past the frame is
+dropped. Both are counted and flagged (``RD_RANGE``, ``WR_RANGE``), and both
+are also the outcome for a wave with no frame.
+
+Each port takes at most one access per cycle. An access whose wave's top
+frame is not yet restored after a pop, or is being filled, is accepted and
+waits inside its port, and later accesses of that port wait behind it. A
+port's ready is low while its two-entry queue is full. Read responses of one
+port come back in the order in which their requests were accepted, each with
+its tag. With no bank conflict
+and the response ready, ``pl_rd_rsp_valid`` rises on the sixth rising edge
+after the edge that accepted the request, or earlier. Eight consecutive words
+of a frame always lie in eight different banks, so eight ports that each take
+one of eight consecutive words per cycle never conflict, and a 32-lane wave's
+16-byte-per-lane payload (64 words) moves in 8 cycles. Read port ``p`` and
+write port ``p`` share one lookup of the wave's frame, so when both take an
+access in the same cycle they take turns, and each runs at half rate.
+
+Hit records
+-----------
+
+A hit record for wave ``w`` and lane ``l`` writes ``hit_data[63:0]`` to the
+word at offset ``h + 2*l`` of the wave's top frame and ``hit_data[127:64]`` to
+offset ``h + 2*l + 1``, where ``h`` is the frame's hit-attribute offset. If
+the second word would lie past the frame, the record is dropped, counted and
+flagged (``HIT_RANGE``). Like a payload access, a record whose top frame is
+not restored or is being filled is accepted and waits inside the block, and
+later records wait behind it.
+
+Order where requests meet
+-------------------------
+
+An access, a hit record or a frame request is ordered by the cycle in which
+it is accepted. The rules below give the outcome wherever two of them meet on
+one word, one frame or one resource.
+
+.. list-table::
    :header-rows: 1
    :widths: 50 50
 
@@ -262,8 +325,7 @@ AXI4-Lite registers
 
 The registers are 32 bits wide at word addresses. A write takes effect on the
 ``core_clk`` edge after the ``axi_clk`` edge that accepts its address and data,
-and
-``wstrb`` selects the bytes written. Writes to read-only or unmapped
+and ``wstrb`` selects the bytes written. Writes to read-only or unmapped
 addresses, and reads of unmapped ones, answer SLVERR and change nothing (read
 data 0). The slave takes one transfer at a time. The configuration, counters
 and status are kept in ``core_clk`` registers that only ``core_rst_n`` resets.

@@ -1,0 +1,144 @@
+// Arena banks with the write scatter lanes and the chained read gather
+module pfa_arena #(
+  parameter int BANKS = 32
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_enable,
+
+  // Read ports
+  input  logic [pfa_pkg::PORTS-1:0]     read_valid,
+  input  logic [pfa_pkg::PORTS*6-1:0]   read_bank,
+  input  logic [pfa_pkg::PORTS*8-1:0]   read_row,
+  output logic [pfa_pkg::PORTS-1:0]     read_grant,
+  output logic [pfa_pkg::PORTS*64-1:0]  read_data,
+
+  // Write ports
+  input  logic [pfa_pkg::PORTS-1:0]     write_valid,
+  input  logic [pfa_pkg::PORTS*6-1:0]   write_bank,
+  input  logic [pfa_pkg::PORTS*8-1:0]   write_row,
+  input  logic [pfa_pkg::PORTS*64-1:0]  write_data,
+  output logic [pfa_pkg::PORTS-1:0]     write_grant,
+
+  // Hit words
+  input  logic [1:0]                    hit_valid,
+  input  logic [11:0]                   hit_bank,
+  input  logic [15:0]                   hit_row,
+  input  logic [127:0]                  hit_data,
+  input  logic                          hit_data_valid,
+  output logic [1:0]                    hit_grant,
+
+  // Spill/fill engine
+  input  logic                          engine_valid,
+  input  logic                          engine_write,
+  input  logic [5:0]                    engine_bank,
+  input  logic [63:0]                   engine_row,
+  input  logic [511:0]                  engine_data,
+  input  logic                          engine_data_valid,
+
+  output logic                          conflict
+);
+
+  // A spill read owns the gather slots, and a fill the scatter lanes, of its accesses.
+  // Lanes carry write data in the cycle after the grant.
+  logic spill_now;
+  logic fill_now;
+  logic hit_now;
+
+  assign spill_now = engine_valid && !engine_write;
+  assign fill_now = engine_valid && engine_write;
+  assign hit_now = !fill_now && (hit_valid != 2'b00);
+
+  logic [pfa_pkg::PORTS-1:0]       read_open;
+  logic [pfa_pkg::PORTS-1:0]       write_open;
+  logic [BANKS*pfa_pkg::PORTS-1:0] bank_read_grant;
+  logic [BANKS*pfa_pkg::PORTS-1:0] bank_write_grant;
+  logic [BANKS*2-1:0]              bank_hit_grant;
+  logic [pfa_pkg::PORTS*64-1:0]    lane_data;
+  logic [BANKS*64-1:0]             gather_word;
+  logic [BANKS*pfa_pkg::PORTS-1:0] gather_slot;
+
+  assign read_open = spill_now ? '0 : read_valid;
+  assign write_open = fill_now ? '0 : (hit_now ? (write_valid & 8'hfc) : write_valid);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [pfa_pkg::PORTS-1:0] read_request;
+    logic [pfa_pkg::PORTS-1:0] write_request;
+    logic [1:0]                hit_request;
+
+    for (genvar p = 0; p < pfa_pkg::PORTS; p++) begin : g_port
+      assign read_request[p] = read_open[p] && (read_bank[p*6 +: 6] == 6'(b));
+      assign write_request[p] = write_open[p] && (write_bank[p*6 +: 6] == 6'(b));
+    end
+    assign hit_request[0] = hit_now && hit_valid[0] && (hit_bank[5:0] == 6'(b));
+    assign hit_request[1] = hit_now && hit_valid[1] && (hit_bank[11:6] == 6'(b));
+
+    pfa_bank #(
+      .BANKS (BANKS),
+      .INDEX (b)
+    ) u_bank (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_enable   (scan_enable),
+      .read_request  (read_request),
+      .read_row      (read_row),
+      .read_grant    (bank_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS]),
+      .write_request (write_request),
+      .write_row     (write_row),
+      .write_grant   (bank_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS]),
+      .hit_request   (hit_request),
+      .hit_row       (hit_row),
+      .hit_grant     (bank_hit_grant[b*2 +: 2]),
+      .engine_valid  (engine_valid),
+      .engine_write  (engine_write),
+      .engine_bank   (engine_bank),
+      .engine_row    (engine_row),
+      .lane_data     (lane_data),
+      .gather_word   (gather_word[b*64 +: 64]),
+      .gather_slot   (gather_slot[b*pfa_pkg::PORTS +: pfa_pkg::PORTS])
+    );
+  end
+
+  // Grants back to the requesters
+  always_comb begin
+    read_grant = '0;
+    write_grant = '0;
+    hit_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_grant = read_grant | bank_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+      write_grant = write_grant | bank_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+      hit_grant = hit_grant | bank_hit_grant[b*2 +: 2];
+    end
+  end
+
+  pfa_xbar_wr u_xbar_wr (
+    .port_data   (write_data),
+    .hit_active  (hit_data_valid),
+    .hit_data    (hit_data),
+    .fill_active (engine_data_valid),
+    .fill_data   (engine_data),
+    .lane_data   (lane_data)
+  );
+
+  pfa_xbar_rd #(
+    .BANKS (BANKS)
+  ) u_xbar_rd (
+    .gather_word (gather_word),
+    .gather_slot (gather_slot),
+    .slot_data   (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      conflict <= 1'b0;
+    end else begin
+      conflict <= ((read_valid & ~read_grant) != '0) || ((write_valid & ~write_grant) != '0);
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset) !(spill_now && (read_grant != '0)));
+  assert property (@(posedge clk) disable iff (reset) !(fill_now && ((write_grant != '0) || (hit_grant != 2'b00))));
+  assert property (@(posedge clk) disable iff (reset) !(hit_now && ((write_grant & 8'h03) != '0)));
+
+endmodule

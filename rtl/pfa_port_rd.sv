@@ -1,0 +1,315 @@
+// One payload read port. Requests wait in a four-entry queue. The oldest entry not yet
+// looked up takes its wave's frame from the port-side copy once the copy holds the
+// generation that the request saw at acceptance, and gets its bank and row. The oldest
+// looked-up entry is offered to its bank; the grant comes back registered, so the next
+// entry is offered while the granted one is still held. The word returns on the gather
+// bus a fixed time later into a response queue whose credits are taken at the grant.
+module pfa_port_rd #(
+  parameter int BANKS = 32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_enable,
+
+  // Request
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [5:0]  request_wave,
+  input  logic [7:0]  request_offset,
+  input  logic [7:0]  request_tag,
+
+  // Response
+  output logic        response_valid,
+  input  logic        response_ready,
+  output logic [63:0] response_data,
+  output logic [7:0]  response_tag,
+  output logic        response_error,
+
+  // Frame copy
+  output logic        head_waiting,
+  output logic [5:0]  head_wave,
+  input  logic        lookup_turn,
+  input  logic        frame_ready,
+  input  logic [2:0]  frame_generation,
+  input  logic [7:0]  frame_pos,
+  input  logic [7:0]  frame_size,
+  input  logic [5:0]  frame_region,
+  output logic [5:0]  fresh_wave,
+  input  logic [2:0]  fresh_generation,
+
+  // Arena
+  output logic        access_valid,
+  output logic [5:0]  access_bank,
+  output logic [7:0]  access_row,
+  input  logic        access_grant,
+  input  logic [63:0] read_data,
+
+  // In-flight probe
+  input  logic [5:0]  probe_wave,
+  input  logic [2:0]  probe_generation,
+  output logic        probe_hit,
+
+  // Dropped access
+  output logic        drop_valid,
+  output logic [5:0]  drop_wave,
+  output logic [7:0]  drop_tag
+);
+
+  localparam int DEPTH = 5;
+
+  logic gated_clk;
+  logic clock_enable;
+
+  pfa_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // Request queue: looked-up entries from the head to the lookup pointer
+  logic [2:0]      count;
+  logic [2:0]      looked_count;
+  logic [1:0]      write_pointer;
+  logic [1:0]      head;
+  logic [1:0]      look_pointer;
+  logic [3:0][5:0] entry_wave;
+  logic [3:0][7:0] entry_offset;
+  logic [3:0][7:0] entry_tag;
+  logic [3:0][2:0] entry_generation;
+  logic [3:0]      entry_error;
+  logic [3:0][5:0] entry_bank;
+  logic [3:0][7:0] entry_row;
+  logic            fresh;
+  logic [1:0]      fresh_index;
+  logic            accept;
+  logic            look_valid;
+  logic [2:0]      look_generation;
+  logic            lookup;
+  logic            granted;
+  logic            grant_held;
+
+  logic [2:0] count_next;
+
+  assign accept = request_valid && request_ready;
+  assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
+  assign look_valid = count != looked_count;
+  assign head_waiting = look_valid;
+  assign head_wave = entry_wave[look_pointer];
+  assign fresh_wave = entry_wave[fresh_index];
+  assign look_generation = (fresh && (fresh_index == look_pointer)) ? fresh_generation
+                                                                    : entry_generation[look_pointer];
+
+  // Lookup and address
+  logic [7:0] pos;
+  logic       in_range;
+
+  assign in_range = entry_offset[look_pointer] < frame_size;
+  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_offset[look_pointer]}, BANKS);
+  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      request_ready <= 1'b0;
+      looked_count <= '0;
+      write_pointer <= '0;
+      head <= '0;
+      look_pointer <= '0;
+      fresh <= 1'b0;
+      fresh_index <= '0;
+      grant_held <= 1'b0;
+    end else begin
+      count <= count_next;
+      request_ready <= count_next != 3'd4;
+      looked_count <= looked_count + {2'b00, lookup} - {2'b00, grant_held};
+      if (accept) begin
+        write_pointer <= write_pointer + 2'd1;
+        fresh_index <= write_pointer;
+      end
+      if (lookup) begin
+        look_pointer <= look_pointer + 2'd1;
+      end
+      head <= head + {1'b0, grant_held};
+      fresh <= accept;
+      grant_held <= granted;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      entry_wave[write_pointer] <= request_wave;
+      entry_offset[write_pointer] <= request_offset;
+      entry_tag[write_pointer] <= request_tag;
+    end
+    if (fresh) begin
+      entry_generation[fresh_index] <= fresh_generation;
+    end
+    if (lookup) begin
+      entry_error[look_pointer] <= !in_range;
+      entry_bank[look_pointer] <= pfa_pkg::pos_bank(pos, BANKS);
+      entry_row[look_pointer] <= pfa_pkg::arena_row(frame_region, pos, BANKS);
+    end
+  end
+
+  // Offer to the bank; the entry granted last cycle is still held at the head
+  logic [1:0] offer;
+  logic       offer_valid;
+  logic       credit;
+
+  assign offer = head + {1'b0, grant_held};
+  assign offer_valid = looked_count > {2'b00, grant_held};
+  assign access_valid = offer_valid && !entry_error[offer] && credit;
+  assign access_bank = entry_bank[offer];
+  assign access_row = entry_row[offer];
+  assign granted = offer_valid && credit && (entry_error[offer] || access_grant);
+
+  // Range errors
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= lookup && !in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_wave <= head_wave;
+    drop_tag <= entry_tag[look_pointer];
+  end
+
+  // Gather delay: the two bank registers, then the SRAM edge
+  logic       granted_valid;
+  logic [7:0] granted_tag;
+  logic       granted_error;
+  logic       arrive;
+  logic [7:0] arrive_tag;
+  logic       arrive_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_valid <= 1'b0;
+      arrive <= 1'b0;
+    end else begin
+      granted_valid <= grant_held;
+      arrive <= granted_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_tag <= entry_tag[head];
+    granted_error <= entry_error[head];
+    arrive_tag <= granted_tag;
+    arrive_error <= granted_error;
+  end
+
+  // Response queue, bypassed into the output register when empty. An error response
+  // can share its gather cycle with a spill read, which owns every slot.
+  logic [2:0]             outstanding;
+  logic [2:0]             stored_count;
+  logic [1:0]             stored_read;
+  logic [1:0]             stored_write;
+  logic [1:0]             stored_read_next;
+  logic [1:0]             stored_write_next;
+  logic [DEPTH-2:0][63:0] stored_data;
+  logic [DEPTH-2:0][7:0]  stored_tag;
+  logic [DEPTH-2:0]       stored_error;
+  logic [63:0]            arrive_data;
+  logic                   take;
+  logic                   to_output;
+  logic                   from_store;
+
+  assign arrive_data = arrive_error ? '0 : read_data;
+
+  logic [63:0] stored_head_data;
+  logic [7:0]  stored_head_tag;
+  logic        stored_head_error;
+
+  assign stored_head_data = stored_data[stored_read];
+  assign stored_head_tag = stored_tag[stored_read];
+  assign stored_head_error = stored_error[stored_read];
+
+  assign credit = (outstanding + {2'b00, grant_held}) < 3'(DEPTH);
+
+  assign take = response_valid && response_ready;
+  assign from_store = (take || !response_valid) && (stored_count != 3'd0);
+  assign to_output = arrive && (take || !response_valid) && (stored_count == 3'd0);
+  assign stored_read_next = stored_read + 2'd1;
+  assign stored_write_next = stored_write + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+      stored_count <= '0;
+      stored_read <= '0;
+      stored_write <= '0;
+      response_valid <= 1'b0;
+    end else begin
+      outstanding <= outstanding + {2'b00, grant_held} - {2'b00, take};
+      stored_count <= stored_count + {2'b00, arrive && !to_output} - {2'b00, from_store};
+      if (arrive && !to_output) begin
+        stored_write <= stored_write_next;
+      end
+      if (from_store) begin
+        stored_read <= stored_read_next;
+      end
+      if (to_output || from_store) begin
+        response_valid <= 1'b1;
+      end else if (take) begin
+        response_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (arrive && !to_output) begin
+      stored_data[stored_write] <= arrive_data;
+      stored_tag[stored_write] <= arrive_tag;
+      stored_error[stored_write] <= arrive_error;
+    end
+    if (from_store) begin
+      response_data <= stored_head_data;
+      response_tag <= stored_head_tag;
+      response_error <= stored_head_error;
+    end else if (to_output) begin
+      response_data <= arrive_data;
+      response_tag <= arrive_tag;
+      response_error <= arrive_error;
+    end
+  end
+
+  assign clock_enable = accept || fresh || lookup || grant_held || granted_valid || arrive || from_store;
+
+  // In-flight probe: looked-up entries are on their way until the SRAM edge that
+  // follows their grant, when they leave the queue; the others count if older
+  function automatic logic older(input logic [2:0] generation, input logic [2:0] reference);
+    logic [2:0] distance;
+    distance = reference - generation;
+    return (distance != 3'd0) && (distance < 3'd4);
+  endfunction
+
+  always_comb begin
+    probe_hit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] index;
+      logic       looked;
+      logic       waiting;
+      index = head + 2'(i);
+      looked = 3'(i) < looked_count;
+      waiting = (3'(i) >= looked_count) && (3'(i) < count)
+             && !(fresh && (fresh_index == index));
+      if ((entry_wave[index] == probe_wave)
+          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
+        probe_hit = 1'b1;
+      end
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset) (count <= 3'd4) && (looked_count <= count));
+  assert property (@(posedge clk) disable iff (reset) !(grant_held && (looked_count == '0)));
+
+  assert property (@(posedge clk) disable iff (reset) outstanding <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset) !(arrive && !to_output && (stored_count == 3'(DEPTH - 1))));
+
+endmodule

@@ -1,0 +1,207 @@
+// One payload write port. Writes wait in a four-entry queue. The oldest entry not yet
+// looked up takes its wave's frame from the port-side copy once the copy holds the
+// generation that the write saw at acceptance, and gets its bank and row, or is dropped
+// there if it lies past the frame. The oldest looked-up entry is offered to its bank;
+// the grant comes back registered, so the next entry is offered while the granted one
+// is still held.
+module pfa_port_wr #(
+  parameter int BANKS = 32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_enable,
+
+  // Write
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [5:0]  request_wave,
+  input  logic [7:0]  request_offset,
+  input  logic [7:0]  request_tag,
+  input  logic [63:0] request_data,
+
+  // Frame copy
+  output logic        head_waiting,
+  output logic [5:0]  head_wave,
+  input  logic        lookup_turn,
+  input  logic        frame_ready,
+  input  logic [2:0]  frame_generation,
+  input  logic [7:0]  frame_pos,
+  input  logic [7:0]  frame_size,
+  input  logic [5:0]  frame_region,
+  output logic [5:0]  fresh_wave,
+  input  logic [2:0]  fresh_generation,
+
+  // Arena
+  output logic        access_valid,
+  output logic [5:0]  access_bank,
+  output logic [7:0]  access_row,
+  output logic [63:0] access_data,
+  input  logic        access_grant,
+
+  // In-flight probe
+  input  logic [5:0]  probe_wave,
+  input  logic [2:0]  probe_generation,
+  output logic        probe_hit,
+
+  // Dropped write
+  output logic        drop_valid,
+  output logic [5:0]  drop_wave,
+  output logic [7:0]  drop_tag
+);
+
+  logic gated_clk;
+  logic clock_enable;
+
+  pfa_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // Write queue: looked-up entries from the head to the lookup pointer
+  logic [2:0]       count;
+  logic [2:0]       looked_count;
+  logic [1:0]       write_pointer;
+  logic [1:0]       head;
+  logic [1:0]       look_pointer;
+  logic [3:0][5:0]  entry_wave;
+  logic [3:0][7:0]  entry_offset;
+  logic [3:0][7:0]  entry_tag;
+  logic [3:0][63:0] entry_data;
+  logic [3:0][2:0]  entry_generation;
+  logic [3:0]       entry_error;
+  logic [3:0][5:0]  entry_bank;
+  logic [3:0][7:0]  entry_row;
+  logic             fresh;
+  logic [1:0]       fresh_index;
+  logic             accept;
+  logic             look_valid;
+  logic [2:0]       look_generation;
+  logic             lookup;
+  logic             granted;
+  logic             grant_held;
+
+  logic [2:0] count_next;
+
+  assign accept = request_valid && request_ready;
+  assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
+  assign look_valid = count != looked_count;
+  assign head_waiting = look_valid;
+  assign head_wave = entry_wave[look_pointer];
+  assign fresh_wave = entry_wave[fresh_index];
+  assign look_generation = (fresh && (fresh_index == look_pointer)) ? fresh_generation
+                                                                    : entry_generation[look_pointer];
+
+  // Lookup and address
+  logic [7:0] pos;
+  logic       in_range;
+
+  assign in_range = entry_offset[look_pointer] < frame_size;
+  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_offset[look_pointer]}, BANKS);
+  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      request_ready <= 1'b0;
+      looked_count <= '0;
+      write_pointer <= '0;
+      head <= '0;
+      look_pointer <= '0;
+      fresh <= 1'b0;
+      fresh_index <= '0;
+      grant_held <= 1'b0;
+    end else begin
+      count <= count_next;
+      request_ready <= count_next != 3'd4;
+      looked_count <= looked_count + {2'b00, lookup} - {2'b00, grant_held};
+      if (accept) begin
+        write_pointer <= write_pointer + 2'd1;
+        fresh_index <= write_pointer;
+      end
+      if (lookup) begin
+        look_pointer <= look_pointer + 2'd1;
+      end
+      head <= head + {1'b0, grant_held};
+      fresh <= accept;
+      grant_held <= granted;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      entry_wave[write_pointer] <= request_wave;
+      entry_offset[write_pointer] <= request_offset;
+      entry_tag[write_pointer] <= request_tag;
+      entry_data[write_pointer] <= request_data;
+    end
+    if (fresh) begin
+      entry_generation[fresh_index] <= fresh_generation;
+    end
+    if (lookup) begin
+      entry_error[look_pointer] <= !in_range;
+      entry_bank[look_pointer] <= pfa_pkg::pos_bank(pos, BANKS);
+      entry_row[look_pointer] <= pfa_pkg::arena_row(frame_region, pos, BANKS);
+    end
+  end
+
+  // Offer to the bank; the entry granted last cycle is still held at the head
+  logic [1:0] offer;
+  logic       offer_valid;
+
+  assign offer = head + {1'b0, grant_held};
+  assign offer_valid = looked_count > {2'b00, grant_held};
+  assign access_valid = offer_valid && !entry_error[offer];
+  assign access_bank = entry_bank[offer];
+  assign access_row = entry_row[offer];
+  // The lane carries the data of the entry granted last cycle, still at the head
+  assign access_data = entry_data[head];
+  assign granted = offer_valid && (entry_error[offer] || access_grant);
+
+  // Range errors
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= lookup && !in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_wave <= head_wave;
+    drop_tag <= entry_tag[look_pointer];
+  end
+
+  assign clock_enable = accept || fresh || lookup;
+
+  // In-flight probe: looked-up entries are on their way until the SRAM edge that
+  // follows their grant, when they leave the queue; the others count if older
+  function automatic logic older(input logic [2:0] generation, input logic [2:0] reference);
+    logic [2:0] distance;
+    distance = reference - generation;
+    return (distance != 3'd0) && (distance < 3'd4);
+  endfunction
+
+  always_comb begin
+    probe_hit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] index;
+      logic       looked;
+      logic       waiting;
+      index = head + 2'(i);
+      looked = 3'(i) < looked_count;
+      waiting = (3'(i) >= looked_count) && (3'(i) < count)
+             && !(fresh && (fresh_index == index));
+      if ((entry_wave[index] == probe_wave)
+          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
+        probe_hit = 1'b1;
+      end
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset) (count <= 3'd4) && (looked_count <= count));
+  assert property (@(posedge clk) disable iff (reset) !(grant_held && (looked_count == '0)));
+
+endmodule

@@ -39,7 +39,7 @@ set_design_rules -same_polarity
 read_rtl -top valencia_pfa -parameter BANKS=$banks $rtl_files
 read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/func.sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/valencia_pfa.v
 
 # Reports

@@ -13,6 +13,10 @@ if {[llength $axi_gate] != 1} {
 create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
   [get_pins -of_objects $axi_gate -filter "direction == output"]
 
+# Clock slew
+# Every pin of the tree is held to the kit's 60 ps clock slew, at the slow corner too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Uncertainty and derates
 set_clock_uncertainty -setup 26 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

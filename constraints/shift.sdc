@@ -3,6 +3,10 @@
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports core_clk]
 
+# Clock slew
+# Every pin of the tree is held to the kit's 60 ps clock slew, at the slow corner too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Uncertainty and derates
 set_clock_uncertainty -setup 26 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -32,15 +32,41 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
+
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
+# Clock tree and the repair behind it
+# The SRAM clock pins stay on core_clk while the tree is built. Taken off and hung on the register tree
+# afterwards, they ended 50 to 170 um from the nearest ungated leaf or bank clock gate, with 170 to 670 ps
+# of slew, while the tree builder itself clocked them within 5 ps of the registers' mean.
+# The flow's own repair after the tree is skipped, because the constraints must be read again first.
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+# Once extracted, nets of 100 to 180 um inside the ports' gated subtrees reached 92 ps of slew at the slow
+# corner, over the 60 ps limit, while the estimate gave 46. At 60 um between tree buffers, nets of 50 to
+# 57 um behind BUFx3 still reached 63 to 66 ps, so the buffers are at most 45 um apart.
+export CTS_BUF_DISTANCE = 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
-# A stage is rebuilt when one of its own scripts changes
+# Final report
+# Static drop is judged at sign-off from the parent's M7 feed points, which the flow's own analysis lacks.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# A stage is rebuilt when one of its own scripts changes, and the clock tree when a setting does
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(DESIGN_CONFIG)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(DESIGN_CONFIG)
+$(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

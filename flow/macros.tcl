@@ -47,15 +47,17 @@ set banks [macros_of fakeram_256x64]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set channel 10.0
 set spine 40.0
-set gap 0.048
+# The banks' M4 supply pins are wide metal, which needs 72 nm to the next bank's shapes. Snapping to the M4
+# tracks can take up to one 48 nm pitch off the gap, so 120 nm are asked for.
+set gap 0.120
 set pairs [expr {([llength $banks] + 7) / 8}]
 set pair_width [expr {2 * $bank_width + $channel}]
 set arena_width [expr {$pairs * $pair_width}]
 set arena_height [expr {4 * ($bank_height + $gap) + $spine}]
 
-# The West band takes 45 of every 79 um left beside the arena, and the South band 60 of every 122 um
+# The West band takes 67 of every 79 um left beside the arena, and the South band 60 of every 122 um
 # left above and below it, in the proportions of the least bands.
-set arena_x [expr {$core_x0 + 45.0 / 79.0 * ($core_x1 - $core_x0 - $arena_width)}]
+set arena_x [expr {$core_x0 + 67.0 / 79.0 * ($core_x1 - $core_x0 - $arena_width)}]
 set arena_y [expr {$core_y0 + 60.0 / 122.0 * ($core_y1 - $core_y0 - $arena_height)}]
 
 # Bank b sits in pair b / 8, in the left column for b % 8 below 4, at level b % 4 from the south.
@@ -81,9 +83,8 @@ puts [format "macros: arena of %d banks at (%.2f, %.2f), %.2f x %.2f um" \
   [llength $banks] $arena_x $arena_y $arena_width $arena_height]
 
 # Facing pairs in a row, centred on x_centre: macro 2k faces macro 2k + 1 across a channel
-proc place_row {macros x_centre y row_gap} {
+proc place_row {macros x_centre y channel row_gap} {
   lassign [size_of [lindex $macros 0]] width height
-  set channel 10.0
   set pair_width [expr {2 * $width + $channel}]
   set pairs [expr {[llength $macros] / 2}]
   set row_width [expr {$pairs * $pair_width + ($pairs - 1) * $row_gap}]
@@ -97,16 +98,22 @@ proc place_row {macros x_centre y row_gap} {
 }
 
 # Staging row along the north edge, over the arena, with the L1 pins above it
+# Staging macro s holds half s % 2 of the blocks of pair s / 2, and each 512-bit read picks one pair. Macros 0
+# and 2 (bits 0 to 255) therefore share the west channel and 1 and 3 (bits 256 to 511) the east one, so that
+# the pair select sits in each channel and no data crosses between them, under the L1 pins of the same bits.
+# Each channel takes 1,042 signal pins, whose wires leave it along the channel on M3, M5 and M7. At 70% of
+# those tracks that needs 24 um; at 10 um global routing overflowed there.
 set staging [macros_of fakeram7_64x256]
+set staging [lmap index {0 2 1 3} { lindex $staging $index }]
 lassign [size_of [lindex $staging 0]] staging_width staging_height
 set staging_y [expr {$core_y1 - 6.0 - $staging_height}]
-set width [place_row $staging [expr {$arena_x + $arena_width / 2}] $staging_y 20.0]
+set width [place_row $staging [expr {$arena_x + $arena_width / 2}] $staging_y 24.0 0.0]
 puts [format "macros: staging row at y %.2f, %.2f um wide" $staging_y $width]
 
 # Link table in the south band, under the west half of the arena and clear of the keep-out
 set links [macros_of fakeram7_128x64]
 set link_y [expr {$core_y0 + 6.0}]
-set width [place_row $links [expr {$arena_x + $arena_width / 4}] $link_y 10.0]
+set width [place_row $links [expr {$arena_x + $arena_width / 4}] $link_y 10.0 10.0]
 puts [format "macros: link table row at y %.2f, %.2f um wide" $link_y $width]
 
 set count [expr {[llength $banks] + [llength $staging] + [llength $links]}]

@@ -37,9 +37,11 @@ set aspect 1.3
 set width [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
 
 # Bands around the arena, from the macros' LEF sizes
-# The West, East, South and North bands need at least 45, 34, 60 and 62 um for the ports, the AXI
+# The West, East, South and North bands need at least 67, 12, 60 and 62 um for the ports, the AXI
 # registers, the stack table and the staging row. Where that is more than the utilization gives, the
-# outline grows.
+# outline grows. The first placements left the East band nearly empty while the 16 port units and the
+# frame copy overflowed the West band into the arena's channels, so the East band keeps only the AXI
+# registers' share (about 1,000 um2 over its 290 um) and the West band takes the rest.
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -51,7 +53,7 @@ set spine 40.0
 set pairs [expr {($banks + 7) / 8}]
 set arena_width [expr {$pairs * (2 * $bank_width + $channel)}]
 set arena_height [expr {4 * $bank_height + $spine}]
-set least_width [expr {45.0 + $arena_width + 34.0}]
+set least_width [expr {67.0 + $arena_width + 12.0}]
 set least_height [expr {60.0 + $arena_height + 62.0}]
 set grown 0
 if {$width < $least_width} {

@@ -1,4 +1,5 @@
-# Picture of a layout from its DEF: cells, macros and pins, without the power grid
+# Picture of a layout from its DEF: cells, macros and pins without the power grid, with the placement density,
+# or with the wires of the layers in SHOW_LAYERS
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -9,10 +10,13 @@ foreach sram {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
 }
 read_def $::env(DEF_FILE)
 
+set shown [expr {[info exists ::env(SHOW_LAYERS)] ? $::env(SHOW_LAYERS) : {}}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
-  lappend options -display_option [list Layers/$layer false]
+  lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-lappend options -display_option [list "Heat Maps/Placement Density" true]
-save_image {*}$options -width 2600 $::env(IMAGE_FILE)
+if {![llength $shown]} {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -179,6 +179,8 @@ proc run_checks {} {
       lappend macros $inst
     }
   }
+  # Channels are 10 um wide in the arena and the link table, 24 um between staging macros.
+  set widest_channel [expr {round(26.0 * $dbu)}]
   foreach inst $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
@@ -191,11 +193,11 @@ proc run_checks {} {
         continue
       }
       if {$pins_right && !$other_right && [$other_box xMin] >= [$box xMax]
-          && [$other_box xMin] - [$box xMax] <= round(12.0 * $dbu)} {
+          && [$other_box xMin] - [$box xMax] <= $widest_channel} {
         set facing 1
       }
       if {!$pins_right && $other_right && [$other_box xMax] <= [$box xMin]
-          && [$box xMin] - [$other_box xMax] <= round(12.0 * $dbu)} {
+          && [$box xMin] - [$other_box xMax] <= $widest_channel} {
         set facing 1
       }
     }

@@ -9,6 +9,7 @@ module pfa_axi_regs #(
   input  logic         reset,
   input  logic         axi_clk,
   input  logic         axi_reset,
+  input  logic         ready_reset,
 
   // AXI4-Lite slave
   input  logic         awvalid,
@@ -148,10 +149,11 @@ module pfa_axi_regs #(
   logic [3:0]  write_strobe;
   logic        spill_register;
 
-  // The core's reset holds the slave's readies low, as seen through a core register
-  assign awready = write_ready && !reset;
-  assign wready = write_ready && !reset;
-  assign arready = read_ready && !reset;
+  // The core's reset holds the slave's readies low through its own copy of the reset,
+  // since a ready registered on axi_clk would follow it up to one core cycle late
+  assign awready = write_ready && !ready_reset;
+  assign wready = write_ready && !ready_reset;
+  assign arready = read_ready && !ready_reset;
   assign write_accept = awvalid && wvalid && awready;
   assign read_accept = arvalid && arready;
   assign spill_register = (awaddr == ADDRESS_BASE_LOW) || (awaddr == ADDRESS_BASE_HIGH) || (awaddr == ADDRESS_STRIDE);

@@ -54,46 +54,37 @@ module pfa_bank #(
     engine_request = engine_valid && (engine_offset < 7'd8);
   end
 
-  // Round-robin among ports
-  logic [REQUESTERS-1:0]         port_request;
-  logic [REQUESTERS-1:0]         port_grant;
-  logic [$clog2(REQUESTERS)-1:0] pointer;
-  logic [$clog2(REQUESTERS)-1:0] granted_index;
-  logic                          port_won;
-  logic                          hit_wins;
-
-  assign port_request = {write_request, read_request};
-  assign hit_wins = !engine_request && (hit_request != 2'b00);
-
-  // Requests at or above the pointer first, else the lowest
+  // Round-robin among ports: requests above the last winner first, else the lowest
+  logic [REQUESTERS-1:0] port_request;
+  logic [REQUESTERS-1:0] port_grant;
+  logic [REQUESTERS-1:0] above_last;
   logic [REQUESTERS-1:0] upper;
   logic [REQUESTERS-1:0] upper_first;
   logic [REQUESTERS-1:0] lowest_first;
+  logic [REQUESTERS-1:0] above_grant;
+  logic                  port_won;
+  logic                  hit_wins;
+
+  assign port_request = {write_request, read_request};
+  assign hit_wins = !engine_request && (hit_request != 2'b00);
+  assign upper = port_request & above_last;
+  assign upper_first = upper & (~upper + 1'b1);
+  assign lowest_first = port_request & (~port_request + 1'b1);
+  assign port_won = (port_request != '0) && !engine_request && !hit_wins;
+  assign port_grant = !port_won ? '0 : ((upper != '0) ? upper_first : lowest_first);
 
   always_comb begin
-    for (int k = 0; k < REQUESTERS; k++) begin
-      upper[k] = port_request[k] && (($clog2(REQUESTERS))'(k) >= pointer);
-    end
-    upper_first = upper & (~upper + 1'b1);
-    lowest_first = port_request & (~port_request + 1'b1);
-    port_won = (port_request != '0) && !engine_request && !hit_wins;
-    port_grant = '0;
-    if (port_won) begin
-      port_grant = (upper != '0) ? upper_first : lowest_first;
-    end
-    granted_index = '0;
-    for (int k = 0; k < REQUESTERS; k++) begin
-      if (port_grant[k]) begin
-        granted_index = ($clog2(REQUESTERS))'(k);
-      end
+    above_grant[0] = 1'b0;
+    for (int k = 1; k < REQUESTERS; k++) begin
+      above_grant[k] = above_grant[k-1] || port_grant[k-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer <= '0;
+      above_last <= '0;
     end else if (port_won) begin
-      pointer <= granted_index + 1'b1;
+      above_last <= above_grant;
     end
   end
 

@@ -25,9 +25,11 @@ module pfa_frame_copy #(
 
   // Lookups, one per lane
   input  logic [LANES-1:0]         read_waiting,
+  input  logic [LANES-1:0]         read_next_waiting,
   input  logic [LANES*6-1:0]       read_wave,
   output logic [LANES-1:0]         read_turn,
   input  logic [LANES-1:0]         write_waiting,
+  input  logic [LANES-1:0]         write_next_waiting,
   input  logic [LANES*6-1:0]       write_wave,
   output logic [LANES-1:0]         write_turn,
   output logic [LANES-1:0]         frame_ready,
@@ -128,22 +130,24 @@ module pfa_frame_copy #(
     end
   end
 
-  // Lookups
+  // Lookups; the turns are decided a cycle ahead from the ports' next queue state
   logic [LANES-1:0] write_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_first <= '0;
+      read_turn <= '0;
+      write_turn <= '0;
     end else begin
-      write_first <= write_first ^ (read_waiting & write_waiting);
+      write_first <= write_first ^ (read_next_waiting & write_next_waiting);
+      write_turn <= write_next_waiting & (~read_next_waiting | write_first);
+      read_turn <= read_next_waiting & ~(write_next_waiting & (~read_next_waiting | write_first));
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lookup
     logic [5:0] wave;
 
-    assign write_turn[l] = write_waiting[l] && (!read_waiting[l] || write_first[l]);
-    assign read_turn[l] = read_waiting[l] && !write_turn[l];
     assign wave = write_turn[l] ? write_wave[l*6 +: 6] : read_wave[l*6 +: 6];
     assign frame_ready[l] = held_ready[wave];
     assign frame_generation[l*3 +: 3] = held_generation[wave];

@@ -80,8 +80,10 @@ module pfa_hit_writer #(
   logic [2:0]        head_generation;
   logic              lookup;
 
-  assign hit_ready = !reset && (queue_count != 2'd2);
+  logic [1:0]        queue_count_next;
+
   assign accept = hit_valid && hit_ready;
+  assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, lookup};
   assign head_valid = queue_count != 2'd0;
   assign head_wave = queue_wave[queue_read_pointer];
   assign head_generation = (fresh && (fresh_index == queue_read_pointer)) ? announced[head_wave]
@@ -90,12 +92,14 @@ module pfa_hit_writer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
+      hit_ready <= 1'b0;
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
       fresh <= 1'b0;
       fresh_index <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, accept} - {1'b0, lookup};
+      queue_count <= queue_count_next;
+      hit_ready <= queue_count_next != 2'd2;
       if (accept) begin
         queue_write_pointer <= !queue_write_pointer;
         fresh_index <= queue_write_pointer;

@@ -27,6 +27,7 @@ module pfa_port_rd #(
 
   // Frame copy
   output logic        head_waiting,
+  output logic        next_waiting,
   output logic [5:0]  head_wave,
   input  logic        lookup_turn,
   input  logic        frame_ready,
@@ -88,14 +89,27 @@ module pfa_port_rd #(
   logic            lookup;
   logic            granted;
   logic            grant_held;
+  logic [5:0]      look_wave;
+  logic [2:0]      looked_next;
 
   logic [2:0] count_next;
 
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
+  assign looked_next = looked_count + {2'b00, lookup} - {2'b00, grant_held};
+
+  // The wave of the next entry to look up is registered for the frame copy's mux
+  always_ff @(posedge clk) begin
+    if (lookup && (count_next != looked_next)) begin
+      look_wave <= (count == looked_count + 3'd1) ? request_wave : entry_wave[look_pointer + 2'd1];
+    end else if (!look_valid) begin
+      look_wave <= request_wave;
+    end
+  end
   assign look_valid = count != looked_count;
   assign head_waiting = look_valid;
-  assign head_wave = entry_wave[look_pointer];
+  assign next_waiting = count_next != looked_next;
+  assign head_wave = look_wave;
   assign fresh_wave = entry_wave[fresh_index];
   assign look_generation = (fresh && (fresh_index == look_pointer)) ? fresh_generation
                                                                     : entry_generation[look_pointer];
@@ -122,7 +136,7 @@ module pfa_port_rd #(
     end else begin
       count <= count_next;
       request_ready <= count_next != 3'd4;
-      looked_count <= looked_count + {2'b00, lookup} - {2'b00, grant_held};
+      looked_count <= looked_next;
       if (accept) begin
         write_pointer <= write_pointer + 2'd1;
         fresh_index <= write_pointer;
@@ -278,7 +292,7 @@ module pfa_port_rd #(
     end
   end
 
-  assign clock_enable = accept || fresh || lookup || grant_held || granted_valid || arrive || from_store;
+  assign clock_enable = accept || fresh || look_valid || grant_held || granted_valid || arrive || from_store;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older

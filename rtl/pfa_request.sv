@@ -178,17 +178,21 @@ module pfa_request #(
   logic             accept;
   logic             numbering_load;
 
-  assign request_ready = !reset && (queue_count != 2'd2);
+  logic [1:0] queue_count_next;
+
   assign accept = request_valid && request_ready;
+  assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, numbering_load};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
+      request_ready <= 1'b0;
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
       freeze_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, accept} - {1'b0, numbering_load};
+      queue_count <= queue_count_next;
+      request_ready <= queue_count_next != 2'd2;
       if (accept) begin
         queue_write_pointer <= !queue_write_pointer;
       end

@@ -77,7 +77,7 @@ module valencia_pfa #(
   localparam int PORTS = pfa_pkg::PORTS;
 
   // Resets and the AXI clock
-  logic [7:0] core_reset;
+  logic [8:0] core_reset;
   logic       axi_reset;
   logic       axi_clk;
 
@@ -89,7 +89,7 @@ module valencia_pfa #(
   );
 
   pfa_reset #(
-    .COPIES (8)
+    .COPIES (9)
   ) u_core_reset (
     .clk     (core_clk),
     .reset_n (core_rst_n),
@@ -438,9 +438,11 @@ module valencia_pfa #(
   // ------------------------------------------------------------------
   // Payload ports and their frame copy
   logic [PORTS-1:0]     read_waiting;
+  logic [PORTS-1:0]     read_next_waiting;
   logic [PORTS*6-1:0]   read_head_wave;
   logic [PORTS-1:0]     read_turn;
   logic [PORTS-1:0]     write_waiting;
+  logic [PORTS-1:0]     write_next_waiting;
   logic [PORTS*6-1:0]   write_head_wave;
   logic [PORTS-1:0]     write_turn;
   logic [PORTS-1:0]     frame_ready;
@@ -488,9 +490,11 @@ module valencia_pfa #(
     .update_size           (update_size),
     .update_region         (update_region),
     .read_waiting          (read_waiting),
+    .read_next_waiting     (read_next_waiting),
     .read_wave             (read_head_wave),
     .read_turn             (read_turn),
     .write_waiting         (write_waiting),
+    .write_next_waiting    (write_next_waiting),
     .write_wave            (write_head_wave),
     .write_turn            (write_turn),
     .frame_ready           (frame_ready),
@@ -528,6 +532,7 @@ module valencia_pfa #(
       .response_tag     (pl_rd_rsp_tag[p*8 +: 8]),
       .response_error   (pl_rd_rsp_error[p]),
       .head_waiting     (read_waiting[p]),
+      .next_waiting     (read_next_waiting[p]),
       .head_wave        (read_head_wave[p*6 +: 6]),
       .lookup_turn      (read_turn[p]),
       .frame_ready      (frame_ready[p]),
@@ -567,6 +572,7 @@ module valencia_pfa #(
       .request_tag      (pl_wr_tag[p*8 +: 8]),
       .request_data     (pl_wr_data[p*64 +: 64]),
       .head_waiting     (write_waiting[p]),
+      .next_waiting     (write_next_waiting[p]),
       .head_wave        (write_head_wave[p*6 +: 6]),
       .lookup_turn      (write_turn[p]),
       .frame_ready      (frame_ready[p]),
@@ -800,6 +806,7 @@ module valencia_pfa #(
     .reset              (core_reset[7]),
     .axi_clk            (axi_clk),
     .axi_reset          (axi_reset),
+    .ready_reset        (core_reset[8]),
     .awvalid            (s_axi_awvalid),
     .awready            (s_axi_awready),
     .awaddr             (s_axi_awaddr),

@@ -9,7 +9,8 @@ registers and counters, the error rules, the L1 address map and the record
 format. The testbench also models the L1 (a sparse memory with random
 back-pressure, in-order read data after a random latency, and read errors) and
 an AXI4-Lite master on the master's clock. The same bench runs in Verilator for
-sign-off and at other bank counts from a script.
+sign-off and at other bank counts from a script. A second, small bench checks
+in a four-state simulator that no control output is unknown after reset.
 
 Files
 -----
@@ -21,8 +22,9 @@ File                           Contents
 ``tb/valencia_pfa_tb.sv``      top ``valencia_pfa_tb``: engine, L1 model, AXI master, checks
 ``tb/valencia_pfa_tests.svh``  one task per run
 ``tb/kit_cells.v``             clock-gate model for runs outside sign-off
+``tb/xcheck_tb.sv``            top ``xcheck_tb``: the four-state check after reset
 ``tb/run_bench.sh``            runs the binary and judges each run
-``tb/bench.mk``                make targets ``bench`` and ``bench-banks``
+``tb/bench.mk``                make targets ``bench``, ``bench-banks``, ``xcheck`` and ``xcheck-selftest``
 ``scripts/banks_bench.sh``     the bench with the DUT at 8, 20 and 40 banks
 =============================  ==========================================================
 
@@ -33,6 +35,12 @@ script. Both fail when any run fails. A run passes when its last line is
 every register from random values (``--x-initial unique``), as the gate-level
 runs do, and nothing is judged before the first reset has acted.
 
+Sign-off builds the bench from ``tb/pfa_ref_model.sv`` and
+``tb/valencia_pfa_tb.sv`` with ``tb`` on the include path and timescale
+1ns/1ps. It brings its own model of the kit's clock gate, so
+``tb/kit_cells.v`` is not in its file list. It stops a run at the first
+``$error``, where our runs go on to the end of the test.
+
 How the checks work
 -------------------
 
@@ -42,32 +50,73 @@ at that edge against the frames as they stood, then L1 transfers, then the frame
 request. So an access accepted with a push acts on the frame below, as the
 interface requires.
 
+Frame requests
+~~~~~~~~~~~~~~
+
+A request of a busy wave is accepted and waits inside the block, so the model
+keeps two views of each wave. Accesses and hit records act on the stack as
+every accepted request leaves it. L1 transfers are checked against the stack
+as the requests in effect leave it, with the spill and record marks. A request
+joins that second view when an L1 transfer shows it has taken effect, or when
+the block is quiet.
+
+Each L1 transfer is tried against every state the wave can be in, from the
+requests in effect through the pending ones. A block goes with the latest state
+that fits and that the wave can have reached without passing a busy state, and
+a record write with the earliest. A wave is busy while the record of its top
+frame or a block of its top frame is in the L1, or (from 32 banks up) while it
+holds more words than its region. When a transfer fits only a state beyond a
+busy one, the request that took effect too early is reported. For example,
+after a pop whose caller has blocks in the L1, a fill of a block of the frame
+that a later push placed fails the check, because the push had to wait until
+the caller was filled back.
+
+Data is checked against what each request must have done. A spilled block
+must hold what the wave held when the block was read (or at a pop that has not
+taken effect yet, whose later writes still wait). A filled block must come
+back as it was spilled, and from then on a read of its words must return the
+filled value or a later write. So a fill that lands on a frame pushed after the
+pop, or a late frame record that restores a stale hit-attribute offset, shows
+as a wrong word at the next read.
+
+Words
+~~~~~
+
 Every accepted write adds a possible value to its word, with its port and cycle.
 A read must return one of the values that the order rules still allow. Writes on
 one port are in order. Writes on different ports, and a read against a write,
-are free while both are in flight. We take a write as landed 128 cycles after it
-was accepted, or at a pop or shrinking resize of its wave, which waits for every
-earlier access. A pushed frame, and words that join a frame through a resize,
-are undefined and accept any value until written. For example, a read of word 5
-accepted 10 cycles after port 2 wrote it may return the old or the new value,
-but 200 cycles later only the new one.
+are free while both are in flight. We take a write as landed 128 cycles after
+it could move, or at a pop or shrinking resize of its wave, which waits for
+every earlier access. A write can move at once unless its wave is busy, or the
+write ahead of it on the same port waits for a busy wave, in which case its 128
+cycles start when that wave is free. A pushed frame, and words that join a
+frame through a resize, are undefined and accept any value until written. For
+example, a read of word 5 accepted 10 cycles after port 2 wrote it may return
+the old or the new value, but 200 cycles later only the new one.
+
+L1 link
+~~~~~~~
 
 Every line written to the L1 is decoded against ``SPILL_BASE`` and
 ``SPILL_STRIDE``. A block must be the next one above the wave's spill mark and
-below its top, never in the top frame from 32 banks up, and its words must match
-the model. A frame record must be the next one and match base, size,
-hit-attribute offset and region position (the base modulo the region size). Fill
-reads must go downwards from the mark, and a read of a line that was not written
-since the last core reset fails. Fill data must match what the wave held at the
-read or at an earlier pop. With an injected read error the L1 returns corrupted
-data, which the model then expects the block to hold.
+below its top, and from 32 banks up never in the top frame. A frame record must
+be the next one, written when the wave holds eight on-chip records, and match
+base, size, hit-attribute offset and region position (the base modulo the
+region size). A fill must read the next block below the mark, inside the top
+frame, and a record read must be that of the top frame. A read of a line that
+was not written since the last core reset fails, and so does a spill of a block
+whose fill data has not come back. With an injected read error the L1 returns
+corrupted data, which the model then expects the block to hold.
+``l1_rsp_ready`` must be low while no read is outstanding.
 
-The busy rules are checked where they show at the ports. No request of a wave,
-and no access or hit record, may be accepted while its top frame's record or
-blocks are in the L1 or on their way back. From 32 banks up no push or resize
-of a wave may be accepted while the wave still holds more words than its region.
-A pop may be, because it makes that room unnecessary, but no block of its new top
-frame may reach the L1 after it. Besides that the bench checks the reset windows of both resets, that
+Registers and ports
+~~~~~~~~~~~~~~~~~~~
+
+A write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` must get SLVERR while anything
+is in the L1, while the block offers a line on the link, or while an L1 read is
+outstanding. It must get OKAY when nothing is in the L1, no request waits and
+the link has been idle for 64 cycles. Between the two the bench follows the
+answer. Besides that the bench checks the reset windows of both resets, that
 AXI outputs change only after ``axi_clk`` edges, that no ready follows an input
 within the cycle (inputs are inverted between edges in the mixed runs), that
 ``awready`` and ``wready`` rise together, each AXI response, and all registers
@@ -78,50 +127,55 @@ was waiting.
 Runs
 ----
 
-================================  ==========================================================================  ========================
-Plusargs                          Covers                                                                      Review item
-================================  ==========================================================================  ========================
-``+test=workload +seed=1``        64-word payloads on 8 ports, isolated reads, then 16 rounds of eight         finding 10
+The review rows are those of the table in *Valencia-PFA design review*.
+
+================================  ==========================================================================  ===============
+Plusargs                          Covers                                                                      Review rows
+================================  ==========================================================================  ===============
+``+test=workload +seed=1``        64-word payloads on 8 ports, isolated reads, then 16 rounds of eight         10
                                   waves with 128-word hit frames, hit records, callees that spill their
-                                  caller, fills. Prints ``wave_payload_cycles`` and
-                                  ``read_latency_cycles``, checks 8 cycles, at most 6 cycles of latency and
-                                  no conflict cycles. Activity for power
-``+test=mixed +seed=2`` and ``3``  5,000 cycles of random requests, accesses and hit records on 12 waves,      finding 7
+                                  caller, pops with reads of the caller right behind them. Prints
+                                  ``wave_payload_cycles`` and ``read_latency_cycles``, checks 8 cycles, at
+                                  most 6 cycles of latency and no conflict cycles. Activity for power
+``+test=mixed +seed=2`` and ``3``  5,000 cycles of random requests, accesses and hit records on 12 waves,      7
                                   bank conflicts, response and L1 back-pressure, L1 read errors,
                                   background spill, scan input noise, the ready check between edges. Fails
                                   when no conflict was counted
-``+test=spill +seed=4`` and ``11``  4 waves 20 frames deep, sizes 0 to 128 including 1, 7, 65, 127, resizes,  findings 3 and 11,
-                                  L1 at 50% ready, 10 to 60 cycles, 5% read errors. The rate of a 16-block    case 1
+``+test=spill +seed=4`` and ``11``  4 waves 20 frames deep, sizes 0 to 128 including 1, 7, 65, 127, resizes,  3, 11, 14
+                                  L1 at 50% ready, 10 to 60 cycles, 5% read errors. The rate of a 16-block
                                   spill (``spill_blocks_per_cycle``). Background spill down to the low
                                   watermark with writes to the top frame
-``+test=hits +seed=5``            hit records in and past the frame, with no frame, in the cycle of a push    
+``+test=hits +seed=5``            hit records in and past the frame, with no frame, in the cycle of a push
                                   (fails if that never happened), against port writes, after resizes,
                                   counter totals
-``+test=registers +seed=6``       reset values, masks and strobes, SLVERR for read-only and unmapped          finding 9
+``+test=registers +seed=6``       reset values, masks and strobes, SLVERR for read-only and unmapped          9
                                   addresses, counter writes during events (exact for writes that change no
                                   byte), wrap, W1C, spill base and stride refused while blocks are in the
-                                  L1, a spill area that wraps at 40 bits, the master at a third of
-                                  ``core_clk`` and with random gaps
-``+test=errors +seed=7``          every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``,       finding 6
-                                  nine zero-size frames, the 255-frame limit, a frame that must survive
-``+test=resets +seed=8``          random traffic before a first reset of minimum length, core reset alone     finding 8, case 5
+                                  L1 and while a spill is offered to an L1 that is not ready, a spill area
+                                  that wraps at 40 bits, the master at a third of ``core_clk`` and with
+                                  random gaps
+``+test=errors +seed=7``          every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``,       6
+                                  nine zero-size frames, the 255-frame limit with 255 pops queued back to
+                                  back, a frame that must survive
+``+test=resets +seed=8``          random traffic before a first reset of minimum length, core reset alone     8, 18
                                   with fill reads held in the L1 (fails if none was dropped), AXI reset
                                   alone in mid-spill then fills, both together, offers in the first cycle
                                   after each reset, a reset in each of 12 cycles of a register write and
                                   read, for each reset
-``+test=ordering +seed=9``        pop-pop-push and pop-push with late records, then the new top and its hit   findings 1, 2, 7,
-                                  records; a pop then push over a spilled caller; writes held at a bank      cases 1 to 4
-                                  where all 16 ports meet while a push spills their block; accesses every
-                                  cycle across a push, a stalled push and a shrink; a pop behind reads held
-                                  by ``pl_rd_rsp_ready``; background spill beside the top frame
-``+test=banks +seed=10``          128-word frames on more waves than regions, read back, deep stacks          finding 5, case 6
-================================  ==========================================================================  ========================
+``+test=ordering +seed=9``        pop-pop-push and pop-push with late records, then the new top and its hit   1, 2, 7, 14 to 17
+                                  records. A pop then push over a spilled caller, and reads, writes and hit
+                                  records of the caller right behind a pop. Writes held at a bank where all
+                                  16 ports meet while a push spills their block. Accesses every cycle
+                                  across a push, a stalled push and a shrink, a pop behind reads held by
+                                  ``pl_rd_rsp_ready``, background spill beside the top frame
+``+test=banks +seed=10``          128-word frames on more waves than regions, read back, deep stacks          5, 19
+================================  ==========================================================================  ===============
 
 The bank script builds the bench with the DUT at 8, 20 and 40 banks, where the
 regions (16, 36 and 64) may be fewer than the waves, and runs ``banks``,
 ``spill`` and ``mixed`` at each with ``+banks=N``. Below 32 banks a wave whose
 region was taken back may have its top frame spilled, and it must read back its
-own data. Findings 4, 12 and 13 concern the layout and are not bench items.
+own data. Rows 4, 12 and 13 concern the layout and are not bench items.
 
 Figures
 -------
@@ -134,6 +188,25 @@ Figure                      Run                Meaning
 ``spill_blocks_per_cycle``  spill              16 blocks over the cycles between their L1 acceptances
 ==========================  =================  ====================================================
 
+Outputs after reset
+-------------------
+
+``tb/xcheck_tb.sv`` runs in a four-state simulator, so every register starts
+unknown. Both resets are held for their minimum length from the first edge
+(four ``core_clk`` cycles and four ``axi_clk`` edges), and from the first edge
+after each release these outputs must be 0 or 1 between edges:
+
+* every ready and valid output, ``pl_rd_rsp_error`` and ``l1_req_write``
+* ``s_axi_bresp`` and ``s_axi_rresp``
+
+Inputs stay idle for 400 cycles, then a frame is pushed and written, read back
+with one read past the frame, a hit record and two register transfers go in, a
+second frame spills the first and a pop fills it back. ``scan_out`` and the data
+outputs may be unknown. ``make -f tb/bench.mk xcheck`` runs it with the
+simulator named by ``SIM_FOUR_STATE``. ``make -f tb/bench.mk xcheck-selftest``
+runs it with a clock-gate model whose output is always unknown and passes only
+if the check then reports the AXI ready outputs.
+
 Readings of the interface
 -------------------------
 
@@ -142,16 +215,25 @@ A few rules leave room, and the bench reads them as follows:
 * Reserved register bits read 0, and ``DROP_COUNT`` counts reads and writes past
   the frame.
 * ``ERROR_INFO`` may show any drop accepted within 16 cycles of the last one,
-  since drops of different sources take different paths.
+  since drops of different sources take different paths, or any drop accepted
+  while some wave was busy, since such an item is dropped only when it moves on.
 * A counter written while events flow must end between the written value plus
   the events accepted after the write and 16 more.
-* A write that lands more than 128 cycles after acceptance is taken as lost.
+* A write that lands more than 128 cycles after it could move is taken as lost.
+* The spill/fill engine is busy while it offers a line or waits for read data.
+* Blocks and records are read back only for the top frame, and a record is
+  written only before the push of a ninth on-chip frame.
+* A block may still go to the L1 for a state that the wave left up to 16 cycles
+  earlier, since a request takes effect a few cycles after it could.
 
 Not covered
 -----------
 
-A push past virtual address 65,536 cannot be reached, since 255 frames of 128
-words end at 32,640. ``CONFLICT_COUNT`` is only checked to stay at zero in
+A push or resize to a top past 65,535 cannot be reached, since 255 frames of
+128 words end at 32,640. ``CONFLICT_COUNT`` is only checked to stay at zero in
 conflict-free traffic and to move under conflicts. A write of ``ERROR_STATUS``
 in exactly the cycle of a new error is covered only by errors that keep arriving
-after the write. Scan shift is not part of this bench.
+after the write. The half rate of a read and a write port that share a lookup,
+and when a queue's ready falls, are not measured. Whether a request of a busy
+wave waited for the earlier accesses of its wave to reach the arena shows only
+through data. Scan shift is not part of this bench.

@@ -8,7 +8,7 @@ banks_list=${BANKS_LIST:-"8 20 40"}
 runs=("+test=banks +seed=21" "+test=spill +seed=22" "+test=mixed +seed=23")
 out=${BANKS_BENCH_DIR:-build/tb/banks}
 period=0.869
-threads=${BENCH_THREADS:-4}
+threads=${BENCH_THREADS:-2}
 rtl="rtl/pfa_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/pfa_pkg.sv$' | sort) $(ls models/*.v | sort)"
 
 # The sign-off bench overrides no parameter, so the instance is changed in a

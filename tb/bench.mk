@@ -1,6 +1,5 @@
-# Testbench in Verilator, built and run as the sign-off bench check does
-#   make -f tb/bench.mk bench         every run of the bench
-#   make -f tb/bench.mk bench-banks   the bench at BANKS 8, 20 and 40
+# Testbench in Verilator, built and run as the sign-off bench check does, and
+# the four-state check of the outputs after reset
 
 BENCH_DIR ?= build/tb/bench
 BENCH_PERIOD_NS ?= 0.869
@@ -27,7 +26,7 @@ BENCH_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique
 
 BENCH_BINARY = $(BENCH_DIR)/obj/Vvalencia_pfa_tb
 
-.PHONY: bench bench-build bench-banks
+.PHONY: bench bench-build bench-banks xcheck xcheck-selftest
 
 bench-build: $(BENCH_BINARY)
 
@@ -41,3 +40,32 @@ bench: $(BENCH_BINARY)
 
 bench-banks:
 	scripts/banks_bench.sh
+
+# Four-state run: no control output unknown after reset. SIM_FOUR_STATE is the
+# four-state simulator's command, taking -f FILES, --top and plusargs.
+XCHECK_DIR ?= build/tb/xcheck
+XCHECK_SOURCES = tb/kit_cells.v tb/xcheck_tb.sv
+
+define run_xcheck
+	@test -n "$(SIM_FOUR_STATE)" || { echo "xcheck: SIM_FOUR_STATE names no four-state simulator"; exit 1; }
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(1) > $(XCHECK_DIR)/$(2).f
+	$(SIM_FOUR_STATE) -f $(XCHECK_DIR)/$(2).f --top xcheck_tb +period_ns=$(BENCH_PERIOD_NS) > $(XCHECK_DIR)/$(2).log 2>&1; \
+	  echo $$? > $(XCHECK_DIR)/$(2).status
+endef
+
+xcheck:
+	$(call run_xcheck,$(BENCH_RTL) $(XCHECK_SOURCES),xcheck)
+	@grep -h 'xcheck_tb.sv.*is\|XCHECK' $(XCHECK_DIR)/xcheck.log || true
+	@test "$$(cat $(XCHECK_DIR)/xcheck.status)" = 0 && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# A clock-gate model whose output is always unknown leaves the AXI slave
+# unknown, which the check must report
+xcheck-selftest:
+	mkdir -p $(XCHECK_DIR)
+	sed "s/assign GCLK = CLK & enable_latch;/assign GCLK = 1'bx;/" tb/kit_cells.v > $(XCHECK_DIR)/kit_cells_unknown.v
+	! cmp -s tb/kit_cells.v $(XCHECK_DIR)/kit_cells_unknown.v
+	$(call run_xcheck,$(BENCH_RTL) $(XCHECK_DIR)/kit_cells_unknown.v tb/xcheck_tb.sv,selftest)
+	@if [ "$$(cat $(XCHECK_DIR)/selftest.status)" = 0 ] || ! grep -q 'awready/wready/arready is' $(XCHECK_DIR)/selftest.log; then \
+	  echo "xcheck-selftest: the unknown clock gate went unnoticed"; exit 1; fi
+	@echo "xcheck-selftest: the unknown clock gate is reported"

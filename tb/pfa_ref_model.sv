@@ -6,8 +6,10 @@ package pfa_ref_pkg;
   localparam int WAVES = 64;
   localparam int MAX_FRAME_WORDS = 128;
   localparam int MAX_FRAMES = 255;
-  localparam int STACK_WORDS = 65536;
+  localparam int MAX_TOP = 65535;
   localparam int BLOCK_WORDS = 8;
+  localparam int ON_CHIP_RECORDS = 8;
+  localparam int PORTS = 8;
   localparam longint RECORD_AREA = 64'h80000;
   localparam longint WAVE_AREA = 64'h84000;
   localparam longint ADDRESS_MASK = (64'd1 << 40) - 1;
@@ -17,6 +19,10 @@ package pfa_ref_pkg;
   // than 40 cycles, so this is generous.
   localparam int SETTLE_CYCLES = 128;
   localparam longint HISTORY_CYCLES = 2048;
+
+  // A request takes effect a few cycles after the block could apply it, and
+  // a spill already under way may still go out for the state before.
+  localparam longint LAG_CYCLES = 16;
 
   // Drops of different sources pass pipelines of different lengths before
   // they reach ERROR_INFO, so any drop this close to the last one may be
@@ -92,12 +98,22 @@ package pfa_ref_pkg;
     int hit;
   } frame_t;
 
-  // One value that a word may hold, with the writer and the cycle of acceptance
+  typedef struct {
+    bit [63:0] data;
+    longint cycle;
+  } request_t;
+
+  // One value that a word may hold, with the writer, the cycle of acceptance
+  // and the cycle from which it moves on to the arena
   typedef struct {
     longint value;
     int writer;
     longint cycle;
+    longint ready;
+    int blocker;
   } word_entry_t;
+
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // L1 line decoded against the spill area
   typedef struct {
@@ -134,6 +150,16 @@ package pfa_ref_pkg;
 
     function new();
       clear();
+    endfunction
+
+    function pfa_stack copy();
+      pfa_stack other = new();
+      other.frames = frames;
+      other.top = top;
+      other.spill_mark = spill_mark;
+      other.record_mark = record_mark;
+      other.records_in_flight = records_in_flight;
+      return other;
     endfunction
 
     function void clear();
@@ -190,10 +216,33 @@ package pfa_ref_pkg;
     int regions;
     int region_words;
 
-    // Stacks, changed when a request is accepted
+    // Stacks as the accepted requests leave them. Accesses act on these.
     pfa_stack stacks[WAVES];
+
+    // Stacks as the requests in effect leave them, with the spill and record
+    // marks. A request of a busy wave waits inside the block, so it joins
+    // this view only when an L1 transfer shows it, or when the block is quiet.
+    pfa_stack link[WAVES];
+    request_t pending[WAVES][$];
+
+    // States left in the last few cycles, for a block that the block's
+    // pipeline still sends on behalf of the state before
+    pfa_stack recent[WAVES][$];
+    longint recent_cycles[WAVES][$];
     int fills_in_flight[WAVES];
     longint barriers[WAVES][$];
+
+    // Cut at which each spilled block was read, and the blocks on their way
+    // back, keyed as words are. A block whose spill already failed is not
+    // checked again when it comes back.
+    longint spill_cuts[longint];
+    bit spill_failed[longint];
+    bit filling[longint];
+    longint waiting_keys[WAVES][$];
+
+    // Wave that holds up the last write on each write port and on the hit
+    // record queue, or -1
+    int queue_blockers[PORTS + 1];
 
     // Word contents, keyed by wave and virtual word address
     word_entry_t words[longint][$];
@@ -211,6 +260,8 @@ package pfa_ref_pkg;
     // Drops accepted close together may reach ERROR_INFO in either order
     bit [31:0] error_info_recent[$];
     longint error_info_cycles[$];
+    bit [31:0] late_drops[$];
+    longint late_drop_cycles[$];
     longint now;
 
     // Messages of the last failed check
@@ -226,6 +277,7 @@ package pfa_ref_pkg;
       why = "";
       for (int w = 0; w < WAVES; w++) begin
         stacks[w] = new();
+        link[w] = new();
       end
       reset();
     endfunction
@@ -234,10 +286,20 @@ package pfa_ref_pkg;
     function void reset();
       for (int w = 0; w < WAVES; w++) begin
         stacks[w].clear();
+        link[w].clear();
+        pending[w].delete();
+        recent[w].delete();
+        recent_cycles[w].delete();
+        waiting_keys[w].delete();
         fills_in_flight[w] = 0;
         barriers[w].delete();
       end
       words.delete();
+      foreach (queue_blockers[i])
+        queue_blockers[i] = -1;
+      spill_cuts.delete();
+      spill_failed.delete();
+      filling.delete();
       bg_spill = 0;
       watermark_high = WATERMARK_RESET[4:0];
       watermark_low = WATERMARK_RESET[12:8];
@@ -247,6 +309,8 @@ package pfa_ref_pkg;
       error_info = '0;
       error_info_recent.delete();
       error_info_cycles.delete();
+      late_drops.delete();
+      late_drop_cycles.delete();
       for (int i = 0; i < COUNTERS; i++)
         counters[i] = '0;
     endfunction
@@ -263,11 +327,53 @@ package pfa_ref_pkg;
       return stacks[wave].top_frame();
     endfunction
 
+    function bit held_in_l1(pfa_stack stack, int wave);
+      return stack.spill_mark != 0 || stack.record_mark != 0 || stack.records_in_flight != 0
+             || fills_in_flight[wave] != 0;
+    endfunction
+
+    // Something in the L1 as the requests in effect leave it
     function bit anything_in_l1();
       for (int w = 0; w < WAVES; w++)
-        if (stacks[w].spill_mark != 0 || stacks[w].record_mark != 0 || stacks[w].records_in_flight != 0)
+        if (held_in_l1(link[w], w))
           return 1;
       return 0;
+    endfunction
+
+    // Something in the L1 even after every pending request took effect
+    function bit anything_in_l1_surely();
+      for (int w = 0; w < WAVES; w++) begin
+        pfa_stack state = link[w].copy();
+        foreach (pending[w][i])
+          state.apply(pending[w][i].data);
+        if (held_in_l1(state, w))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function string link_view(int wave);
+      pfa_stack stack = link[wave];
+      return $sformatf("in effect depth %0d frame 0x%04x to 0x%04x, spill mark 0x%04x, records %0d, %0d pending",
+                       stack.depth(), stack.top_frame().base, stack.top, stack.spill_mark, stack.record_mark,
+                       pending[wave].size());
+    endfunction
+
+    function bit has_pending();
+      for (int w = 0; w < WAVES; w++)
+        if (pending[w].size() != 0)
+          return 1;
+      return 0;
+    endfunction
+
+    // On a quiet block every accepted request has taken effect
+    function void settle();
+      for (int w = 0; w < WAVES; w++) begin
+        foreach (pending[w][i])
+          link[w].apply(pending[w][i].data);
+        pending[w].delete();
+        release_waiting(w, 1);
+      end
     endfunction
 
     function longint word_key(int wave, int address);
@@ -278,7 +384,10 @@ package pfa_ref_pkg;
       counters[index] += 32'(events);
     endfunction
 
-    function void drop(int flag, int wave, int port, int source, int tag);
+    // An item that waits inside the block, or behind one that does, is
+    // dropped only when it moves on, so it may reach ERROR_INFO after drops
+    // accepted later.
+    function void drop(int flag, int wave, int port, int source, int tag, bit late = 0);
       error_status[flag] = 1'b1;
       error_info = {8'd0, 8'(tag), 2'd0, 2'(source), 1'b0, 3'(port), 2'd0, 6'(wave)};
       while (error_info_cycles.size() != 0 && error_info_cycles[0] < now - ERROR_INFO_WINDOW) begin
@@ -287,15 +396,34 @@ package pfa_ref_pkg;
       end
       error_info_recent.push_back(error_info);
       error_info_cycles.push_back(now);
+      while (late_drop_cycles.size() != 0 && late_drop_cycles[0] < now - HISTORY_CYCLES) begin
+        void'(late_drop_cycles.pop_front());
+        void'(late_drops.pop_front());
+      end
+      if (late) begin
+        late_drops.push_back(error_info);
+        late_drop_cycles.push_back(now);
+      end
       count(COUNT_DROP);
     endfunction
 
-    // ERROR_INFO may hold any drop accepted within the window before the last one
+    // ERROR_INFO may hold any drop accepted within the window before the last
+    // one, or a drop that waited inside the block
     function bit error_info_matches(bit [31:0] value);
       foreach (error_info_recent[i])
         if (error_info_recent[i] == value && error_info_cycles[i] >= error_info_cycles[$] - ERROR_INFO_WINDOW)
           return 1;
+      foreach (late_drops[i])
+        if (late_drops[i] == value)
+          return 1;
       return error_info_recent.size() == 0 && value == 0;
+    endfunction
+
+    function bit any_wave_waits();
+      for (int w = 0; w < WAVES; w++)
+        if (wave_waits(w))
+          return 1;
+      return 0;
     endfunction
 
     function bit has_barrier(int wave, longint low, longint high);
@@ -324,6 +452,8 @@ package pfa_ref_pkg;
       entry.value = 0;
       entry.writer = WRITER_UNDEFINED;
       entry.cycle = cycle;
+      entry.ready = cycle;
+      entry.blocker = -1;
       for (int address = first; address < last; address++) begin
         longint key = word_key(wave, address);
         words[key].delete();
@@ -337,7 +467,7 @@ package pfa_ref_pkg;
         return 1;
       if (a.writer == b.writer)
         return 1;
-      if (b.cycle >= a.cycle + SETTLE_CYCLES)
+      if (a.ready != NEVER && b.cycle >= a.ready + SETTLE_CYCLES)
         return 1;
       return has_barrier(wave, a.cycle, b.cycle);
     endfunction
@@ -348,22 +478,74 @@ package pfa_ref_pkg;
         return 1;
       if (b.writer < 0)
         return b.cycle < reader_cycle;
-      if (b.cycle + SETTLE_CYCLES <= reader_cycle)
+      if (b.ready != NEVER && b.ready + SETTLE_CYCLES <= reader_cycle)
         return 1;
       return has_barrier(wave, b.cycle, reader_cycle);
+    endfunction
+
+    // Accesses of a wave whose top frame is not back, or whose request
+    // waits for room, wait inside their ports for as long as that lasts,
+    // and so does the access behind one of them on the same port.
+    function int write_blocker(int wave, int queue);
+      if (wave_waits(wave))
+        return wave;
+      if (queue_blockers[queue] >= 0 && waiting_keys[queue_blockers[queue]].size() != 0)
+        return queue_blockers[queue];
+      return -1;
+    endfunction
+
+    function bit wave_waits(int wave);
+      pfa_stack state;
+      if (fills_in_flight[wave] != 0 || link[wave].records_in_flight != 0)
+        return 1;
+      state = link[wave].copy();
+      foreach (pending[wave][i])
+        state.apply(pending[wave][i].data);
+      return wave_busy(state, wave) != "";
+    endfunction
+
+    // Writes that waited start their settling time once the wave is free
+    function void release_waiting(int wave, bit force_release = 0);
+      if (waiting_keys[wave].size() == 0 || (!force_release && wave_waits(wave)))
+        return;
+      foreach (waiting_keys[wave][i]) begin
+        longint key = waiting_keys[wave][i];
+        if (words.exists(key))
+          foreach (words[key][j])
+            if (words[key][j].ready == NEVER && words[key][j].blocker == wave)
+              words[key][j].ready = now;
+      end
+      waiting_keys[wave].delete();
     endfunction
 
     function void add_write(int wave, int address, longint value, int writer, longint cycle);
       longint key = word_key(wave, address);
       word_entry_t entry;
       word_entry_t kept[$];
+      int queue = writer < PORTS ? writer : PORTS;
       entry.value = value;
       entry.writer = writer;
       entry.cycle = cycle;
+      entry.ready = cycle;
+      entry.blocker = write_blocker(wave, queue);
+      queue_blockers[queue] = entry.blocker;
+      if (entry.blocker >= 0) begin
+        entry.ready = NEVER;
+        waiting_keys[entry.blocker].push_back(key);
+      end
+      // An entry is forgotten once a later one has been in the word for
+      // longer than any reader waits.
       if (words.exists(key)) begin
         foreach (words[key][i]) begin
           word_entry_t old = words[key][i];
-          if (!(lands_after(wave, old, entry) && old.cycle < cycle - HISTORY_CYCLES))
+          bit superseded = 0;
+          for (int j = i + 1; j < words[key].size(); j++) begin
+            word_entry_t later = words[key][j];
+            if (later.ready != NEVER && later.ready + SETTLE_CYCLES < cycle - HISTORY_CYCLES
+                && lands_after(wave, old, later))
+              superseded = 1;
+          end
+          if (!superseded)
             kept.push_back(old);
         end
       end
@@ -380,6 +562,8 @@ package pfa_ref_pkg;
       entry.value = value;
       entry.writer = WRITER_FILL;
       entry.cycle = cut;
+      entry.ready = cut;
+      entry.blocker = -1;
       kept.push_back(entry);
       if (words.exists(key))
         foreach (words[key][i])
@@ -458,7 +642,7 @@ package pfa_ref_pkg;
         flag = FLAG_REQ_FORMAT;
       else if (op == OP_PUSH && field > MAX_FRAME_WORDS)
         flag = FLAG_REQ_SIZE;
-      else if (op == OP_PUSH && (stack.depth() >= MAX_FRAMES || stack.top + round_up(field) > STACK_WORDS))
+      else if (op == OP_PUSH && (stack.depth() >= MAX_FRAMES || stack.top + round_up(field) > MAX_TOP))
         flag = FLAG_REQ_OVERFLOW;
       else if (op == OP_POP && stack.depth() == 0)
         flag = FLAG_REQ_EMPTY;
@@ -467,12 +651,20 @@ package pfa_ref_pkg;
       else if (op == OP_RESIZE && (frame.size + int'($signed(data[23:8])) < 0
                                    || frame.size + int'($signed(data[23:8])) > MAX_FRAME_WORDS))
         flag = FLAG_REQ_SIZE;
+      else if (op == OP_RESIZE && frame.base + round_up(frame.size + int'($signed(data[23:8]))) > MAX_TOP)
+        flag = FLAG_REQ_OVERFLOW;
       if (flag >= 0) begin
-        drop(flag, wave, 0, SOURCE_REQUEST, 0);
+        drop(flag, wave, 0, SOURCE_REQUEST, 0, any_wave_waits());
         return flag;
       end
 
       stack.apply(data);
+      begin
+        request_t accepted;
+        accepted.data = data;
+        accepted.cycle = cycle;
+        pending[wave].push_back(accepted);
+      end
       if (op == OP_PUSH) begin
         mark_undefined(wave, stack.top_frame().base, stack.top, cycle);
         count(COUNT_PUSH);
@@ -480,11 +672,15 @@ package pfa_ref_pkg;
         add_barrier(wave, cycle);
         count(COUNT_POP);
       end else begin
+        // Words past the size, up to the end of its last block, belong to no
+        // frame and may hold anything when the block is spilled
         int new_size = stack.top_frame().size;
         if (new_size > frame.size)
-          mark_undefined(wave, frame.base + frame.size, frame.base + new_size, cycle);
-        if (new_size < frame.size)
+          mark_undefined(wave, frame.base + frame.size, frame.base + round_up(new_size), cycle);
+        if (new_size < frame.size) begin
+          mark_undefined(wave, frame.base + new_size, frame.base + round_up(frame.size), cycle);
           add_barrier(wave, cycle);
+        end
         count(COUNT_RESIZE);
       end
       return -1;
@@ -494,7 +690,7 @@ package pfa_ref_pkg;
     function int read_access(int wave, int offset, int port, int tag);
       frame_t frame = top_frame(wave);
       if (!has_frame(wave) || offset >= frame.size) begin
-        drop(FLAG_RD_RANGE, wave, port, SOURCE_READ, tag);
+        drop(FLAG_RD_RANGE, wave, port, SOURCE_READ, tag, any_wave_waits());
         return -1;
       end
       return frame.base + offset;
@@ -503,7 +699,7 @@ package pfa_ref_pkg;
     function int write_access(int wave, int offset, longint value, int port, int tag, longint cycle);
       frame_t frame = top_frame(wave);
       if (!has_frame(wave) || offset >= frame.size) begin
-        drop(FLAG_WR_RANGE, wave, port, SOURCE_WRITE, tag);
+        drop(FLAG_WR_RANGE, wave, port, SOURCE_WRITE, tag, any_wave_waits());
         return -1;
       end
       add_write(wave, frame.base + offset, value, port, cycle);
@@ -514,7 +710,7 @@ package pfa_ref_pkg;
       frame_t frame = top_frame(wave);
       int offset = frame.hit + 2 * lane;
       if (!has_frame(wave) || offset + 1 >= frame.size) begin
-        drop(FLAG_HIT_RANGE, wave, 0, SOURCE_HIT, 0);
+        drop(FLAG_HIT_RANGE, wave, 0, SOURCE_HIT, 0, any_wave_waits());
         return -1;
       end
       add_write(wave, frame.base + offset, longint'(data[63:0]), writer, cycle);
@@ -557,84 +753,227 @@ package pfa_ref_pkg;
       return line;
     endfunction
 
-    function bit [63:0] frame_record(int wave, int index);
-      frame_t frame = stacks[wave].frames[index - 1];
+    function bit [63:0] frame_record(pfa_stack stack, int index);
+      frame_t frame = stack.frames[index - 1];
       int position = frame.base % region_words;
       return {24'd0, 8'(position), 8'(frame.hit), 8'(frame.size), 16'(frame.base)};
     endfunction
 
-    // Checks of one L1 transfer against the link view, without side effects
-    function string spill_fault(line_t line, bit top_may_spill);
-      pfa_stack link = stacks[line.wave];
+    // Checks of one L1 transfer against one state of the wave
+    function string spill_fault(pfa_stack stack, line_t line, bit top_may_spill);
       if (line.record) begin
-        if (line.frame != link.record_mark + 1 || line.frame > link.depth())
-          return $sformatf("wave %0d wrote the record of frame %0d, expected frame %0d (depth %0d)", line.wave,
-                           line.frame, link.record_mark + 1, link.depth());
+        if (line.frame != stack.record_mark + 1 || line.frame + ON_CHIP_RECORDS - 1 > stack.depth())
+          return $sformatf("wave %0d wrote the record of frame %0d, expected frame %0d at depth %0d before a push",
+                           line.wave, line.frame, stack.record_mark + 1, stack.record_mark + ON_CHIP_RECORDS);
         return "";
       end
-      if (line.block != link.spill_mark || line.block + BLOCK_WORDS > link.top)
+      if (line.block != stack.spill_mark || line.block + BLOCK_WORDS > stack.top)
         return $sformatf("wave %0d spilled block 0x%04x, expected 0x%04x below top 0x%04x", line.wave, line.block,
-                         link.spill_mark, link.top);
-      if (!top_may_spill && line.block + BLOCK_WORDS > link.top_frame().base)
+                         stack.spill_mark, stack.top);
+      if (!top_may_spill && line.block + BLOCK_WORDS > stack.top_frame().base)
         return $sformatf("wave %0d spilled block 0x%04x of its top frame (base 0x%04x)", line.wave, line.block,
-                         link.top_frame().base);
+                         stack.top_frame().base);
       return "";
     endfunction
 
-    function string fill_fault(line_t line);
-      pfa_stack link = stacks[line.wave];
+    // Only the top frame is read back, its record when a pop needs it and
+    // its blocks from the spill mark down.
+    function string fill_fault(pfa_stack stack, line_t line);
       if (line.record) begin
-        if (line.frame != link.record_mark || line.frame > link.depth())
-          return $sformatf("wave %0d read the record of frame %0d, expected frame %0d (depth %0d)", line.wave,
-                           line.frame, link.record_mark, link.depth());
+        if (line.frame != stack.record_mark || line.frame != stack.depth())
+          return $sformatf("wave %0d read the record of frame %0d, expected frame %0d at depth %0d", line.wave,
+                           line.frame, stack.record_mark, stack.depth());
         return "";
       end
-      if (line.block + BLOCK_WORDS != link.spill_mark || line.block + BLOCK_WORDS > link.top)
-        return $sformatf("wave %0d filled block 0x%04x, expected 0x%04x below top 0x%04x", line.wave, line.block,
-                         link.spill_mark - BLOCK_WORDS, link.top);
+      if (line.block + BLOCK_WORDS != stack.spill_mark || line.block + BLOCK_WORDS > stack.top
+          || line.block < stack.top_frame().base)
+        return $sformatf("wave %0d filled block 0x%04x, expected 0x%04x of its top frame 0x%04x to 0x%04x", line.wave,
+                         line.block, stack.spill_mark - BLOCK_WORDS, stack.top_frame().base, stack.top);
       return "";
+    endfunction
+
+    // What keeps the wave's next request from taking effect, or "". Reads
+    // still in flight do not count, since a read issued ahead of time changes
+    // no outcome. The data checks see a fill that lands too late.
+    function string wave_busy(pfa_stack stack, int wave);
+      if (stack.depth() != 0 && stack.record_mark >= stack.depth())
+        return "the record of its top frame in the L1";
+      if (stack.spill_mark > stack.top_frame().base)
+        return $sformatf("block 0x%04x of its top frame in the L1", stack.spill_mark - BLOCK_WORDS);
+      if (regions == WAVES && stack.top - stack.spill_mark > region_words)
+        return $sformatf("%0d words over its region", stack.top - stack.spill_mark - region_words);
+      return "";
+    endfunction
+
+    // The state of the wave, from the requests in effect on through the
+    // pending ones, that an L1 transfer fits. A block goes with the latest
+    // state that the wave can have reached, because a request of a wave that
+    // is not busy takes effect at once, and a record write with the earliest,
+    // because it comes before the push that needs it. Returns how many
+    // pending requests the state takes into effect, or -1 with the fault in
+    // why. A request taken in while the state before it was busy leaves its
+    // fault in why.
+    function int state_for(line_t line, bit write, bit top_may_spill, output pfa_stack state);
+      pfa_stack candidate = link[line.wave].copy();
+      pfa_stack reached_state;
+      pfa_stack first_state;
+      bit latest = !line.record;
+      int reachable = 0;
+      int reached = -1;
+      int first = -1;
+      string first_fault = "";
+      string busy = "";
+      int busy_request = -1;
+      why = "";
+      state = link[line.wave];
+
+      for (int k = 0; k <= pending[line.wave].size(); k++) begin
+        string fault;
+        if (k > 0) begin
+          if (busy == "") begin
+            busy = wave_busy(candidate, line.wave);
+            if (busy == "")
+              reachable = k;
+            else
+              busy_request = k - 1;
+          end
+          candidate.apply(pending[line.wave][k - 1].data);
+        end
+        fault = write ? spill_fault(candidate, line, top_may_spill) : fill_fault(candidate, line);
+        if (k == 0)
+          first_fault = fault;
+        if (fault != "")
+          continue;
+        if (first < 0) begin
+          first = k;
+          first_state = candidate.copy();
+        end
+        if (k <= reachable) begin
+          reached = k;
+          reached_state = candidate.copy();
+        end
+        if (!latest || k > reachable)
+          break;
+      end
+
+      if (latest && reached >= 0) begin
+        state = reached_state;
+        return reached;
+      end
+      if (first >= 0) begin
+        state = first_state;
+        if (first > reachable)
+          why = $sformatf("wave %0d request %016x accepted at cycle %0d took effect while the wave had %s",
+                          line.wave, pending[line.wave][busy_request].data, pending[line.wave][busy_request].cycle,
+                          busy);
+        return first;
+      end
+
+      // A block may still go with a state that was left only a few cycles ago
+      foreach (recent[line.wave][i]) begin
+        pfa_stack earlier;
+        if (recent_cycles[line.wave][i] < now - LAG_CYCLES)
+          continue;
+        earlier = recent[line.wave][i].copy();
+        earlier.spill_mark = link[line.wave].spill_mark;
+        earlier.record_mark = link[line.wave].record_mark;
+        earlier.records_in_flight = link[line.wave].records_in_flight;
+        if ((write ? spill_fault(earlier, line, top_may_spill) : fill_fault(earlier, line)) == "")
+          return 0;
+      end
+      why = first_fault;
+      return -1;
+    endfunction
+
+    function void take_into_effect(int wave, int count, pfa_stack state);
+      pfa_stack passed;
+      if (count == 0)
+        return;
+      passed = link[wave];
+      for (int i = 0; i < count; i++) begin
+        recent[wave].push_back(passed);
+        recent_cycles[wave].push_back(now);
+        passed = passed.copy();
+        passed.apply(pending[wave][i].data);
+      end
+      while (recent_cycles[wave][0] < now - LAG_CYCLES) begin
+        void'(recent[wave].pop_front());
+        void'(recent_cycles[wave].pop_front());
+      end
+      link[wave] = state;
+      repeat (count)
+        void'(pending[wave].pop_front());
     endfunction
 
     // L1 write accepted: a spilled block or a frame record. Returns 0 and sets why on a fault.
     function bit l1_write(bit [39:0] address, bit [511:0] data, longint cycle, bit top_may_spill);
       line_t line = decode(address);
+      pfa_stack state;
       string fault;
-      pfa_stack link;
+      longint oldest;
+      longint cut;
+      int taken;
       if (!line.valid) begin
         why = $sformatf("L1 write to 0x%010x, outside every wave's spill area", address);
         return 0;
       end
-      fault = spill_fault(line, top_may_spill);
-      link = stacks[line.wave];
+      taken = state_for(line, 1, top_may_spill, state);
+      fault = why;
+      if (taken > 0)
+        take_into_effect(line.wave, taken, state);
+      state = link[line.wave];
 
       if (line.record) begin
         bit [63:0] expected;
-        if (fault != "") begin
-          why = fault;
+        if (taken < 0) begin
+          state.record_mark = line.frame;
+          count(COUNT_RECORD);
           return 0;
         end
-        expected = frame_record(line.wave, line.frame);
-        link.record_mark = line.frame;
+        expected = frame_record(state, line.frame);
+        state.record_mark = line.frame;
         count(COUNT_RECORD);
         if (data[63:0] != expected || data[511:64] != 0) begin
           why = $sformatf("wave %0d record of frame %0d is %016x, expected %016x", line.wave, line.frame,
                           data[63:0], expected);
           return 0;
         end
-        return 1;
+        why = fault;
+        return fault == "";
       end
 
-      link.spill_mark = line.block + BLOCK_WORDS;
+      state.spill_mark = line.block + BLOCK_WORDS;
       count(COUNT_SPILL);
-      if (fault != "") begin
-        why = fault;
+      if (taken < 0)
+        return 0;
+      if (filling.exists(word_key(line.wave, line.block))) begin
+        why = $sformatf("wave %0d spilled block 0x%04x before its fill data came back", line.wave, line.block);
         return 0;
       end
-      if (!block_matches(line.wave, line.block, data, cycle)) begin
+
+      // Accesses accepted after a request that has not taken effect may
+      // still wait at their ports, so the block may predate them.
+      oldest = pending[line.wave].size() != 0 ? pending[line.wave][0].cycle : cycle;
+      cut = block_matches_at(line.wave, line.block, data, cycle, oldest);
+
+      // A wave whose region is taken back holds the accesses that come after
+      // the decision, so a block of its top frame may predate the last writes.
+      if (cut < 0 && top_may_spill && line.block >= state.top_frame().base) begin
+        string first_why = why;
+        cut = block_matches_before_writes(line.wave, line.block, data, cycle);
+        if (cut < 0)
+          why = first_why;
+      end
+      if (cut < 0) begin
+        spill_cuts[word_key(line.wave, line.block)] = cycle;
+        spill_failed[word_key(line.wave, line.block)] = 1;
         why = {"spill line: ", why};
         return 0;
       end
-      return 1;
+      spill_cuts[word_key(line.wave, line.block)] = cut;
+      spill_failed.delete(word_key(line.wave, line.block));
+      why = fault;
+      return fault == "";
     endfunction
 
     function bit block_matches(int wave, int block, bit [511:0] data, longint cut);
@@ -663,48 +1002,76 @@ package pfa_ref_pkg;
       return -1;
     endfunction
 
+    // Latest cut just before a write of the block at which the block held this data, or -1
+    function longint block_matches_before_writes(int wave, int block, bit [511:0] data, longint cycle);
+      longint cuts[$];
+      for (int j = 0; j < BLOCK_WORDS; j++) begin
+        longint key = word_key(wave, block + j);
+        if (words.exists(key))
+          foreach (words[key][i])
+            if (words[key][i].writer >= 0 && words[key][i].cycle < cycle
+                && words[key][i].cycle >= cycle - HISTORY_CYCLES)
+              cuts.push_back(words[key][i].cycle - 1);
+      end
+      cuts.rsort();
+      foreach (cuts[i])
+        if (block_matches(wave, block, data, cuts[i]))
+          return cuts[i];
+      return -1;
+    endfunction
+
     // L1 read accepted
     function bit l1_read(bit [39:0] address, output line_t line);
+      pfa_stack state;
       string fault;
-      pfa_stack link;
+      int taken;
       line = decode(address);
       if (!line.valid) begin
         why = $sformatf("L1 read of 0x%010x, outside every wave's spill area", address);
         return 0;
       end
-      fault = fill_fault(line);
-      link = stacks[line.wave];
+      taken = state_for(line, 0, 0, state);
+      fault = why;
+      if (taken > 0)
+        take_into_effect(line.wave, taken, state);
+      state = link[line.wave];
       if (line.record) begin
-        link.record_mark = line.frame - 1;
-        link.records_in_flight += 1;
+        state.record_mark = line.frame - 1;
+        state.records_in_flight += 1;
         count(COUNT_RECORD);
       end else begin
-        link.spill_mark = line.block;
+        state.spill_mark = line.block;
         fills_in_flight[line.wave] += 1;
+        filling[word_key(line.wave, line.block)] = 1;
         count(COUNT_FILL);
       end
-      if (fault != "") begin
-        why = fault;
-        return 0;
-      end
-      return 1;
+      why = fault;
+      return fault == "";
     endfunction
 
-    // L1 read data taken by the block. Unless the L1 flagged an error, a
-    // block comes back as the wave held it at the read or at a pop before it.
-    // Accesses accepted after that cut may be held until the fill has
-    // written the arena, so they stay behind the filled value.
+    // L1 read data taken by the block. A block comes back as it was spilled,
+    // unless the L1 flagged an error. Accesses accepted after the spill wait
+    // until the fill has written the arena, so they stay behind the filled
+    // value.
     function bit l1_read_data(line_t line, bit [511:0] data, bit error, longint read_cycle, longint cycle);
+      longint key = word_key(line.wave, line.block);
       longint cut = read_cycle;
       bit intact = 1;
       if (error)
         error_status[FLAG_L1_ERROR] = 1'b1;
       if (line.record) begin
-        stacks[line.wave].records_in_flight -= 1;
+        link[line.wave].records_in_flight -= 1;
         return 1;
       end
       fills_in_flight[line.wave] -= 1;
-      if (!error) begin
+      filling.delete(key);
+      if (spill_cuts.exists(key)) begin
+        cut = spill_cuts[key];
+        if (!error && !spill_failed.exists(key) && !block_matches(line.wave, line.block, data, cut)) begin
+          why = $sformatf("fill of block 0x%04x returned other data than was spilled: %s", line.block, why);
+          intact = 0;
+        end
+      end else if (!error) begin
         cut = block_matches_at(line.wave, line.block, data, read_cycle, read_cycle - HISTORY_CYCLES);
         if (cut < 0) begin
           why = $sformatf("fill of block 0x%04x returned other data than the block held: %s", line.block, why);
@@ -715,24 +1082,6 @@ package pfa_ref_pkg;
       for (int j = 0; j < BLOCK_WORDS; j++)
         fill_word(line.wave, line.block + j, longint'(data[64*j +: 64]), cut);
       return intact;
-    endfunction
-
-    // The top frame is not back on chip while its record or some of its
-    // blocks are in the L1, or fill data is on its way.
-    function bit top_frame_away(int wave);
-      pfa_stack stack = stacks[wave];
-      if (stack.depth() == 0)
-        return fills_in_flight[wave] != 0;
-      return stack.record_mark >= stack.depth() || stack.records_in_flight != 0 || fills_in_flight[wave] != 0
-             || stack.spill_mark > stack.top_frame().base;
-    endfunction
-
-    // Words that a push or growing resize of the wave still has to spill
-    function string room_missing(int wave);
-      pfa_stack stack = stacks[wave];
-      if (stack.top - stack.spill_mark > region_words)
-        return $sformatf("%0d words over its region", stack.top - stack.spill_mark - region_words);
-      return "";
     endfunction
 
     // Registers
@@ -784,14 +1133,23 @@ package pfa_ref_pkg;
       return register_mapped(address) ? RESP_OKAY : RESP_SLVERR;
     endfunction
 
-    // AXI write at its handshake. events is what the counter counts in that cycle.
-    function bit [1:0] register_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
-      bit [31:0] old_value;
-      bit [31:0] value;
+    function bit spill_area_register(bit [11:0] address);
+      return address inside {REG_SPILL_BASE_LO, REG_SPILL_BASE_HI, REG_SPILL_STRIDE};
+    endfunction
+
+    // AXI write at its handshake, with the spill/fill engine known to be busy or not
+    function bit [1:0] register_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit engine_busy = 0);
       if (!register_writable(address))
         return RESP_SLVERR;
-      if (address inside {REG_SPILL_BASE_LO, REG_SPILL_BASE_HI, REG_SPILL_STRIDE} && anything_in_l1())
+      if (spill_area_register(address) && (anything_in_l1() || engine_busy))
         return RESP_SLVERR;
+      register_store(address, data, strobe);
+      return RESP_OKAY;
+    endfunction
+
+    function void register_store(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] old_value;
+      bit [31:0] value;
       old_value = register_value(address);
       for (int b = 0; b < 4; b++)
         value[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old_value[8*b +: 8];
@@ -814,7 +1172,6 @@ package pfa_ref_pkg;
         end
         default: counters[counter_index(address)] = value;
       endcase
-      return RESP_OKAY;
     endfunction
 
   endclass

@@ -237,7 +237,9 @@ module valencia_pfa_tb;
   // AXI monitor
   typedef struct {
     bit [1:0] resp;
+    bit either;
     bit [31:0] data;
+    bit [3:0] strobe;
     bit [11:0] address;
     longint accepted;
   } axi_expect_t;
@@ -312,7 +314,8 @@ module valencia_pfa_tb;
             fail($sformatf("read port %0d tag %02x of wave %0d word 0x%04x returned an error", p, tag,
                            pending.wave, pending.address));
           else if (!model.word_matches(pending.wave, pending.address, data, pending.accepted, cycle, 0))
-            fail($sformatf("read port %0d tag %02x: %s", p, tag, model.why));
+            fail($sformatf("read port %0d tag %02x accepted at cycle %0d: %s", p, tag, pending.accepted,
+                           model.why));
         end
         if (pending.measure) begin
           int latency = int'(cycle - 1 - pending.accepted);
@@ -338,29 +341,17 @@ module valencia_pfa_tb;
       end
   endfunction
 
-  // An access waits at its port while its top frame is coming back from the L1
-  function automatic void check_wave_at_home(string kind, int port, int wave);
-    if (checks_on && model.top_frame_away(wave))
-      fail($sformatf("%s of wave %0d accepted on port %0d while its top frame is not back from the L1", kind, wave,
-                     port));
-  endfunction
+  // The block has no read outstanding once the L1 has answered every read
+  // that it accepted. Just after a core reset the L1 model has already
+  // dropped reads that the block forgets only two edges later. A fault is
+  // reported once for each stretch of cycles.
+  bit l1_ready_idle_high = 0;
 
-  // A request waits while its wave is busy: its top frame coming back from
-  // the L1, or an earlier push or resize of the wave still spilling for room.
-  // A pop only waits for the block on its way to the L1, which the L1 side
-  // checks, because it makes the rest of the room unnecessary.
-  function automatic void check_request_order(int wave, bit pop);
-    string missing;
-    if (!checks_on)
-      return;
-    if (model.top_frame_away(wave))
-      fail($sformatf("request of wave %0d accepted while its top frame is not back from the L1", wave));
-    if (model.regions == WAVES && !pop) begin
-      missing = model.room_missing(wave);
-      if (missing != "")
-        fail($sformatf("request of wave %0d accepted while an earlier push or resize of it still had %s", wave,
-                       missing));
-    end
+  function automatic void check_l1_response_ready();
+    bit high = checks_on && core_reset_history == 4'b1111 && l1_rsp_ready && l1_reads.size() == 0;
+    if (high && !l1_ready_idle_high)
+      fail("l1_rsp_ready is high with no L1 read outstanding");
+    l1_ready_idle_high = high;
   endfunction
 
   // Reads, writes and hit records accepted at this edge act on the frames as
@@ -370,7 +361,6 @@ module valencia_pfa_tb;
       if (pl_rd_req_valid[p] && pl_rd_req_ready[p] && read_queue[p].size() != 0) begin
         read_item_t item = read_queue[p].pop_front();
         pending_read_t pending;
-        check_wave_at_home("read", p, item.wave);
         reads_accepted++;
         last_progress = cycle;
         if (payload_window)
@@ -389,7 +379,6 @@ module valencia_pfa_tb;
       end
       if (pl_wr_valid[p] && pl_wr_ready[p] && write_queue[p].size() != 0) begin
         write_item_t item = write_queue[p].pop_front();
-        check_wave_at_home("write", p, item.wave);
         writes_accepted++;
         last_progress = cycle;
         if (payload_window)
@@ -405,7 +394,6 @@ module valencia_pfa_tb;
     end
     if (hit_valid && hit_ready && hit_queue.size() != 0) begin
       hit_item_t item = hit_queue.pop_front();
-      check_wave_at_home("hit record", 0, item.wave);
       hits_accepted++;
       last_progress = cycle;
       last_hit_accept = cycle;
@@ -422,20 +410,18 @@ module valencia_pfa_tb;
       requests_accepted++;
       last_progress = cycle;
       last_request_accept = cycle;
-      check_request_order(wave, data[1:0] == OP_POP && data[63:8] == 0);
       if (access_waves[wave] && data[1:0] != 2'd3)
         same_cycle_accesses++;
       if (hit_waves[wave] && data[1:0] == OP_PUSH)
         same_cycle_hits++;
       if (data[1:0] == OP_POP && depth >= 2
-          && (model.stacks[wave].record_mark >= depth - 1 || model.stacks[wave].records_in_flight != 0))
+          && (model.link[wave].record_mark >= depth - 1 || model.link[wave].records_in_flight != 0))
         record_pops++;
       begin
         int outcome = model.request(data, cycle);
         if (wave == debug_wave)
-          note($sformatf("wave %0d request %016x outcome %0d: depth %0d top 0x%04x mark 0x%04x records %0d",
-                         wave, data, outcome, model.depth(wave), model.stacks[wave].top, model.stacks[wave].spill_mark,
-                         model.stacks[wave].record_mark));
+          note($sformatf("wave %0d request %016x outcome %0d: depth %0d top 0x%04x, %s", wave, data, outcome,
+                         model.depth(wave), model.stacks[wave].top, model.link_view(wave)));
       end
     end
   endfunction
@@ -452,14 +438,15 @@ module valencia_pfa_tb;
         l1_spills++;
         if (checks_on) begin
           line_t line = model.decode(l1_req_addr);
-          if (line.wave == debug_wave)
-            note($sformatf("wave %0d L1 write %s %0d (mark 0x%04x top 0x%04x)", line.wave,
-                           line.record ? "record" : "block", line.record ? line.frame : line.block,
-                           model.stacks[line.wave].spill_mark, model.stacks[line.wave].top));
           if (line.valid && !line.record)
             spill_accept_cycles.push_back(cycle);
           if (!model.l1_write(l1_req_addr, l1_req_data, cycle, top_may_spill))
             fail(model.why);
+          if (line.valid)
+            model.release_waiting(line.wave);
+          if (line.wave == debug_wave)
+            note($sformatf("wave %0d L1 write %s %0d: %s", line.wave, line.record ? "record" : "block",
+                           line.record ? line.frame : line.block, model.link_view(line.wave)));
         end
       end else begin
         l1_read_t read;
@@ -471,14 +458,15 @@ module valencia_pfa_tb;
         read.error = 0;
         if (checks_on) begin
           line_t line;
-          if (read.line.wave == debug_wave)
-            note($sformatf("wave %0d L1 read %s %0d (mark 0x%04x top 0x%04x)", read.line.wave,
-                           read.line.record ? "record" : "block", read.line.record ? read.line.frame : read.line.block,
-                           model.stacks[read.line.wave].spill_mark, model.stacks[read.line.wave].top));
           if (read.stale)
             fail($sformatf("L1 read of 0x%010x, a line not written since the last core reset", l1_req_addr));
           if (!model.l1_read(l1_req_addr, line))
             fail(model.why);
+          if (line.valid)
+            model.release_waiting(line.wave);
+          if (read.line.wave == debug_wave)
+            note($sformatf("wave %0d L1 read %s %0d: %s", read.line.wave, read.line.record ? "record" : "block",
+                           read.line.record ? read.line.frame : read.line.block, model.link_view(read.line.wave)));
           read.line = line;
         end
         if (chance(l1_error_pct)) begin
@@ -511,7 +499,19 @@ module valencia_pfa_tb;
                        read.line.record ? read.line.frame : read.line.block, read.error, read.data[63:0]));
       if (checks_on && read.line.valid && !model.l1_read_data(read.line, read.data, read.error, read.accepted, cycle))
         fail(model.why);
+      if (checks_on && read.line.valid)
+        model.release_waiting(read.line.wave);
     end
+  endfunction
+
+  // The engine is busy while it offers a line or waits for read data
+  function automatic bit spill_engine_surely_busy();
+    return model.anything_in_l1_surely() || l1_req_valid || l1_reads.size() != 0;
+  endfunction
+
+  // It may still be busy with a request that has not shown on the link
+  function automatic bit spill_engine_maybe_busy();
+    return model.anything_in_l1() || model.has_pending() || l1_idle_cycles < 64;
   endfunction
 
   // AXI handshakes, seen on axi_clk edges only
@@ -522,8 +522,14 @@ module valencia_pfa_tb;
       axi_expect_t expect_item;
       expect_item.address = s_axi_awaddr;
       expect_item.data = s_axi_wdata;
+      expect_item.strobe = s_axi_wstrb;
       expect_item.accepted = cycle;
-      expect_item.resp = model.register_write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
+      expect_item.either = 0;
+      if (model.spill_area_register(s_axi_awaddr) && model.register_writable(s_axi_awaddr)
+          && !spill_engine_surely_busy() && spill_engine_maybe_busy())
+        expect_item.either = 1;
+      else
+        expect_item.resp = model.register_write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb, spill_engine_surely_busy());
       axi_write_accepted = cycle;
       axi_write_took = 1;
       axi_write_expect.push_back(expect_item);
@@ -548,7 +554,12 @@ module valencia_pfa_tb;
         fail("AXI write response with no write accepted");
       else begin
         axi_expect_t expect_item = axi_write_expect.pop_front();
-        if (s_axi_bresp != expect_item.resp)
+        if (expect_item.either) begin
+          if (s_axi_bresp == RESP_OKAY)
+            model.register_store(expect_item.address, expect_item.data, expect_item.strobe);
+          else if (s_axi_bresp != RESP_SLVERR)
+            fail($sformatf("AXI write of 0x%03x answered %0d", expect_item.address, s_axi_bresp));
+        end else if (s_axi_bresp != expect_item.resp)
           fail($sformatf("AXI write of 0x%03x answered %0d, expected %0d", expect_item.address, s_axi_bresp,
                          expect_item.resp));
       end
@@ -674,11 +685,12 @@ module valencia_pfa_tb;
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     if (cycle >= trace_from && cycle < trace_from + trace_cycles)
-      $display("[cycle %0d] en %0b arst %0b crst %0b | aw %0b/%0b w %0b/%0b b %0b/%0b %0d ar %0b/%0b %03x r %0b/%0b %08x %0d | req %0b/%0b rd %02x/%02x wr %02x/%02x",
+      $display("[cycle %0d] en %0b arst %0b crst %0b | aw %0b/%0b w %0b/%0b b %0b/%0b %0d ar %0b/%0b %03x r %0b/%0b %08x %0d | req %0b/%0b rd %02x/%02x wr %02x/%02x | l1 %0b/%0b %0b %010x rsp %0b/%0b out %0d",
                cycle, axi_clk_en, axi_rst_n, core_rst_n, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
                s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_rvalid,
                s_axi_rready, s_axi_rdata, s_axi_rresp, req_valid, req_ready, pl_rd_req_valid, pl_rd_req_ready,
-               pl_wr_valid, pl_wr_ready);
+               pl_wr_valid, pl_wr_ready, l1_req_valid, l1_req_ready, l1_req_write, l1_req_addr, l1_rsp_valid,
+               l1_rsp_ready, l1_reads.size());
     core_reset_history = {core_reset_history[2:0], core_rst_n};
     axi_edge_before = axi_edge_now;
     axi_edge_now = axi_clk_en;
@@ -704,6 +716,7 @@ module valencia_pfa_tb;
       model.now = cycle;
       check_reset_outputs();
       check_axi_outputs();
+      check_l1_response_ready();
       take_read_responses();
       take_accesses();
       take_l1();
@@ -897,6 +910,7 @@ module valencia_pfa_tb;
       wait_cycles(16);
       waited += 16;
     end
+    model.settle();
   endtask
 
   function automatic void flush_drivers();

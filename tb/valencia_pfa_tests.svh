@@ -311,7 +311,8 @@
     note($sformatf("spill: %0d lines written to the L1, %0d read, %0d read errors sent, %0d pops needing a record",
                    l1_spills, l1_fills, l1_errors_sent, record_pops));
 
-    // Spill rate: a 128-word push over a full 128-word frame spills 16 blocks
+    // Spill rate: a 128-word push over a full 128-word frame spills the
+    // blocks that do not fit the region, 16 of them at 32 banks
     configure_l1(100, 4, 4, 0);
     push_frame(9, 128, 0);
     write_top_frame(9);
@@ -320,14 +321,18 @@
     push_frame(9, 128, 0);
     write_top_frame(9);
     wait_quiet();
-    if (spill_accept_cycles.size() < 16) begin
-      fail($sformatf("a 128-word push over a full region spilled %0d blocks, expected 16", spill_accept_cycles.size()));
-    end else begin
-      first = spill_accept_cycles[0];
-      last = spill_accept_cycles[15];
-      rate = 16.0 / real'(last - first + 1);
-      note($sformatf("16 blocks spilled in %0d cycles", last - first + 1));
-      $display("FIGURE spill_blocks_per_cycle %.2f", rate);
+    begin
+      int needed = (2 * MAX_FRAME_WORDS - model.region_words + BLOCK_WORDS - 1) / BLOCK_WORDS;
+      if (spill_accept_cycles.size() < needed) begin
+        fail($sformatf("a 128-word push over a full region spilled %0d blocks, expected %0d",
+                       spill_accept_cycles.size(), needed));
+      end else if (needed > 1) begin
+        first = spill_accept_cycles[0];
+        last = spill_accept_cycles[needed - 1];
+        rate = real'(needed) / real'(last - first + 1);
+        note($sformatf("%0d blocks spilled in %0d cycles", needed, last - first + 1));
+        $display("FIGURE spill_blocks_per_cycle %.2f", rate);
+      end
     end
     pop_all(9);
 
@@ -597,6 +602,30 @@
     push_frame(63, 128, 0);
     write_top_frame(63);
     push_frame(63, 128, 0);
+    write_top_frame(63);
+    wait_quiet();
+    pop_all(63);
+    wait_quiet();
+
+    // Refused while the engine offers a line that the L1 has not taken yet
+    push_frame(63, 128, 0);
+    write_top_frame(63);
+    wait_quiet();
+    configure_l1(0, 3, 20, 0);
+    begin
+      longint number = issue_request(push_request(63, 128, 0));
+      int waited = 0;
+      while (!l1_req_valid && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!l1_req_valid)
+        fail("a push over a full region offered no spill");
+      register_write_expect(REG_SPILL_BASE_LO, 32'h0002_0000, 4'hF, "spill base while a spill is offered");
+      register_write_expect(REG_SPILL_STRIDE, 32'h0010_0000, 4'hF, "stride while a spill is offered");
+      configure_l1(70, 3, 20, 0);
+      wait_accepted(number);
+    end
     write_top_frame(63);
     wait_quiet();
     pop_all(63);
@@ -1079,7 +1108,16 @@
       wait_cycles(SETTLE_CYCLES);
       check_top_frame(wave);
       wait_drained();
+
+      // Accesses and hit records right behind the pop wait inside the block
+      // until the caller is filled back, and then see its data
       pop_frame(wave);
+      check_top_frame(wave);
+      for (int lane = 0; lane < 4; lane++)
+        queue_hit(wave, 8 * i + lane, random128());
+      queue_frame_writes(wave, 8 * i, 16);
+      queue_frame_reads(wave, 8 * i, 16);
+      wait_drained();
       wait_cycles(SETTLE_CYCLES);
       check_top_frame(wave);
       wait_drained();

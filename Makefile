@@ -6,6 +6,7 @@ SHELL := bash
 
 BANKS ?= 32
 THREADS ?= 8
+PYTHON_EXE ?= python3
 BUILD := $(CURDIR)/build
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -57,8 +58,13 @@ synth: $(NETLIST)
 
 FLOW_WORK := $(BUILD)/flow/orfs
 RESULTS := $(FLOW_WORK)/results/asap7/valencia_pfa/base
+REPORTS := $(FLOW_WORK)/reports/asap7/valencia_pfa/base
 OUTLINE_FILE := $(BUILD)/flow/outline.mk
 PLACED_DEF := $(BUILD)/flow/placed.def
+FINAL_DIR := $(BUILD)/flow/final
+
+# The last stage that the flow has saved
+LAST_ODB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 
 # This list replaces the platform's, so it repeats it. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*
@@ -69,7 +75,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: outline floorplan place place-repair placed-def picture report-placed
+.PHONY: outline floorplan place cts grt route final last-netlist congestion-picture place-repair placed-def picture \
+  final-picture report-placed
 outline: $(OUTLINE_FILE)
 
 $(OUTLINE_FILE): $(NETLIST) flow/outline.tcl $(KIT_STAMP)
@@ -77,22 +84,47 @@ $(OUTLINE_FILE): $(NETLIST) flow/outline.tcl $(KIT_STAMP)
 	  > $(@D)/outline.log 2>&1 || (tail -20 $(@D)/outline.log; exit 1)
 	head -2 $@
 
-# The flow takes the netlist and constraints as its synthesis results; a new copy restarts it
+# The flow takes the netlist and constraints as its synthesis results; a changed copy restarts it
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(RESULTS)/1_synth.odb; fi
 
 $(RESULTS)/1_2_yosys.sdc: constraints/func.sdc
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(RESULTS)/1_synth.odb; fi
 
 floorplan: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
 
 place: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) place
+
+cts grt route: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) $@
+
+# Fill, final report and the merged GDS of the flow, then the views that sign-off reads
+final: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) finish
+	mkdir -p $(FINAL_DIR)
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$(FINAL_DIR)/valencia_pfa.def $(PNR_EXE) -exit -no_init flow/write_def.tcl \
+	  > $(FINAL_DIR)/def.log 2>&1 || (tail $(FINAL_DIR)/def.log; exit 1)
+	$(PYTHON_EXE) flow/finish_gds.py $(RESULTS)/6_final.gds $(FINAL_DIR)/valencia_pfa.gds $(KIT_SOURCE)/KLayout/asap7.lyp
+	ODB_FILE=$(RESULTS)/6_final.odb SOURCES_FILE=$(FINAL_DIR)/power_sources.toml $(PNR_EXE) -exit -no_init \
+	  flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1 || (tail $(FINAL_DIR)/power_sources.log; exit 1)
+	grep "power_sources:" $(FINAL_DIR)/power_sources.log
+
+# Netlist of the last stage reached, and the copy for the equivalence check
+last-netlist:
+	test -n "$(LAST_ODB)" || (echo "last-netlist: nothing is placed yet"; exit 1)
+	mkdir -p $(FINAL_DIR) $(EQUIV_DIR)/in
+	ODB_FILE=$(LAST_ODB) NETLIST_FILE=$(FINAL_DIR)/valencia_pfa.v EQUIV_NETLIST_FILE=$(EQUIV_DIR)/in/layout.v \
+	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $(FINAL_DIR)/netlist.log 2>&1 || (tail $(FINAL_DIR)/netlist.log; exit 1)
+	echo "last-netlist: from $(notdir $(LAST_ODB))"
+
+# Global routing congestion, one pixel a gcell: overflow on horizontal layers red, vertical blue
+congestion-picture: $(PLACED_DEF)
+	$(PYTHON_EXE) flow/congestion_picture.py $(REPORTS)/congestion.rpt $(BUILD)/flow/congestion.png \
+	  --def $(PLACED_DEF) --lef-dir $(KIT_DIR)/lef
 
 placed-def: $(PLACED_DEF)
 
@@ -112,15 +144,29 @@ report-placed: place
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD)/flow/placed.png \
-	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1 || (tail $(BUILD)/flow/picture.log; exit 1)
+	  IMAGE_WIDTH=2600 openroad -exit -no_init flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1 \
+	  || (tail $(BUILD)/flow/picture.log; exit 1)
 	echo $(BUILD)/flow/placed.png
+
+# The routed block with its M6 and M7 wires, small enough for the README
+final-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(FINAL_DIR)/valencia_pfa.def SHOW_LAYERS="M6 M7" \
+	  IMAGE_FILE=$(BUILD)/flow/final.png IMAGE_WIDTH=800 openroad -exit -no_init flow/picture.tcl \
+	  > $(BUILD)/flow/final_picture.log 2>&1 || (tail $(BUILD)/flow/final_picture.log; exit 1)
+	echo $(BUILD)/flow/final.png
 
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
-.PHONY: checks check-floorplan check-floorplan-selftest
-checks: check-kit check-kit-selftest check-floorplan check-floorplan-selftest
+CHECK_DIR := $(BUILD)/flow/checks
+PENDING := signoff/pending
+CLOCK_ODB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+
+.PHONY: checks check-floorplan check-floorplan-selftest check-slvt check-slvt-selftest check-clock-tree \
+  check-clock-tree-selftest check-gds-layers check-gds-layers-selftest check-flow check-flow-selftest
+checks: check-kit check-kit-selftest check-floorplan check-floorplan-selftest check-slvt check-slvt-selftest \
+  check-clock-tree check-clock-tree-selftest check-flow check-flow-selftest
 
 check-floorplan: $(PLACED_DEF)
 	@PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl \
@@ -140,6 +186,167 @@ check-floorplan-selftest: $(PLACED_DEF)
 	done
 	echo "check-floorplan-selftest: the bad layout fails on each fault"
 
+# SLVT share of the last netlist
+check-slvt: last-netlist
+	python3 scripts/check_slvt.py $(FINAL_DIR)/valencia_pfa.v
+
+# The same netlist with every LVT cell made SLVT must fail
+check-slvt-selftest: last-netlist
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/slvt_all_low.sed $(FINAL_DIR)/valencia_pfa.v > $(CHECK_DIR)/slvt_bad.v
+	if python3 scripts/check_slvt.py $(CHECK_DIR)/slvt_bad.v > $(CHECK_DIR)/slvt_bad.log; then
+	  echo "check-slvt-selftest: the bad netlist passed"; exit 1
+	fi
+	grep "FAIL SLVT takes" $(CHECK_DIR)/slvt_bad.log
+	echo "check-slvt-selftest: the bad netlist fails as it should"
+
+# Clock slew, skew and insertion delay of the last layout with a tree, in each mode at each corner
+check-clock-tree:
+	test -n "$(CLOCK_ODB)" || (echo "check-clock-tree: no clock tree is built yet"; exit 1)
+	mkdir -p $(CHECK_DIR)
+	status=0
+	for mode in func shift; do
+	  for corner in slow typical fast; do
+	    PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(CLOCK_ODB) SDC_FILE=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECK_DIR) \
+	      $(PNR_EXE) -exit -no_init scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1
+	    grep "check_clock_tree:" $(CHECK_DIR)/clock_tree_$${mode}_$${corner}.log
+	  done
+	done
+	exit $$status
+
+# A tree with a weak leaf buffer and a register taken off the tree must fail on both. The faults go into the
+# tree before routing, whose wires would no longer fit the changed cells.
+check-clock-tree-selftest:
+	test -f $(RESULTS)/4_cts.odb || (echo "check-clock-tree-selftest: no clock tree is built yet"; exit 1)
+	mkdir -p $(CHECK_DIR)
+	ODB_FILE=$(RESULTS)/4_cts.odb BAD_ODB_FILE=$(CHECK_DIR)/clock_tree_bad.odb $(PNR_EXE) -exit -no_init \
+	  tests/cases/clock_tree_faults.tcl > $(CHECK_DIR)/clock_tree_faults.log 2>&1
+	if PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(CHECK_DIR)/clock_tree_bad.odb SDC_FILE=constraints/func.sdc MODE=func REPORT_DIR=$(CHECK_DIR) \
+	    CORNER=slow $(PNR_EXE) -exit -no_init scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_bad.log 2>&1; then
+	  echo "check-clock-tree-selftest: the bad tree passed"; exit 1
+	fi
+	for fault in "over the 60 ps slew limit" "register clock pins hang on the tree"; do
+	  grep "FAIL.*$$fault" $(CHECK_DIR)/clock_tree_bad.log
+	done
+	echo "check-clock-tree-selftest: the bad tree fails on each fault"
+
+# Layers of the final GDS, against the installed kit's layer names
+check-gds-layers:
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL_DIR)/valencia_pfa.gds $(KIT_SOURCE)/KLayout/asap7.lyp
+
+# A copy with a wire on M8, a via on V7 and a pin label on M9 must fail on each
+check-gds-layers-selftest:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) tests/cases/gds_above_m7.py $(FINAL_DIR)/valencia_pfa.gds $(CHECK_DIR)/gds_bad.gds
+	if $(PYTHON_EXE) scripts/check_gds_layers.py $(CHECK_DIR)/gds_bad.gds $(KIT_SOURCE)/KLayout/asap7.lyp \
+	    > $(CHECK_DIR)/gds_bad.log; then
+	  echo "check-gds-layers-selftest: the bad GDS passed"; exit 1
+	fi
+	for layer in M8 V7 M9; do
+	  grep "FAIL .* shapes on $$layer " $(CHECK_DIR)/gds_bad.log
+	done
+	echo "check-gds-layers-selftest: the bad GDS fails on each layer"
+
+# Constraints, macros, supplies, routing and slack of the last stage, in each mode at the slow and fast corners
+check-flow:
+	test -n "$(LAST_ODB)" || (echo "check-flow: nothing is placed yet"; exit 1)
+	mkdir -p $(CHECK_DIR)
+	status=0
+	for mode in func shift; do
+	  for corner in slow fast; do
+	    PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(LAST_ODB) SDC_FILE=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	      PENDING_FILE=$(PENDING) REPORT_DIR=$(CHECK_DIR) DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	      $(PNR_EXE) -exit -no_init scripts/check_flow.tcl > $(CHECK_DIR)/flow_$${mode}_$${corner}.log 2>&1 || status=1
+	    grep "check_flow:" $(CHECK_DIR)/flow_$${mode}_$${corner}.log
+	  done
+	done
+	exit $$status
+
+# A copy of the last stage with a macro on another, a supply pin off its net and, once routed, a net without
+# wires, read with constraints that name missing ports, must fail on each
+check-flow-selftest:
+	test -n "$(LAST_ODB)" || (echo "check-flow-selftest: nothing is placed yet"; exit 1)
+	mkdir -p $(CHECK_DIR)
+	ODB_FILE=$(LAST_ODB) BAD_ODB_FILE=$(CHECK_DIR)/flow_bad.odb $(PNR_EXE) -exit -no_init \
+	  tests/cases/flow_faults.tcl > $(CHECK_DIR)/flow_faults.log 2>&1
+	sed -f tests/cases/flow_unmatched_ports.sed constraints/func.sdc > $(CHECK_DIR)/flow_bad.sdc
+	if PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(CHECK_DIR)/flow_bad.odb SDC_FILE=$(CHECK_DIR)/flow_bad.sdc MODE=func \
+	    CORNER=slow PENDING_FILE=/dev/null REPORT_DIR=$(CHECK_DIR) DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	    $(PNR_EXE) -exit -no_init scripts/check_flow.tcl > $(CHECK_DIR)/flow_bad.log 2>&1; then
+	  echo "check-flow-selftest: the bad stage passed"; exit 1
+	fi
+	faults=("matches nothing" "check_setup is not clean" "overlaps" "is not on a POWER net")
+	if grep -q "routed net" $(CHECK_DIR)/flow_faults.log; then faults+=("is not routed"); fi
+	for fault in "$${faults[@]}"; do
+	  grep -m 2 "FAIL.*$$fault" $(CHECK_DIR)/flow_bad.log
+	done
+	echo "check-flow-selftest: the bad stage fails on each fault"
+
+# ------------------------------------------------------------------------------
+# CI: the flow at full size, as far as it goes, with its checks and the equivalence check
+# ------------------------------------------------------------------------------
+
+# The last stage that CI runs
+CI_LAST_STAGE ?= route
+
+.PHONY: ci-flow
+ci-flow:
+	start=$$(date +%s)
+	status=0
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(CI_LAST_STAGE)
+	$(MAKE) --no-print-directory check-flow || status=1
+	for check in check-floorplan check-slvt $(if $(filter place,$(CI_LAST_STAGE)),,check-clock-tree); do
+	  key=$${check//-/_}
+	  if ! $(MAKE) --no-print-directory $$check; then
+	    if grep -qE "^$$key(\s|$$)" $(PENDING) 2>/dev/null; then
+	      echo "ci-flow: $$check fails, and $(PENDING) lists $$key"
+	    else
+	      echo "ci-flow: $$check fails"; status=1
+	    fi
+	  fi
+	done
+	$(MAKE) --no-print-directory equiv-synth equiv || status=1
+	echo "ci-flow: synthesis to $(CI_LAST_STAGE) and checks in $$(( ($$(date +%s) - start) / 60 )) minutes"
+	exit $$status
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) $(OUTLINE_FILE) $(PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Bench, models and continuous integration
+# ------------------------------------------------------------------------------
+
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/valencia_pfa.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-early
+
+# The function checks that CI runs; mutants join once the bench passes
+ci-function: $(KIT_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
+
+# Each step runs even when an earlier one fails, so one run shows every miss
+CI_STEPS := tools-present ci-function check-kit check-kit-selftest ci-flow ci-early
+
+ci:
+	passed=0
+	failed=0
+	for step in $(CI_STEPS); do
+	  echo "ci: $$step"
+	  if $(MAKE) --no-print-directory $$step; then
+	    passed=$$((passed + 1))
+	  else
+	    failed=$$((failed + 1))
+	    echo "ci: $$step FAILED"
+	  fi
+	done
+	echo "$$passed passed, $$failed failed"
+	test $$failed -eq 0

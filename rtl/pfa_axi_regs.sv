@@ -9,7 +9,8 @@ module pfa_axi_regs #(
   input  logic         reset,
   input  logic         axi_clk,
   input  logic         axi_reset,
-  input  logic         ready_reset,
+  input  logic         core_reset_n,
+  input  logic         core_reset_early,
 
   // AXI4-Lite slave
   input  logic         awvalid,
@@ -149,11 +150,15 @@ module pfa_axi_regs #(
   logic [3:0]  write_strobe;
   logic        spill_register;
 
-  // The core's reset holds the slave's readies low through its own copy of the reset,
-  // since a ready registered on axi_clk would follow it up to one core cycle late
-  assign awready = write_ready && !ready_reset;
-  assign wready = write_ready && !ready_reset;
-  assign arready = read_ready && !ready_reset;
+  // The readies are axi_clk registers, since the outputs are timed on axi_clk. They see
+  // the core reset pin itself, so that no handshake lands on the edge from which the
+  // core is in reset, and its two stages, so that they stay low until the core leaves it.
+  logic core_held;
+
+  assign core_held = !core_reset_n || core_reset_early || reset;
+  assign awready = write_ready;
+  assign wready = write_ready;
+  assign arready = read_ready;
   assign write_accept = awvalid && wvalid && awready;
   assign read_accept = arvalid && arready;
   assign spill_register = (awaddr == ADDRESS_BASE_LOW) || (awaddr == ADDRESS_BASE_HIGH) || (awaddr == ADDRESS_STRIDE);
@@ -165,8 +170,8 @@ module pfa_axi_regs #(
       bvalid <= 1'b0;
       rvalid <= 1'b0;
     end else begin
-      write_ready <= awvalid && wvalid && !bvalid && !write_ready && !reset;
-      read_ready <= !rvalid && !read_accept && !reset;
+      write_ready <= awvalid && wvalid && !bvalid && !write_ready && !core_held;
+      read_ready <= !rvalid && !read_accept && !core_held;
       if (write_accept) begin
         bvalid <= 1'b1;
       end else if (bready) begin

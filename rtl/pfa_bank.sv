@@ -74,9 +74,11 @@ module pfa_bank #(
   assign port_grant = !port_won ? '0 : ((upper != '0) ? upper_first : lowest_first);
 
   always_comb begin
-    above_grant[0] = 1'b0;
-    for (int k = 1; k < REQUESTERS; k++) begin
-      above_grant[k] = above_grant[k-1] || port_grant[k-1];
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < REQUESTERS; k++) begin
+      above_grant[k] = seen;
+      seen = seen || port_grant[k];
     end
   end
 

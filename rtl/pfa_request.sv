@@ -533,7 +533,7 @@ module pfa_request #(
   logic signed [16:0] resized;
   logic [4:0]         resize_blocks;
   logic [14:0]        resize_top;
-  logic [14:0]        new_top;
+  logic               acts;
   logic [14:0]        resident;
   logic               need_room;
   logic [14:0]        room_blocks;
@@ -544,13 +544,19 @@ module pfa_request #(
   logic               wait_engine;
   logic [7:0]         top_pos;
 
+  // Resident blocks after the request, from differences that do not wait for the sum
+  logic [14:0] top_above_mark;
+  logic [14:0] base_above_mark;
+
   assign push_blocks = pfa_pkg::size_blocks(amount[7:0]);
   assign push_top = {1'b0, entry_top} + {10'd0, push_blocks};
   assign resized = $signed({9'd0, entry_size}) + $signed({amount[15], amount});
   assign resize_blocks = pfa_pkg::size_blocks(resized[7:0]);
   assign resize_top = {2'b00, entry_base} + {10'd0, resize_blocks};
-  assign new_top = (operation == OP_PUSH) ? push_top : resize_top;
-  assign resident = new_top - {1'b0, entry_mark};
+  assign top_above_mark = {1'b0, entry_top} - {1'b0, entry_mark};
+  assign base_above_mark = {2'b00, entry_base} - {1'b0, entry_mark};
+  assign resident = ((operation == OP_PUSH) ? top_above_mark : base_above_mark)
+                  + {10'd0, (operation == OP_PUSH) ? push_blocks : resize_blocks};
   assign need_room = (operation != OP_POP) && (resident > 15'(CAPACITY));
   assign room_blocks = resident - 15'(CAPACITY);
   assign need_record_spill = (operation == OP_PUSH) && (entry_depth != 8'd0)
@@ -616,6 +622,7 @@ module pfa_request #(
   logic [7:0]  popped_depth;
 
   assign applying = apply_done && (error == '0);
+  assign acts = error == '0;
   assign popping = applying && (operation == OP_POP);
   assign popped_depth = entry_depth - 8'd1;
 
@@ -632,7 +639,7 @@ module pfa_request #(
     apply_sequence = entry_sequence;
     apply_restore = entry_restore;
     apply_from_l1 = entry_from_l1;
-    if (applying) begin
+    if (acts) begin
       apply_sequence = entry_sequence + 3'd1;
       case (operation)
         OP_PUSH: begin

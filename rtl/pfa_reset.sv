@@ -4,7 +4,8 @@ module pfa_reset #(
 ) (
   input  logic              clk,
   input  logic              reset_n,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic              early
 );
 
   logic first_stage;
@@ -16,5 +17,7 @@ module pfa_reset #(
   always_ff @(posedge clk) begin
     reset <= {COPIES{first_stage}};
   end
+
+  assign early = first_stage;
 
 endmodule

@@ -214,15 +214,28 @@ module pfa_spill_fill #(
   logic [1:0][511:0] pair_read_data;
 
   // Pair use: a fill read committed a cycle earlier, the spill write and the fill write
-  // that it was committed around, then a spill read
+  // that it was committed around, then a spill read. The pins' ready already reserves
+  // the fill write's pair, so addresses and data never wait for l1_rsp_valid.
+  logic [1:0] fill_write_slot;
+
+  assign fill_write_slot = (response_ready && (read_count != '0)) ? (2'b01 << fill_queue_write[0]) : 2'b00;
+
   always_comb begin
     logic [1:0] taken;
-    taken = '0;
+    taken = fill_write_slot;
     spill_stage_read = 1'b0;
     pair_enable = '0;
     pair_write = '0;
     pair_address = '0;
     pair_write_data = '0;
+    for (int q = 0; q < 2; q++) begin
+      pair_write_data[q] = l1_rsp_data;
+      pair_address[q] = {1'b1, fill_queue_write[5:1]};
+    end
+    if (fill_stage_write) begin
+      pair_enable[fill_queue_write[0]] = 1'b1;
+      pair_write[fill_queue_write[0]] = 1'b1;
+    end
     if (fill_read_valid) begin
       taken[fill_read_pair] = 1'b1;
       pair_enable[fill_read_pair] = 1'b1;
@@ -234,13 +247,6 @@ module pfa_spill_fill #(
       pair_write[spill_queue_write[0]] = 1'b1;
       pair_address[spill_queue_write[0]] = {1'b0, spill_queue_write[5:1]};
       pair_write_data[spill_queue_write[0]] = spill_data;
-    end
-    if (fill_stage_write) begin
-      taken[fill_queue_write[0]] = 1'b1;
-      pair_enable[fill_queue_write[0]] = 1'b1;
-      pair_write[fill_queue_write[0]] = 1'b1;
-      pair_address[fill_queue_write[0]] = {1'b1, fill_queue_write[5:1]};
-      pair_write_data[fill_queue_write[0]] = l1_rsp_data;
     end
     if (spill_stage_read_want && !taken[spill_queue_read[0]]) begin
       spill_stage_read = 1'b1;
@@ -304,6 +310,8 @@ module pfa_spill_fill #(
   logic [3:0]             read_write_pointer;
   logic [3:0]             read_read_pointer;
   logic                   read_issue;
+  logic [4:0]             link_reads;
+  logic                   link_read_accept;
   logic                   read_issue_record;
   logic                   response;
   logic                   response_record;
@@ -328,10 +336,21 @@ module pfa_spill_fill #(
     if (reset) begin
       response_ready <= 1'b0;
     end else begin
-      response_ready <= ((read_count + {4'd0, read_issue} - {4'd0, response}) != 5'd0)
+      response_ready <= ((link_reads + {4'd0, link_read_accept} - {4'd0, response}) != 5'd0)
                      && ((fill_queue_count + {6'd0, fill_stage_write}) < 7'd63)
                      && !(spill_return[2] && (next_fill_pair == next_spill_pair))
                      && !(fill_commit && (next_fill_pair == fill_queue_read[0]));
+    end
+  end
+
+  // Reads that the L1 has accepted and not yet answered
+  assign link_read_accept = l1_req_valid && l1_req_ready && !l1_req_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_reads <= '0;
+    end else begin
+      link_reads <= link_reads + {4'd0, link_read_accept} - {4'd0, response};
     end
   end
 

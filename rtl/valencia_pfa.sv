@@ -77,7 +77,9 @@ module valencia_pfa #(
   localparam int PORTS = pfa_pkg::PORTS;
 
   // Resets and the AXI clock
-  logic [8:0] core_reset;
+  logic [7:0] core_reset;
+  logic       core_reset_early;
+  logic       axi_reset_early;
   logic       axi_reset;
   logic       axi_clk;
 
@@ -89,11 +91,12 @@ module valencia_pfa #(
   );
 
   pfa_reset #(
-    .COPIES (9)
+    .COPIES (8)
   ) u_core_reset (
     .clk     (core_clk),
     .reset_n (core_rst_n),
-    .reset   (core_reset)
+    .reset   (core_reset),
+    .early   (core_reset_early)
   );
 
   pfa_reset #(
@@ -101,7 +104,8 @@ module valencia_pfa #(
   ) u_axi_reset (
     .clk     (axi_clk),
     .reset_n (axi_rst_n),
-    .reset   (axi_reset)
+    .reset   (axi_reset),
+    .early   (axi_reset_early)
   );
 
   // Scan chains are stitched after placement
@@ -806,7 +810,8 @@ module valencia_pfa #(
     .reset              (core_reset[7]),
     .axi_clk            (axi_clk),
     .axi_reset          (axi_reset),
-    .ready_reset        (core_reset[8]),
+    .core_reset_n       (core_rst_n),
+    .core_reset_early   (core_reset_early),
     .awvalid            (s_axi_awvalid),
     .awready            (s_axi_awready),
     .awaddr             (s_axi_awaddr),

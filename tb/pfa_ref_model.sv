@@ -419,7 +419,11 @@ package pfa_ref_pkg;
       return error_info_recent.size() == 0 && value == 0;
     endfunction
 
+    // Below 32 banks a region can be taken back before any of its blocks
+    // shows on the link, so any wave may be holding its items.
     function bit any_wave_waits();
+      if (regions < WAVES)
+        return 1;
       for (int w = 0; w < WAVES; w++)
         if (wave_waits(w))
           return 1;
@@ -957,12 +961,15 @@ package pfa_ref_pkg;
       cut = block_matches_at(line.wave, line.block, data, cycle, oldest);
 
       // A wave whose region is taken back holds the accesses that come after
-      // the decision, so a block of its top frame may predate the last writes.
-      if (cut < 0 && top_may_spill && line.block >= state.top_frame().base) begin
+      // the decision, so the block may predate its last writes. Those writes
+      // then wait until the wave has its region again.
+      if (cut < 0 && top_may_spill) begin
         string first_why = why;
         cut = block_matches_before_writes(line.wave, line.block, data, cycle);
         if (cut < 0)
           why = first_why;
+        else
+          hold_writes_after(line.wave, line.block, cut);
       end
       if (cut < 0) begin
         spill_cuts[word_key(line.wave, line.block)] = cycle;
@@ -1000,6 +1007,19 @@ package pfa_ref_pkg;
       end
       why = first_why;
       return -1;
+    endfunction
+
+    function void hold_writes_after(int wave, int block, longint cut);
+      for (int j = 0; j < BLOCK_WORDS; j++) begin
+        longint key = word_key(wave, block + j);
+        if (words.exists(key))
+          foreach (words[key][i])
+            if (words[key][i].writer >= 0 && words[key][i].cycle > cut) begin
+              words[key][i].ready = NEVER;
+              words[key][i].blocker = wave;
+              waiting_keys[wave].push_back(key);
+            end
+      end
     endfunction
 
     // Latest cut just before a write of the block at which the block held this data, or -1

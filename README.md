@@ -9,32 +9,32 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-**It is not signed off.** The RTL still fails its testbench and misses
-setup timing by about 260 ps; see *Open* below.
+**It is not signed off.** Two of the eleven bench runs still fail and setup
+is missed by about 230 ps; see *Open* below.
 
 ![Routed layout, placement density](runs/layout.png)
 
 ## Targets and measured results
 
-Figures come from the flow run of commit `COMMIT` (run record
-`runs/04_first_route.rst`) and the bench run of the same commit, unless a
-row says otherwise.
+Layout figures come from `make ci` on a clean clone of commit `a65d749`
+(flow through detailed routing, 24 Dec). Bench figures come from sign-off's
+bench check on commit `34bebfa`, whose RTL adds the `l1_rsp_ready` fix.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, slow corner, func | slack >= 0 | RESULT_SETUP | open |
-| Hold, both corners | slack >= 0 | RESULT_HOLD | open |
-| Router DRC on M1 to M7 | 0 | RESULT_DRC | met |
-| SLVT share of cells | <= 25% | RESULT_SLVT | met |
-| Clock slew at the slow corner | <= 60 ps | RESULT_SLEW | open |
-| Layers in the GDS | none above M7 | RESULT_GDS | met |
+| Setup, slow corner, func | slack >= 0 | -229.5 ps (func, slow); -101.6 ps (func, fast) | open |
+| Hold, both corners | slack >= 0 | -0.7 ps (fast, scan SI) | open |
+| Router DRC on M1 to M7 | 0 | 0 | met |
+| SLVT share of cells | <= 25% | 10.2% of 174,420 cells | met |
+| Clock slew at the slow corner | <= 60 ps | 67.7 ps, 8 pins over | open |
+| Layers in the GDS | none above M7 | check passes (earlier run, not in CI) | met |
 | Technology files | only removals | check passes | met |
-| Synthesized cells | about 85,000 | RESULT_CELLS | open (see runs/01) |
-| Utilization at the floorplan | 56% | RESULT_UTIL | met |
-| Outline | H = 1.3 W | RESULT_OUTLINE | met |
-| `bench_wave_payload_cycles` | <= 8 | 8 (bench run fails) | open |
-| `bench_read_latency_cycles` | <= 6 | 5 (bench run fails) | open |
-| Bench runs | all pass | 0 of 11 pass | open |
+| Synthesized cells | about 85,000 | 130,322 (22,693 registers) | open (see runs/01) |
+| Utilization at the floorplan | 56% | 56.0% (61.0% placed) | met |
+| Outline | H = 1.3 W | core 257.9 x 335.3 um | met |
+| `bench_wave_payload_cycles` | <= 8 | 8 | met |
+| `bench_read_latency_cycles` | <= 6 | 5 | met |
+| Bench runs | all pass | 9 of 11 pass | open |
 | Static IR drop per rail | <= 3% | not run | open |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run | open |
 
@@ -49,17 +49,16 @@ floorplan, scan, placement, clock tree and routing to GDS.
 
 Open, each with its figure in `signoff/pending`:
 
-- The RTL fails every bench run: payload writes are lost, a pop followed by a
-  push of the same wave skips the caller's restore, a late frame record can
-  restore a stale hit offset, and region assignment below 32 banks is not
-  written. The testbench's findings are listed in `doc/verification.rst`.
-- Setup misses by about 260 ps after routing, from stages that the RTL still
+- Two bench runs fail: mixed seed 3 reads a stale word, and ordering seed 9
+  sees a request take effect while its wave is over its region. Region
+  assignment below 32 banks is not written, so the bench at 8 and 20 banks
+  fails.
+- Setup misses by about 230 ps after routing, from stages that the RTL still
   lacks (see `runs/02_first_placement.rst`). Hold misses by a few ps on scan
   links.
 - The clock tree exceeds the 60 ps clock slew limit on long gated nets.
-- Equivalence of the routed netlist is inconclusive; the synthesized netlist
-  is proved equal to the RTL.
-- The cell count is about 128,000 at BANKS = 32, over the planned 85,000.
+- The synthesized and the routed netlist are proved equal to the RTL.
+- The cell count is 130,322 at BANKS = 32, over the planned 85,000.
 - No whole sign-off run, coverage, mutants, gate-level simulation, IR drop or
   scan shift simulation has been run.
 

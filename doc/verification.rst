@@ -57,27 +57,34 @@ A request of a busy wave is accepted and waits inside the block, so the model
 keeps two views of each wave. Accesses and hit records act on the stack as
 every accepted request leaves it. L1 transfers are checked against the stack
 as the requests in effect leave it, with the spill and record marks. A request
-joins that second view when an L1 transfer shows it has taken effect, or when
-the block is quiet.
+joins that second view when an L1 transfer shows it, when a read of its wave
+accepted after it is answered (the read waited for it), or when the block is
+quiet.
 
-Each L1 transfer is tried against every state the wave can be in, from the
-requests in effect through the pending ones. A block goes with the latest state
-that fits and that the wave can have reached without passing a busy state, and
-a record write with the earliest. A wave is busy while the record of its top
-frame or a block of its top frame is in the L1, or (from 32 banks up) while it
-holds more words than its region. When a transfer fits only a state beyond a
-busy one, the request that took effect too early is reported. For example,
-after a pop whose caller has blocks in the L1, a fill of a block of the frame
-that a later push placed fails the check, because the push had to wait until
-the caller was filled back.
+A wave is busy while the record of its top frame or a block of its top frame
+is in the L1, or (from 32 banks up) while it holds more words than its region.
+We read the interface to let a pop or shrinking resize pass a push that still
+waits for room, since it makes that room unnecessary. Each L1 transfer is tried
+against every state the wave can be in, from the requests in effect through the
+pending ones. A block goes with the latest state that fits and that the wave
+can have reached without passing a busy state, and a record write with the
+earliest. A block may also go with a state that the wave left less than 64
+cycles before, for as long as its run of spills goes on.
+
+Two checks find a request that took effect too early. An L1 transfer that fits
+only a state beyond a busy one fails. A read that is answered fails when an
+earlier request of its wave found the wave busy at every cycle from its
+acceptance to the answer. For example, after a pop whose caller has blocks in
+the L1, a push of the same wave must wait until the caller is filled back, so
+a read of the pushed frame answered before those fills fails.
 
 Data is checked against what each request must have done. A spilled block
-must hold what the wave held when the block was read (or at a pop that has not
-taken effect yet, whose later writes still wait). A filled block must come
-back as it was spilled, and from then on a read of its words must return the
-filled value or a later write. So a fill that lands on a frame pushed after the
-pop, or a late frame record that restores a stale hit-attribute offset, shows
-as a wrong word at the next read.
+must hold what the wave held when the block was read, or at an earlier pop or
+shrink whose later writes still wait. A filled block must come back as it was
+spilled, and from then on a read of its words must return the filled value or
+a later write. So a fill that lands on a frame pushed after the pop, or a late
+frame record that restores a stale hit-attribute offset, shows as a wrong word
+at the next read.
 
 Words
 ~~~~~
@@ -85,14 +92,22 @@ Words
 Every accepted write adds a possible value to its word, with its port and cycle.
 A read must return one of the values that the order rules still allow. Writes on
 one port are in order. Writes on different ports, and a read against a write,
-are free while both are in flight. We take a write as landed 128 cycles after
-it could move, or at a pop or shrinking resize of its wave, which waits for
-every earlier access. A write can move at once unless its wave is busy, or the
-write ahead of it on the same port waits for a busy wave, in which case its 128
-cycles start when that wave is free. A pushed frame, and words that join a
-frame through a resize, are undefined and accept any value until written. For
-example, a read of word 5 accepted 10 cycles after port 2 wrote it may return
-the old or the new value, but 200 cycles later only the new one.
+are free while both are in flight. We take a write as landed after 128 cycles
+in which the ports moved (some access was taken, or none was offered), counted
+from when it could move, or at a pop or shrinking resize of its wave, which
+waits for every earlier access. A write can move at once unless its wave is
+busy, or the access ahead of it on the same port waits for a busy wave. Read
+port ``p`` and write port ``p`` count as one port here, since they share their
+frame lookup. A pushed frame, words that join a frame through a resize, and the
+words past a frame's size in its last block are undefined and accept any value
+until written. For example, a read of word 5 accepted 10 cycles after port 2
+wrote it may return the old or the new value, but 200 cycles later, with traffic
+flowing, only the new one.
+
+Below 32 banks a wave whose region is taken back holds the accesses that come
+after that decision, which the ports do not show. A block spilled then may
+leave out the last writes of the wave, and those writes must then show after
+the block comes back.
 
 L1 link
 ~~~~~~~
@@ -129,47 +144,65 @@ Runs
 
 The review rows are those of the table in *Valencia-PFA design review*.
 
-================================  ==========================================================================  ===============
-Plusargs                          Covers                                                                      Review rows
-================================  ==========================================================================  ===============
-``+test=workload +seed=1``        64-word payloads on 8 ports, isolated reads, then 16 rounds of eight         10
-                                  waves with 128-word hit frames, hit records, callees that spill their
-                                  caller, pops with reads of the caller right behind them. Prints
-                                  ``wave_payload_cycles`` and ``read_latency_cycles``, checks 8 cycles, at
-                                  most 6 cycles of latency and no conflict cycles. Activity for power
-``+test=mixed +seed=2`` and ``3``  5,000 cycles of random requests, accesses and hit records on 12 waves,      7
-                                  bank conflicts, response and L1 back-pressure, L1 read errors,
-                                  background spill, scan input noise, the ready check between edges. Fails
-                                  when no conflict was counted
-``+test=spill +seed=4`` and ``11``  4 waves 20 frames deep, sizes 0 to 128 including 1, 7, 65, 127, resizes,  3, 11, 14
-                                  L1 at 50% ready, 10 to 60 cycles, 5% read errors. The rate of a 16-block
-                                  spill (``spill_blocks_per_cycle``). Background spill down to the low
-                                  watermark with writes to the top frame
-``+test=hits +seed=5``            hit records in and past the frame, with no frame, in the cycle of a push
-                                  (fails if that never happened), against port writes, after resizes,
-                                  counter totals
-``+test=registers +seed=6``       reset values, masks and strobes, SLVERR for read-only and unmapped          9
-                                  addresses, counter writes during events (exact for writes that change no
-                                  byte), wrap, W1C, spill base and stride refused while blocks are in the
-                                  L1 and while a spill is offered to an L1 that is not ready, a spill area
-                                  that wraps at 40 bits, the master at a third of ``core_clk`` and with
-                                  random gaps
-``+test=errors +seed=7``          every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``,       6
-                                  nine zero-size frames, the 255-frame limit with 255 pops queued back to
-                                  back, a frame that must survive
-``+test=resets +seed=8``          random traffic before a first reset of minimum length, core reset alone     8, 18
-                                  with fill reads held in the L1 (fails if none was dropped), AXI reset
-                                  alone in mid-spill then fills, both together, offers in the first cycle
-                                  after each reset, a reset in each of 12 cycles of a register write and
-                                  read, for each reset
-``+test=ordering +seed=9``        pop-pop-push and pop-push with late records, then the new top and its hit   1, 2, 7, 14 to 17
-                                  records. A pop then push over a spilled caller, and reads, writes and hit
-                                  records of the caller right behind a pop. Writes held at a bank where all
-                                  16 ports meet while a push spills their block. Accesses every cycle
-                                  across a push, a stalled push and a shrink, a pop behind reads held by
-                                  ``pl_rd_rsp_ready``, background spill beside the top frame
-``+test=banks +seed=10``          128-word frames on more waves than regions, read back, deep stacks          5, 19
-================================  ==========================================================================  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 22 64 14
+
+   * - Plusargs
+     - Covers
+     - Review rows
+   * - ``+test=workload +seed=1``
+     - 64-word payloads on 8 ports, isolated reads, then 16 rounds of eight waves with
+       128-word hit frames, hit records, callees that spill their caller, pops with
+       reads of the caller right behind them. Prints ``wave_payload_cycles`` and
+       ``read_latency_cycles``, checks 8 cycles, at most 6 cycles of latency and no
+       conflict cycles. Activity for power.
+     - 10
+   * - ``+test=mixed +seed=2`` and ``3``
+     - 5,000 cycles of random requests, accesses and hit records on 12 waves, bank
+       conflicts, response and L1 back-pressure, L1 read errors, background spill, scan
+       input noise, the ready check between edges. Fails when no conflict was counted.
+     - 7
+   * - ``+test=spill +seed=4`` and ``11``
+     - 4 waves 20 frames deep, sizes 0 to 128 including 1, 7, 65, 127, resizes, L1 at
+       50% ready, 10 to 60 cycles, 5% read errors. The rate of the spill that a
+       128-word push over a full region needs, 16 blocks at 32 banks
+       (``spill_blocks_per_cycle``). Background spill down to the low watermark with
+       writes to the top frame.
+     - 3, 11, 14
+   * - ``+test=hits +seed=5``
+     - Hit records in and past the frame, with no frame, in the cycle of a push (fails
+       if that never happened), against port writes, after resizes, counter totals.
+     -
+   * - ``+test=registers +seed=6``
+     - Reset values, masks and strobes, SLVERR for read-only and unmapped addresses,
+       counter writes during events (exact for writes that change no byte), wrap, W1C,
+       spill base and stride refused while blocks are in the L1 and while a spill is
+       offered to an L1 that is not ready, a spill area that wraps at 40 bits, the
+       master at a third of ``core_clk`` and with random gaps.
+     - 9
+   * - ``+test=errors +seed=7``
+     - Every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``, nine zero-
+       size frames, the 255-frame limit with 255 pops queued back to back, a frame that
+       must survive.
+     - 6
+   * - ``+test=resets +seed=8``
+     - Random traffic before a first reset of minimum length, core reset alone with
+       fill reads held in the L1 (fails if none was dropped), AXI reset alone in mid-
+       spill then fills, both together, offers in the first cycle after each reset, a
+       reset in each of 12 cycles of a register write and read, for each reset.
+     - 8, 18
+   * - ``+test=ordering +seed=9``
+     - Pop-pop-push and pop-push with late records, then the new top, written first and
+       then given hit records. A pop then push over a spilled caller, and reads, writes
+       and hit records of the caller right behind a pop. Writes held at a bank where
+       all 16 ports meet while a push spills their block. Accesses every cycle across a
+       push, a stalled push and a shrink, a pop behind reads held by
+       ``pl_rd_rsp_ready``, background spill beside the top frame.
+     - 1, 2, 7, 14 to 17
+   * - ``+test=banks +seed=10``
+     - 128-word frames on more waves than regions, read back, deep stacks.
+     - 5, 19
 
 The bank script builds the bench with the DUT at 8, 20 and 40 banks, where the
 regions (16, 36 and 64) may be fewer than the waves, and runs ``banks``,
@@ -216,15 +249,15 @@ A few rules leave room, and the bench reads them as follows:
   the frame.
 * ``ERROR_INFO`` may show any drop accepted within 16 cycles of the last one,
   since drops of different sources take different paths, or any drop accepted
-  while some wave was busy, since such an item is dropped only when it moves on.
+  while some wave was busy (below 32 banks, any drop), since such an item is
+  dropped only when it moves on.
 * A counter written while events flow must end between the written value plus
   the events accepted after the write and 16 more.
-* A write that lands more than 128 cycles after it could move is taken as lost.
 * The spill/fill engine is busy while it offers a line or waits for read data.
 * Blocks and records are read back only for the top frame, and a record is
   written only before the push of a ninth on-chip frame.
-* A block may still go to the L1 for a state that the wave left up to 16 cycles
-  earlier, since a request takes effect a few cycles after it could.
+* The request queue is shared by all waves, but the model does not hold a
+  request back for another wave's busy one.
 
 Not covered
 -----------

@@ -50,8 +50,8 @@ define run_xcheck
 	@test -n "$(SIM_FOUR_STATE)" || { echo "xcheck: SIM_FOUR_STATE names no four-state simulator"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(1) > $(XCHECK_DIR)/$(2).f
-	$(SIM_FOUR_STATE) -f $(XCHECK_DIR)/$(2).f --top xcheck_tb +period_ns=$(BENCH_PERIOD_NS) > $(XCHECK_DIR)/$(2).log 2>&1; \
-	  echo $$? > $(XCHECK_DIR)/$(2).status
+	if $(SIM_FOUR_STATE) -f $(XCHECK_DIR)/$(2).f --top xcheck_tb +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(XCHECK_DIR)/$(2).log 2>&1; then echo 0 > $(XCHECK_DIR)/$(2).status; else echo $$? > $(XCHECK_DIR)/$(2).status; fi
 endef
 
 xcheck:

@@ -14,15 +14,16 @@ package pfa_ref_pkg;
   localparam longint WAVE_AREA = 64'h84000;
   localparam longint ADDRESS_MASK = (64'd1 << 40) - 1;
 
-  // A write accepted this long ago has reached its bank. The order rules
-  // bound no write, and random traffic with spills has held one for more
-  // than 40 cycles, so this is generous.
+  // A write has reached its bank once the ports have moved in this many
+  // cycles since it could move. The order rules bound no write, and random
+  // traffic with spills has held one for more than 40 cycles.
   localparam int SETTLE_CYCLES = 128;
   localparam longint HISTORY_CYCLES = 2048;
 
-  // A request takes effect a few cycles after the block could apply it, and
-  // a spill already under way may still go out for the state before.
-  localparam longint LAG_CYCLES = 16;
+  // A request takes effect some cycles after the block could apply it, and
+  // spills already under way may still go out for the state before. L1
+  // back-pressure has paused such a run of spills for more than 20 cycles.
+  localparam longint LAG_CYCLES = 64;
 
   // Drops of different sources pass pipelines of different lengths before
   // they reach ERROR_INFO, so any drop this close to the last one may be
@@ -102,6 +103,13 @@ package pfa_ref_pkg;
     bit [63:0] data;
     longint cycle;
   } request_t;
+
+  // Spill and record marks of a wave from a cycle on
+  typedef struct {
+    longint cycle;
+    int spill_mark;
+    int record_mark;
+  } marks_t;
 
   // One value that a word may hold, with the writer, the cycle of acceptance
   // and the cycle from which it moves on to the arena
@@ -225,6 +233,10 @@ package pfa_ref_pkg;
     pfa_stack link[WAVES];
     request_t pending[WAVES][$];
 
+
+    // Marks of each wave over the last cycles
+    marks_t mark_log[WAVES][$];
+
     // States left in the last few cycles, for a block that the block's
     // pipeline still sends on behalf of the state before
     pfa_stack recent[WAVES][$];
@@ -240,7 +252,7 @@ package pfa_ref_pkg;
     bit filling[longint];
     longint waiting_keys[WAVES][$];
 
-    // Wave that holds up the last write on each write port and on the hit
+    // Wave that holds up the last access on each port pair and on the hit
     // record queue, or -1
     int queue_blockers[PORTS + 1];
 
@@ -263,6 +275,12 @@ package pfa_ref_pkg;
     bit [31:0] late_drops[$];
     longint late_drop_cycles[$];
     longint now;
+
+    // Cycles in which payload accesses moved, counted up to each cycle. A
+    // write settles over cycles in which the ports moved, since every port
+    // stands still while the heads of all queues wait.
+    longint flow_count[$];
+    longint flowing = 0;
 
     // Messages of the last failed check
     string why;
@@ -290,6 +308,7 @@ package pfa_ref_pkg;
         pending[w].delete();
         recent[w].delete();
         recent_cycles[w].delete();
+        mark_log[w].delete();
         waiting_keys[w].delete();
         fills_in_flight[w] = 0;
         barriers[w].delete();
@@ -317,6 +336,21 @@ package pfa_ref_pkg;
 
     function int depth(int wave);
       return stacks[wave].depth();
+    endfunction
+
+    function void tick(bit moved);
+      if (moved)
+        flowing++;
+      while (flow_count.size() <= now)
+        flow_count.push_back(flowing);
+    endfunction
+
+    function longint flow(longint cycle);
+      if (cycle < 0)
+        return 0;
+      if (cycle >= flow_count.size())
+        return flowing;
+      return flow_count[cycle];
     endfunction
 
     function bit has_frame(int wave);
@@ -375,6 +409,7 @@ package pfa_ref_pkg;
         release_waiting(w, 1);
       end
     endfunction
+
 
     function longint word_key(int wave, int address);
       return (longint'(wave) << 16) | longint'(address);
@@ -471,7 +506,7 @@ package pfa_ref_pkg;
         return 1;
       if (a.writer == b.writer)
         return 1;
-      if (a.ready != NEVER && b.cycle >= a.ready + SETTLE_CYCLES)
+      if (a.ready != NEVER && flow(b.cycle) >= flow(a.ready) + SETTLE_CYCLES)
         return 1;
       return has_barrier(wave, a.cycle, b.cycle);
     endfunction
@@ -482,18 +517,19 @@ package pfa_ref_pkg;
         return 1;
       if (b.writer < 0)
         return b.cycle < reader_cycle;
-      if (b.ready != NEVER && b.ready + SETTLE_CYCLES <= reader_cycle)
+      if (b.ready != NEVER && flow(b.ready) + SETTLE_CYCLES <= flow(reader_cycle))
         return 1;
       return has_barrier(wave, b.cycle, reader_cycle);
     endfunction
 
     // Accesses of a wave whose top frame is not back, or whose request
     // waits for room, wait inside their ports for as long as that lasts,
-    // and so does the access behind one of them on the same port.
-    function int write_blocker(int wave, int queue);
+    // and so does the access behind one of them on the same port. Read port
+    // p and write port p share their frame lookup, so they count as one.
+    function int access_blocker(int wave, int queue);
       if (wave_waits(wave))
         return wave;
-      if (queue_blockers[queue] >= 0 && waiting_keys[queue_blockers[queue]].size() != 0)
+      if (queue_blockers[queue] >= 0 && wave_waits(queue_blockers[queue]))
         return queue_blockers[queue];
       return -1;
     endfunction
@@ -531,7 +567,7 @@ package pfa_ref_pkg;
       entry.writer = writer;
       entry.cycle = cycle;
       entry.ready = cycle;
-      entry.blocker = write_blocker(wave, queue);
+      entry.blocker = access_blocker(wave, queue);
       queue_blockers[queue] = entry.blocker;
       if (entry.blocker >= 0) begin
         entry.ready = NEVER;
@@ -545,7 +581,7 @@ package pfa_ref_pkg;
           bit superseded = 0;
           for (int j = i + 1; j < words[key].size(); j++) begin
             word_entry_t later = words[key][j];
-            if (later.ready != NEVER && later.ready + SETTLE_CYCLES < cycle - HISTORY_CYCLES
+            if (later.ready != NEVER && flow(later.ready) + SETTLE_CYCLES < flow(cycle - HISTORY_CYCLES)
                 && lands_after(wave, old, later))
               superseded = 1;
           end
@@ -693,6 +729,7 @@ package pfa_ref_pkg;
     // Payload read: returns the virtual address, or -1 for a read past the frame
     function int read_access(int wave, int offset, int port, int tag);
       frame_t frame = top_frame(wave);
+      queue_blockers[port] = access_blocker(wave, port);
       if (!has_frame(wave) || offset >= frame.size) begin
         drop(FLAG_RD_RANGE, wave, port, SOURCE_READ, tag, any_wave_waits());
         return -1;
@@ -796,15 +833,21 @@ package pfa_ref_pkg;
       return "";
     endfunction
 
+    // A pop or a shrinking resize makes room that an earlier push still
+    // waits for unnecessary, so it need not wait for that spill.
+    function bit shrinks(bit [63:0] data);
+      return data[1:0] == OP_POP || (data[1:0] == OP_RESIZE && data[23]);
+    endfunction
+
     // What keeps the wave's next request from taking effect, or "". Reads
     // still in flight do not count, since a read issued ahead of time changes
     // no outcome. The data checks see a fill that lands too late.
-    function string wave_busy(pfa_stack stack, int wave);
+    function string wave_busy(pfa_stack stack, int wave, bit room_unneeded = 0);
       if (stack.depth() != 0 && stack.record_mark >= stack.depth())
         return "the record of its top frame in the L1";
       if (stack.spill_mark > stack.top_frame().base)
         return $sformatf("block 0x%04x of its top frame in the L1", stack.spill_mark - BLOCK_WORDS);
-      if (regions == WAVES && stack.top - stack.spill_mark > region_words)
+      if (!room_unneeded && regions == WAVES && stack.top - stack.spill_mark > region_words)
         return $sformatf("%0d words over its region", stack.top - stack.spill_mark - region_words);
       return "";
     endfunction
@@ -819,11 +862,16 @@ package pfa_ref_pkg;
     // fault in why.
     function int state_for(line_t line, bit write, bit top_may_spill, output pfa_stack state);
       pfa_stack candidate = link[line.wave].copy();
-      pfa_stack reached_state;
+      pfa_stack strict_state;
+      pfa_stack loose_state;
       pfa_stack first_state;
       bit latest = !line.record;
-      int reachable = 0;
-      int reached = -1;
+      bit fits_recent = recent_fit(line, write, top_may_spill);
+      int strict = 0;
+      int loose = 0;
+      bit strict_open = 1;
+      int strict_fit = -1;
+      int loose_fit = -1;
       int first = -1;
       string first_fault = "";
       string busy = "";
@@ -831,13 +879,19 @@ package pfa_ref_pkg;
       why = "";
       state = link[line.wave];
 
+      // Strictly reachable states pass no busy state, loosely reachable ones
+      // let a pop or shrink past a push that still waits for room
       for (int k = 0; k <= pending[line.wave].size(); k++) begin
         string fault;
         if (k > 0) begin
+          if (strict_open && wave_busy(candidate, line.wave) == "")
+            strict = k;
+          else
+            strict_open = 0;
           if (busy == "") begin
-            busy = wave_busy(candidate, line.wave);
+            busy = wave_busy(candidate, line.wave, shrinks(pending[line.wave][k - 1].data));
             if (busy == "")
-              reachable = k;
+              loose = k;
             else
               busy_request = k - 1;
           end
@@ -852,28 +906,45 @@ package pfa_ref_pkg;
           first = k;
           first_state = candidate.copy();
         end
-        if (k <= reachable) begin
-          reached = k;
-          reached_state = candidate.copy();
+        if (k <= strict) begin
+          strict_fit = k;
+          strict_state = candidate.copy();
         end
-        if (!latest || k > reachable)
+        if (k <= loose) begin
+          loose_fit = k;
+          loose_state = candidate.copy();
+        end
+        if (!latest || k > loose)
           break;
       end
 
-      if (latest && reached >= 0) begin
-        state = reached_state;
-        return reached;
+      if (latest && strict_fit >= 0) begin
+        state = strict_state;
+        return strict_fit;
+      end
+      if (latest && loose_fit >= 0) begin
+        state = loose_state;
+        return loose_fit;
       end
       if (first >= 0) begin
         state = first_state;
-        if (first > reachable)
+        if (first > loose)
           why = $sformatf("wave %0d request %016x accepted at cycle %0d took effect while the wave had %s",
                           line.wave, pending[line.wave][busy_request].data, pending[line.wave][busy_request].cycle,
                           busy);
         return first;
       end
 
-      // A block may still go with a state that was left only a few cycles ago
+      if (fits_recent)
+        return 0;
+      why = first_fault;
+      return -1;
+    endfunction
+
+    // A block may still go with a state that was left a few cycles ago. Such
+    // a state stays in reach while the transfers that fit it go on.
+    function bit recent_fit(line_t line, bit write, bit top_may_spill);
+      bit fit = 0;
       foreach (recent[line.wave][i]) begin
         pfa_stack earlier;
         if (recent_cycles[line.wave][i] < now - LAG_CYCLES)
@@ -882,11 +953,63 @@ package pfa_ref_pkg;
         earlier.spill_mark = link[line.wave].spill_mark;
         earlier.record_mark = link[line.wave].record_mark;
         earlier.records_in_flight = link[line.wave].records_in_flight;
-        if ((write ? spill_fault(earlier, line, top_may_spill) : fill_fault(earlier, line)) == "")
-          return 0;
+        if ((write ? spill_fault(earlier, line, top_may_spill) : fill_fault(earlier, line)) == "") begin
+          recent_cycles[line.wave][i] = now;
+          fit = 1;
+        end
       end
-      why = first_fault;
-      return -1;
+      return fit;
+    endfunction
+
+    function void log_marks(int wave);
+      marks_t marks;
+      marks.cycle = now;
+      marks.spill_mark = link[wave].spill_mark;
+      marks.record_mark = link[wave].record_mark;
+      mark_log[wave].push_back(marks);
+      while (mark_log[wave].size() > 1 && mark_log[wave][1].cycle < now - HISTORY_CYCLES)
+        void'(mark_log[wave].pop_front());
+    endfunction
+
+    // The state was free, with the marks that the wave had, at some cycle
+    // from the given one to now
+    function bit free_sometime(pfa_stack state, int wave, longint from, bit room_unneeded);
+      pfa_stack probe = state.copy();
+      for (int i = 0; i < mark_log[wave].size(); i++) begin
+        if (i + 1 < mark_log[wave].size() && mark_log[wave][i + 1].cycle <= from)
+          continue;
+        probe.spill_mark = mark_log[wave][i].spill_mark < probe.top ? mark_log[wave][i].spill_mark : probe.top;
+        probe.record_mark = mark_log[wave][i].record_mark;
+        if (wave_busy(probe, wave, room_unneeded) == "")
+          return 1;
+      end
+      probe.spill_mark = link[wave].spill_mark < probe.top ? link[wave].spill_mark : probe.top;
+      probe.record_mark = link[wave].record_mark;
+      return wave_busy(probe, wave, room_unneeded) == "";
+    endfunction
+
+    // A read answered shows that every request of its wave accepted before
+    // it has taken effect, each once its wave was free. Returns 0 and sets
+    // why when one cannot have waited for that.
+    function bit read_answered(int wave, longint accepted);
+      pfa_stack state = link[wave].copy();
+      int count = 0;
+      bit ok = 1;
+      while (count < pending[wave].size() && pending[wave][count].cycle < accepted)
+        count++;
+      if (count == 0)
+        return 1;
+      for (int j = 0; j < count; j++) begin
+        if (ok && regions == WAVES
+            && !free_sometime(state, wave, pending[wave][j].cycle, shrinks(pending[wave][j].data))) begin
+          why = $sformatf("wave %0d request %016x accepted at cycle %0d took effect before the wave was free (%s), shown by a read accepted at cycle %0d",
+                          wave, pending[wave][j].data, pending[wave][j].cycle, wave_busy(state, wave), accepted);
+          ok = 0;
+        end
+        state.apply(pending[wave][j].data);
+      end
+      take_into_effect(wave, count, state);
+      return ok;
     endfunction
 
     function void take_into_effect(int wave, int count, pfa_stack state);
@@ -900,13 +1023,15 @@ package pfa_ref_pkg;
         passed = passed.copy();
         passed.apply(pending[wave][i].data);
       end
-      while (recent_cycles[wave][0] < now - LAG_CYCLES) begin
-        void'(recent[wave].pop_front());
-        void'(recent_cycles[wave].pop_front());
-      end
+      for (int i = recent[wave].size() - 1; i >= 0; i--)
+        if (recent_cycles[wave][i] < now - LAG_CYCLES) begin
+          recent[wave].delete(i);
+          recent_cycles[wave].delete(i);
+        end
       link[wave] = state;
       repeat (count)
         void'(pending[wave].pop_front());
+      log_marks(wave);
     endfunction
 
     // L1 write accepted: a spilled block or a frame record. Returns 0 and sets why on a fault.
@@ -955,9 +1080,10 @@ package pfa_ref_pkg;
         return 0;
       end
 
-      // Accesses accepted after a request that has not taken effect may
-      // still wait at their ports, so the block may predate them.
-      oldest = pending[line.wave].size() != 0 ? pending[line.wave][0].cycle : cycle;
+      // Accesses accepted after a pop or shrink that had not yet taken effect
+      // may still wait at their ports, so the block may predate them. They
+      // must then show after the block comes back.
+      oldest = cycle - HISTORY_CYCLES;
       cut = block_matches_at(line.wave, line.block, data, cycle, oldest);
 
       // A wave whose region is taken back holds the accesses that come after

@@ -303,6 +303,8 @@ module valencia_pfa_tb;
           continue;
         end
         pending = pending_reads[p].pop_front();
+        if (!model.read_answered(pending.wave, pending.accepted))
+          fail(model.why);
         if (tag != pending.tag)
           fail($sformatf("read port %0d returned tag %02x, expected %02x", p, tag, pending.tag));
         if (pending.address < 0) begin
@@ -352,6 +354,14 @@ module valencia_pfa_tb;
     if (high && !l1_ready_idle_high)
       fail("l1_rsp_ready is high with no L1 read outstanding");
     l1_ready_idle_high = high;
+  endfunction
+
+  // Some payload access or hit record was taken at this edge, or none was offered
+  function automatic bit accesses_moved();
+    bit offered = (hit_valid && hit_queue.size() != 0) || (pl_rd_req_valid | pl_wr_valid) != 0;
+    bit taken = (hit_valid && hit_ready) || (pl_rd_req_valid & pl_rd_req_ready) != 0
+                || (pl_wr_valid & pl_wr_ready) != 0;
+    return taken || !offered;
   endfunction
 
   // Reads, writes and hit records accepted at this edge act on the frames as
@@ -442,8 +452,10 @@ module valencia_pfa_tb;
             spill_accept_cycles.push_back(cycle);
           if (!model.l1_write(l1_req_addr, l1_req_data, cycle, top_may_spill))
             fail(model.why);
-          if (line.valid)
+          if (line.valid) begin
+            model.log_marks(line.wave);
             model.release_waiting(line.wave);
+          end
           if (line.wave == debug_wave)
             note($sformatf("wave %0d L1 write %s %0d: %s", line.wave, line.record ? "record" : "block",
                            line.record ? line.frame : line.block, model.link_view(line.wave)));
@@ -462,8 +474,10 @@ module valencia_pfa_tb;
             fail($sformatf("L1 read of 0x%010x, a line not written since the last core reset", l1_req_addr));
           if (!model.l1_read(l1_req_addr, line))
             fail(model.why);
-          if (line.valid)
+          if (line.valid) begin
+            model.log_marks(line.wave);
             model.release_waiting(line.wave);
+          end
           if (read.line.wave == debug_wave)
             note($sformatf("wave %0d L1 read %s %0d: %s", read.line.wave, read.line.record ? "record" : "block",
                            read.line.record ? read.line.frame : read.line.block, model.link_view(read.line.wave)));
@@ -719,6 +733,7 @@ module valencia_pfa_tb;
       check_l1_response_ready();
       take_read_responses();
       take_accesses();
+      model.tick(accesses_moved());
       take_l1();
       take_request();
       take_axi();

@@ -1064,7 +1064,12 @@
       void'(issue_request(pop_request(wave)));
       number = issue_request(push_request(wave, 40 + model.depth(wave), 5 + model.depth(wave)));
       wait_accepted(number);
+
+      // The records come after the port writes have settled, so each must
+      // win its words, at the new frame's hit-attribute offset
       write_top_frame(wave);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
       for (int lane = 0; lane < 16; lane++)
         queue_hit(wave, lane, random128());
       wait_drained();
@@ -1077,6 +1082,8 @@
       number = issue_request(push_request(wave, 20, 3));
       wait_accepted(number);
       write_top_frame(wave);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
       queue_hit(wave, 2, random128());
       wait_drained();
       wait_cycles(SETTLE_CYCLES);

@@ -49,8 +49,8 @@ floorplan, scan, placement, clock tree and routing to GDS.
 
 Open, each with its figure in `signoff/pending`:
 
-- Two bench runs fail: mixed seed 3 reads a stale word, and ordering seed 9
-  sees a request take effect while its wave is over its region. Region
+- Two bench runs fail (mixed seed 2, ordering seed 9): a push right after a
+  pop of the same wave takes effect before the caller is restored. Region
   assignment below 32 banks is not written, so the bench at 8 and 20 banks
   fails.
 - Setup misses by about 230 ps after routing, from stages that the RTL still

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner in
+functional mode unless noted. Records of the runs are beside this file.
+
+====================  =========================  =========  =========  ========  ===========  =========  ==========
+Run                   Stage reached              WNS (ps)   TNS (ns)   Hold      Overflow     DRC        Area um2
+====================  =========================  =========  =========  ========  ===========  =========  ==========
+first synthesis       synthesis, BANKS 8 to 40   est. -404  n/a        n/a       n/a          n/a        27,750 to
+(07:23)                                                                                                   54,674
+first placement       placement                  -538.2     -1,766     -17 ps    GPL 0.10     n/a        50,890
+(07:39)
+placement repair      placement + repair         -232.5     -383       +0.5 ps   n/a          n/a        n/a
+(07:43)
+global route 1        global route               -245       n/a        n/a       110,767      n/a        n/a
+global route 5        detailed route             n/a        n/a        n/a       28,368       20         n/a
+route 6 (08:49 RTL)   GDS                        -259.8     n/a        -7.0 ps   17,798       0          52,649
+CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps   n/a          0          54,260
+====================  =========================  =========  =========  ========  ===========  =========  ==========
+
+The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
+``ci_a65d749.txt`` holds excerpts of its reports. Hold in that row is at the
+fast corner.

@@ -81,6 +81,11 @@ equiv-selftest: last-netlist $(EQUIV_DIR)/in/ref.v
 	grep -o "Verdict: [A-Z -]* (exit 1)" $(EQUIV_DIR)/changed.out
 	echo "equiv-selftest: the changed netlist is found unequal"
 
+# Gate-level simulation with Poppy, in four states from unknown flops, without the cells' delays. It takes
+# -f FILES and --top.
+GATE_SIM_THREADS ?= 4
+GATE_SIM = poppy sim -nospecify --threads $(GATE_SIM_THREADS) --seed 1
+
 # The four tools come with the machine and cannot be installed from a registry
 .PHONY: tools-present
 tools-present:

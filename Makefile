@@ -283,6 +283,75 @@ check-flow-selftest:
 	echo "check-flow-selftest: the bad stage fails on each fault"
 
 # ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(FINAL_DIR)/valencia_pfa.v
+SCAN_DIR := $(BUILD)/scan
+CELL_MODELS := $(KIT_SOURCE)/verilog/stdcell
+
+.PHONY: scan-shift scan-shift-selftest
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so each gets a renamed copy.
+$(SCAN_DIR)/cells.f: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+	rm -rf $(SCAN_DIR)/cells $@ $@.new
+	mkdir -p $(SCAN_DIR)/cells
+	for vt in R L SL; do
+	  for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do
+	    copy=$(SCAN_DIR)/cells/$$(basename $$model .v)_$$vt.v
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy
+	    echo $$copy >> $@.new
+	  done
+	done
+	mv $@.new $@
+
+# Simulation of netlist $(1) with the chain table in folder $(2), logged to $(3)
+define scan_shift_run
+	{ cat $(SCAN_DIR)/cells.f; echo "+incdir+$(2)"; realpath models/*.v $(1) tb/scan_shift_tb.sv; } > $(3:.log=.f)
+	status=0
+	/usr/bin/time -f "%e s, %M kB" -o $(3:.log=.time) $(GATE_SIM) -f $(3:.log=.f) --top scan_shift_tb > $(3) 2>&1 || status=$$?
+endef
+
+scan-shift: $(SCAN_DIR)/cells.f
+	test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	rm -rf $(SCAN_DIR)/chains
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_DIR)/chains,$(SCAN_DIR)/shift.log)
+	grep -v "PASS chain" $(SCAN_DIR)/shift.log | grep "scan_shift:" || true
+	echo "scan-shift: simulation in $$(cat $(SCAN_DIR)/shift.time)"
+	test $$status -eq 0
+	grep -q "^scan_shift: all [0-9]* chains pass" $(SCAN_DIR)/shift.log
+
+# A copy with two chains' links swapped and a third chain cut must fail the trace, and in simulation against
+# the good chains it must fail on those three chains alone
+scan-shift-selftest: $(SCAN_DIR)/cells.f
+	test -f $(SCAN_NETLIST) || { echo "scan-shift-selftest: no netlist $(SCAN_NETLIST)"; exit 1; }
+	rm -rf $(SCAN_DIR)/bad $(SCAN_DIR)/chains
+	mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains
+	python3 tests/cases/scan_broken_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains/chains.txt \
+	  $(SCAN_DIR)/bad/valencia_pfa.v | tee $(SCAN_DIR)/bad/faults.txt
+	broken=$$(sed -n 's/^broken chains: //p' $(SCAN_DIR)/bad/faults.txt)
+	test -n "$$broken"
+	if python3 scripts/scan_chains.py $(SCAN_DIR)/bad/valencia_pfa.v $(SCAN_DIR)/bad/chains > $(SCAN_DIR)/bad/trace.log; then
+	  echo "scan-shift-selftest: the bad netlist traces"; exit 1
+	fi
+	for chain in $$broken; do
+	  grep "FAIL chain $$chain " $(SCAN_DIR)/bad/trace.log
+	done
+	$(call scan_shift_run,$(SCAN_DIR)/bad/valencia_pfa.v,$(SCAN_DIR)/chains,$(SCAN_DIR)/bad/shift.log)
+	if [ $$status -eq 0 ]; then
+	  echo "scan-shift-selftest: the bad netlist shifts without error"; exit 1
+	fi
+	for chain in $$broken; do
+	  grep "FAIL chain $$chain " $(SCAN_DIR)/bad/shift.log
+	done
+	if [ $$(grep -c "FAIL chain" $(SCAN_DIR)/bad/shift.log) -ne $$(wc -w <<< "$$broken") ]; then
+	  echo "scan-shift-selftest: chains other than $$broken fail"; exit 1
+	fi
+	echo "scan-shift-selftest: the bad netlist fails on chains $$broken alone"
+
+# ------------------------------------------------------------------------------
 # CI: the flow at full size, as far as it goes, with its checks and the equivalence check
 # ------------------------------------------------------------------------------
 

@@ -75,6 +75,7 @@ sign-off's early checks on the placed DEF.
 | `make place`, `make final` | layout to placement, or to GDS |
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, GDS layers |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
+| `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |
 | `make bench`, `make bench-banks` | testbench runs, and the bench at 8, 20 and 40 banks |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make ci` | everything that CI runs |

@@ -11,8 +11,9 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_STAMP)
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log
 
-# Layout runs OpenROAD-flow-scripts with the router in place of openroad
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# Layout runs OpenROAD-flow-scripts with the router in place of openroad. laypnr treats a latency set on a
+# clock pin as ideal unless the tree is asked to build it (the SRAM clocks, flow/cts_pre.tcl).
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS=-latency_as_skew
 
 # Equivalence with eqcheck (README.rst, Equivalence)
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real build folder

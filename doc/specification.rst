@@ -157,35 +157,43 @@ region position of the base) into the frame-link table at slot ``depth mod 8``
 of the wave, and the new top frame is known at once. A pop moves the top
 down to the popped frame's base, clears base valid and reads the caller's
 record, tagged with the wave's new sequence number. The restore is applied
-only if the tag still equals the wave's sequence number and no request of
-the wave applies in the same cycle. The sequence number changes on every
-push, pop and resize, and on every dropped request. A record read from the
-link table returns within four cycles, and at most one request of a wave
-applies per cycle, so a 3-bit number cannot come round again while a read is
-outstanding. A record read from the L1 holds the whole wave until it
-returns.
+only if the tag still equals the wave's sequence number. No request of the
+wave applies while its restore is pending, so a restore never meets an
+applying request of its wave and needs no decision from the apply stage.
+The sequence number changes on every push, pop and resize, and on every
+dropped request. A record read from the link table returns within four
+cycles, and at most one request of a wave applies per cycle, so a 3-bit
+number cannot come round again while a read is outstanding. A record read
+from the L1 holds the whole wave until it returns.
 
 After every apply and every restore the stack table sends the top frame
 (region position of the base, size, hit offset, base valid and sequence
 number) to the frame copy, which is written one edge later.
 
 A request in the wait stage stays there while any of the following holds for
-its wave. A dropped request waits like the others before it takes its turn.
+its wave. A dropped request waits like the others before it takes its turn,
+so that no other writer of the stack table entry meets it in its apply
+cycle.
 
 =============================================  =================================================
 Wait                                           Until
 =============================================  =================================================
 older accesses (Order, rule 3)                 the probe finds no older access of the wave
                                                on its way to a bank
-pop, resize, dropped request                   base valid (the caller's record is restored and
-                                               its blocks are filled)
-any request                                    no fill of the wave is in progress
+any request                                    the caller's record of an earlier pop is
+                                               restored and its blocks are filled
+any request                                    no fill, block spill or record transfer of the
+                                               wave is between the arena and the L1
 push or growing resize                         the region has room, after spills the request
                                                starts itself (see Spill and fill)
 push of a ninth on-chip frame                  the record spill it starts is accepted by the L1
-pop                                            no spill of the wave is between the arena and
-                                               the L1's acceptance
 =============================================  =================================================
+
+A push right behind a pop of the same wave therefore waits for the caller's
+restore, about four cycles from the link table, and for the fill of any of
+the caller's blocks that are in the L1. The apply stage keeps the new top of
+the request it applies, so a request of the same wave in the next cycle
+takes that top without adding base and size again.
 
 Payload accesses
 ----------------
@@ -193,36 +201,53 @@ Payload accesses
 Each port takes one access per cycle into a two-entry queue. The access is
 looked up in the frame copy of its wave, its offset is checked against the
 size, and its region position, bank and row are computed. It then competes
-for its bank. Each bank has its own arbiter beside it, which gives the bank
-to the spill/fill engine, then to hit records, then to the 16 ports in
-round-robin order, so spill and fill always progress. The word of a granted
-read comes back on the gather a fixed time after the grant, into a response
-FIFO of four entries whose credit is taken at the grant, so the gather never
-has to wait for ``pl_rd_rsp_ready``.
+for its bank. The port offers it from an offer register that each edge loads
+with the access of the next cycle: the same one, or the next one when the
+bank grants this one, taken from the lookup of the cycle where that lookup
+writes it. The request reaches the banks straight from registers, and the
+grant passes only a two-way select on its way back. Each bank has its own
+arbiter beside it, which gives the bank to the spill/fill engine, then to
+hit records, then to the 16 ports in round-robin order, so spill and fill
+always progress. The word of a granted read comes back on the gather a fixed
+time after the grant, into a response FIFO of five entries whose credit is
+taken at the grant, so the gather never has to wait for ``pl_rd_rsp_ready``.
+Five entries and the output register cover the six cycles from a grant to
+the return of its credit, so a port with its response ready reads one word
+every cycle.
 
 A payload read without a bank conflict, with its response ready, presents
-``pl_rd_rsp_valid`` at edge 5 after the edge that accepted it:
+``pl_rd_rsp_valid`` at edge 6 after the edge that accepted it:
 
 ====  ===========================  ==========================================================
 Edge  Register                     Work in the cycle before it
 ====  ===========================  ==========================================================
-0     port register (West)         request accepted
+0     port register (West)         request accepted, its generation taken from the frame copy
 1     address register (West)      look up the frame copy, check generation, base valid and
                                    offset, add the offset, bank and row
 2     bank register (channel)      scatter east along the spine, bank arbitration
-3     SRAM input latch             bank register drives the SRAM pins
-4     local gather (channel)       SRAM read, the column pair's OR of its selected word
-5     port output register (West)  chained gather west along the spine, FIFO bypassed
+3     SRAM input register          bank register drives the SRAM pins
+4     SRAM clock edge (macro)      SRAM read
+5     gather register (West)       the column pair's OR of its selected word, chained gather
+                                   west along the spine
+6     port output register (West)  FIFO bypassed
 ====  ===========================  ==========================================================
 
-That leaves one cycle inside the interface's limit of six, for a retiming
-stage on the gather or the scatter if placed timing needs it. A write
-reaches its bank at edge 3.
+The gather register takes the cycle that the interface's limit of six left
+spare, so that the SRAM output reaches neither the port output registers nor
+the staging macros in the cycle of the read. A spilled block leaves the same
+register, one cycle later than a block read straight off the spine. A write
+reaches its bank at edge 3. The ports that waited for their bank are
+registered before they are counted, so ``CONFLICT_COUNT`` takes a conflict
+two edges after the cycle in which the access waited.
 
-The hit writer takes a record at edge 0 and looks up the stack table and the
-generations as a port looks up the frame copy. It writes two words at
+The hit writer takes a record at edge 0, with its generation, and looks up
+the stack table as a port looks up the frame copy. The lookup registers the
+frame's hit offset, size, region position and region, and the next cycle
+computes the two addresses from that register. It writes two words at
 offsets ``h + 2 x lane`` and ``h + 2 x lane + 1`` of the top frame, which
-always lie in two different banks, in the same cycle.
+always lie in two different banks, in the same cycle. A record counts for
+the probe from acceptance until its words are granted, including the cycle
+between lookup and address whatever its generation.
 
 Order of accesses and requests
 ------------------------------
@@ -234,9 +259,10 @@ review.
 1. **Order by acceptance.** An access or hit record belongs to the frame that
    was on top of its wave at the edge that accepted it, counting requests of
    the wave accepted at earlier edges only. Each access takes as its
-   generation the wave's count of announced requests as the frame copy
-   holds it in the access's first cycle. That is exactly the number of
-   requests accepted at earlier edges, modulo 8.
+   generation, in the cycle in which it is accepted, the wave's count of
+   announced requests in the frame copy plus the requests announced one and
+   two edges earlier that have not reached the count yet. That is exactly
+   the number of requests accepted at earlier edges, modulo 8.
 
 2. **An access takes its address from its own frame.** An access waits at
    its port until the frame copy shows base valid and a sequence number
@@ -260,10 +286,10 @@ review.
    still queued at a bank would otherwise return the new frame's word.
 
 5. **Record reads carry the sequence number.** A restore applies only if its
-   tag equals the wave's sequence and no request of the wave applies in the
-   same cycle, in which case the request wins. A pop right after a pop of
-   the same wave waits for the first restore, because it needs the caller's
-   base.
+   tag equals the wave's sequence. Every request of the wave, a push too,
+   waits for a pending restore, so a restore and a request of the same wave
+   never apply together. A pop right after a pop of the same wave waits for
+   the first restore, because it needs the caller's base.
 
 6. **Spills never race the ports.** Background spill never takes a block of
    the top frame. A push that needs room may spill the old top frame, but it
@@ -312,12 +338,29 @@ outstanding read, since the link returns data in order and carries no tag.
 ``l1_rsp_ready`` is high only while a read is outstanding and staging can
 take the data.
 
+A response at the pins reaches only the staging pair, the staging write
+pointer, the count of outstanding reads that drives ``l1_rsp_ready``, and two
+event registers. The pair writes the pins whenever ``l1_rsp_ready`` is high,
+so that no SRAM pin waits for ``l1_rsp_valid``, and a write without a
+response lands in the free entry that the next response writes again. The
+fill queue count, the read count and a returned frame record follow one edge
+later from registers.
+
+The L1 line address of a job's wave, ``SPILL_BASE + w * SPILL_STRIDE``, is
+computed over two edges, the product first and the base added after it. A
+fill or record job therefore sends its first request three edges after it
+starts, and a spill job's first block reaches the link later than that in
+any case.
+
 Background spill
   With ``CONTROL.BG_SPILL`` set, a wave holding more than ``WATERMARK.HIGH``
   resident blocks has blocks spilled from its bottom until it holds
   ``WATERMARK.LOW`` or fewer, never a block of its top frame. It has the
-  lowest priority in the engine and starts only for a wave with no request
-  in its wait or apply stage.
+  lowest priority in the engine. It is decided on the wave's entry read and
+  started a cycle later, and only for a wave with no request accepted and
+  not yet applied. A pending pop makes the caller the top frame in the order
+  of acceptance, so a block of the caller must not be taken while the pop
+  waits.
 
 Staging and bypass
   The four ``fakeram7_64x256`` macros form two pairs, each pair 64 entries of

@@ -57,6 +57,7 @@ module pfa_arena #(
   logic [pfa_pkg::PORTS*64-1:0]    lane_data;
   logic [BANKS*64-1:0]             gather_word;
   logic [BANKS*pfa_pkg::PORTS-1:0] gather_slot;
+  logic [pfa_pkg::PORTS*64-1:0]    gathered;
 
   assign read_open = spill_now ? '0 : read_valid;
   assign write_open = fill_now ? '0 : (hit_now ? (write_valid & 8'hfc) : write_valid);
@@ -125,20 +126,54 @@ module pfa_arena #(
   ) u_xbar_rd (
     .gather_word (gather_word),
     .gather_slot (gather_slot),
-    .slot_data   (read_data)
+    .slot_data   (gathered)
   );
+
+  // The gather ends in a register at the west end of the spine, so that neither the
+  // port response registers nor the staging macros see the SRAM output in the same
+  // cycle. It takes the spare cycle of the read latency.
+  always_ff @(posedge clk) begin
+    read_data <= gathered;
+  end
+
+  // Ports that waited for their bank are registered before the OR, so the event
+  // reaches the counter a cycle late and the grants end at a register each
+  logic [pfa_pkg::PORTS-1:0] read_waited;
+  logic [pfa_pkg::PORTS-1:0] write_waited;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_waited <= '0;
+      write_waited <= '0;
       conflict <= 1'b0;
     end else begin
-      conflict <= ((read_valid & ~read_grant) != '0) || ((write_valid & ~write_grant) != '0);
+      read_waited <= read_valid & ~read_grant;
+      write_waited <= write_valid & ~write_grant;
+      conflict <= (read_waited != '0) || (write_waited != '0);
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) !(spill_now && (read_grant != '0)));
-  assert property (@(posedge clk) disable iff (reset) !(fill_now && ((write_grant != '0) || (hit_grant != 2'b00))));
-  assert property (@(posedge clk) disable iff (reset) !(hit_now && ((write_grant & 8'h03) != '0)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(spill_now && (read_grant != '0)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(fill_now && ((write_grant != '0) || (hit_grant != 2'b00))));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(hit_now && ((write_grant & 8'h03) != '0)));
+`endif
 
 endmodule

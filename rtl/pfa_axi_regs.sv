@@ -11,6 +11,7 @@ module pfa_axi_regs #(
   input  logic         axi_reset,
   input  logic         core_reset_n,
   input  logic         core_reset_early,
+  input  logic         core_reset_slave,
 
   // AXI4-Lite slave
   input  logic         awvalid,
@@ -153,9 +154,11 @@ module pfa_axi_regs #(
   // The readies are axi_clk registers, since the outputs are timed on axi_clk. They see
   // the core reset pin itself, so that no handshake lands on the edge from which the
   // core is in reset, and its two stages, so that they stay low until the core leaves it.
+  // The second stage is a copy of their own, because the one that resets the core
+  // registers has hundreds of loads.
   logic core_held;
 
-  assign core_held = !core_reset_n || core_reset_early || reset;
+  assign core_held = !core_reset_n || core_reset_early || core_reset_slave;
   assign awready = write_ready;
   assign wready = write_ready;
   assign arready = read_ready;
@@ -186,12 +189,22 @@ module pfa_axi_regs #(
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
-      bresp <= (!writable(awaddr) || (spill_register && (status_used || status_busy))) ? 2'b10 : 2'b00;
+    if (axi_reset) begin
+      bresp <= 2'b00;
+      rresp <= 2'b00;
+    end else begin
+      if (write_accept) begin
+        bresp <= (!writable(awaddr) || (spill_register && (status_used || status_busy))) ? 2'b10 : 2'b00;
+      end
+      if (read_accept) begin
+        rresp <= readable(araddr) ? 2'b00 : 2'b10;
+      end
     end
+  end
+
+  always_ff @(posedge axi_clk) begin
     if (read_accept) begin
       rdata <= readable(araddr) ? register_value(araddr) : 32'd0;
-      rresp <= readable(araddr) ? 2'b00 : 2'b10;
     end
   end
 

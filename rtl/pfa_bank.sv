@@ -196,8 +196,26 @@ module pfa_bank #(
 
   assign gather_slot = sram_read ? sram_slot : '0;
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) $onehot0(port_grant));
-  assert property (@(posedge clk) disable iff (reset) !(engine_request && ((port_grant != '0) || (hit_grant != 2'b00))));
+  assert property (@(posedge clk) disable iff (reset || !checked) $onehot0(port_grant));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(engine_request && ((port_grant != '0) || (hit_grant != 2'b00))));
+`endif
 
 endmodule

@@ -1,8 +1,8 @@
 // Port-side copy of each wave's top frame. The request unit announces every accepted
-// request of a wave at once, and each port access takes the count of announcements
-// for its wave as its generation. The copy also keeps the generation of the frame it
-// holds, and an access looks up its frame only when the two generations match. The
-// read and write port of a lane share one lookup and take turns when both wait.
+// request of a wave at once, and each port access takes the count of announcements for
+// its wave in its cycle of acceptance as its generation. The copy also keeps the
+// generation of the frame it holds, and an access looks up its frame only when the two
+// generations match. The read and write port of a lane share one lookup and take turns.
 module pfa_frame_copy #(
   parameter int BANKS = 32,
   parameter int LANES = 8
@@ -182,12 +182,15 @@ module pfa_frame_copy #(
     wanted_wave <= port_wave[wanted_port*6 +: 6];
   end
 
+  // Generation of an access in its cycle of acceptance: the requests counted so far,
+  // and those announced one and two edges ago that are still on their way into the count
   for (genvar f = 0; f < 2 * LANES; f++) begin : g_fresh
     logic [5:0] fresh;
 
     assign fresh = fresh_wave[f*6 +: 6];
     assign fresh_generation[f*3 +: 3] = announced[fresh]
-                                      + {2'b00, freeze_valid_q && (freeze_wave_q == fresh)};
+                                      + {2'b00, freeze_valid_q && (freeze_wave_q == fresh)}
+                                      + {2'b00, freeze_valid && (freeze_wave == fresh)};
   end
 
   // In-flight probe

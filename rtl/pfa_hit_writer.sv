@@ -1,7 +1,8 @@
 // Hit-record writer. A record waits in a two-entry queue until the stack table holds
-// its wave's top frame for the generation that the record saw at acceptance, then its
-// two words are addressed at the frame's hit-attribute offset plus twice the lane and
-// held until both banks have granted them.
+// its wave's top frame for the generation that the record saw at acceptance. The
+// lookup registers that frame, and the next stage addresses the two words at the
+// frame's hit-attribute offset plus twice the lane and holds them until both banks
+// have granted them.
 module pfa_hit_writer #(
   parameter int BANKS = 32
 ) (
@@ -64,7 +65,7 @@ module pfa_hit_writer #(
     end
   end
 
-  // Record queue
+  // Record queue; the generation is taken in the cycle of acceptance
   logic [1:0]        queue_count;
   logic              queue_write_pointer;
   logic              queue_read_pointer;
@@ -72,22 +73,31 @@ module pfa_hit_writer #(
   logic [1:0][4:0]   queue_lane;
   logic [1:0][127:0] queue_data;
   logic [1:0][2:0]   queue_generation;
-  logic              fresh;
-  logic              fresh_index;
   logic              accept;
   logic              head_valid;
   logic [5:0]        head_wave;
-  logic [2:0]        head_generation;
   logic              lookup;
+  logic              address;
 
   logic [1:0]        queue_count_next;
 
   assign accept = hit_valid && hit_ready;
-  assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, lookup};
+  assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, address};
   assign head_valid = queue_count != 2'd0;
-  assign head_wave = queue_wave[queue_read_pointer];
-  assign head_generation = (fresh && (fresh_index == queue_read_pointer)) ? announced[head_wave]
-                                                                        : queue_generation[queue_read_pointer];
+
+  // The head's wave is kept in a register of its own, since it selects the table
+  // entry of the lookup
+  logic head_pointer_next;
+
+  assign head_pointer_next = address ? !queue_read_pointer : queue_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (accept && (queue_write_pointer == head_pointer_next)) begin
+      head_wave <= hit_wave;
+    end else begin
+      head_wave <= queue_wave[head_pointer_next];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -95,19 +105,15 @@ module pfa_hit_writer #(
       hit_ready <= 1'b0;
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
-      fresh <= 1'b0;
-      fresh_index <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
       hit_ready <= queue_count_next != 2'd2;
       if (accept) begin
         queue_write_pointer <= !queue_write_pointer;
-        fresh_index <= queue_write_pointer;
       end
-      if (lookup) begin
+      if (address) begin
         queue_read_pointer <= !queue_read_pointer;
       end
-      fresh <= accept;
     end
   end
 
@@ -116,13 +122,42 @@ module pfa_hit_writer #(
       queue_wave[queue_write_pointer] <= hit_wave;
       queue_lane[queue_write_pointer] <= hit_lane;
       queue_data[queue_write_pointer] <= hit_data;
-    end
-    if (fresh) begin
-      queue_generation[fresh_index] <= announced[queue_wave[fresh_index]];
+      queue_generation[queue_write_pointer] <= announced[hit_wave] + {2'b00, freeze_valid && (freeze_wave == hit_wave)};
     end
   end
 
-  // Lookup and address
+  // Lookup of the head record's frame
+  logic       frame_usable;
+  logic       looked;
+  logic [7:0] looked_hit;
+  logic [7:0] looked_size;
+  logic [7:0] looked_pos;
+  logic [5:0] looked_region;
+
+  assign frame_usable = ready[head_wave] && (owned[head_wave] || (size[head_wave] == '0) || !SHARED)
+                     && (generation[head_wave] == queue_generation[queue_read_pointer]);
+  assign lookup = head_valid && !looked && frame_usable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      looked <= 1'b0;
+    end else if (lookup) begin
+      looked <= 1'b1;
+    end else if (address) begin
+      looked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup) begin
+      looked_hit <= hit[head_wave];
+      looked_size <= size[head_wave];
+      looked_pos <= base_pos[head_wave];
+      looked_region <= region[head_wave];
+    end
+  end
+
+  // Address of the two words, once the words before them are granted
   logic [9:0]  first_offset;
   logic        in_range;
   logic [7:0]  first_pos;
@@ -131,17 +166,14 @@ module pfa_hit_writer #(
   logic [1:0]  remaining;
   logic [5:0]  access_wave;
   logic [1:0]  grant_held;
-  logic        frame_usable;
 
-  assign first_offset = {2'b00, hit[head_wave]} + {4'd0, queue_lane[queue_read_pointer], 1'b0};
-  assign in_range = (first_offset + 10'd1) < {2'b00, size[head_wave]};
-  assign first_pos = pfa_pkg::pos_add(base_pos[head_wave], first_offset[8:0], BANKS);
+  assign first_offset = {2'b00, looked_hit} + {4'd0, queue_lane[queue_read_pointer], 1'b0};
+  assign in_range = (first_offset + 10'd1) < {2'b00, looked_size};
+  assign first_pos = pfa_pkg::pos_add(looked_pos, first_offset[8:0], BANKS);
   assign second_pos = pfa_pkg::pos_add(first_pos, 9'd1, BANKS);
-  assign frame_usable = ready[head_wave] && (owned[head_wave] || (size[head_wave] == '0) || !SHARED)
-                     && (generation[head_wave] == head_generation);
   // Grants come back registered; a word granted last cycle is still pending
   assign remaining = pending & ~grant_held;
-  assign lookup = head_valid && frame_usable && (remaining == 2'b00);
+  assign address = looked && (remaining == 2'b00);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,7 +186,7 @@ module pfa_hit_writer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;
-    end else if (lookup) begin
+    end else if (address) begin
       pending <= {2{in_range}};
     end else begin
       pending <= remaining;
@@ -162,10 +194,10 @@ module pfa_hit_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (lookup) begin
+    if (address) begin
       access_bank <= {pfa_pkg::pos_bank(second_pos, BANKS), pfa_pkg::pos_bank(first_pos, BANKS)};
-      access_row <= {pfa_pkg::arena_row(region[head_wave], second_pos, BANKS),
-                     pfa_pkg::arena_row(region[head_wave], first_pos, BANKS)};
+      access_row <= {pfa_pkg::arena_row(looked_region, second_pos, BANKS),
+                     pfa_pkg::arena_row(looked_region, first_pos, BANKS)};
       access_wave <= head_wave;
       access_data <= queue_data[queue_read_pointer];
     end
@@ -178,7 +210,7 @@ module pfa_hit_writer #(
     if (reset) begin
       wanted_valid <= 1'b0;
     end else begin
-      wanted_valid <= head_valid && !frame_usable;
+      wanted_valid <= head_valid && !looked && !frame_usable;
     end
   end
 
@@ -193,7 +225,7 @@ module pfa_hit_writer #(
       drop_valid <= 1'b0;
     end else begin
       written <= (pending != 2'b00) && (remaining == 2'b00);
-      drop_valid <= lookup && !in_range;
+      drop_valid <= address && !in_range;
     end
   end
 
@@ -211,16 +243,15 @@ module pfa_hit_writer #(
     probe_generation_q <= probe_generation;
   end
 
+  // A looked-up record counts whatever its generation, since it already holds its frame
   always_comb begin
-    probe_hit = (pending != 2'b00) && (access_wave == probe_wave_q);
+    probe_hit = ((pending != 2'b00) && (access_wave == probe_wave_q)) || (looked && (head_wave == probe_wave_q));
     for (int i = 0; i < 2; i++) begin
       logic       occupied;
-      logic       settled;
       logic [2:0] distance;
       occupied = (queue_count == 2'd2) || ((queue_count == 2'd1) && (1'(i) == queue_read_pointer));
-      settled = !(fresh && (fresh_index == 1'(i)));
       distance = probe_generation_q - queue_generation[i];
-      if (occupied && settled && (queue_wave[i] == probe_wave_q) && (distance != 3'd0) && (distance < 3'd4)) begin
+      if (occupied && (queue_wave[i] == probe_wave_q) && (distance != 3'd0) && (distance < 3'd4)) begin
         probe_hit = 1'b1;
       end
     end
@@ -234,7 +265,25 @@ module pfa_hit_writer #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) (grant_held & ~pending) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset || !checked) (grant_held & ~pending) == 2'b00);
+`endif
 
 endmodule

@@ -1,9 +1,9 @@
-// One payload read port. Requests wait in a four-entry queue. The oldest entry not yet
-// looked up takes its wave's frame from the port-side copy once the copy holds the
-// generation that the request saw at acceptance, and gets its bank and row. The oldest
-// looked-up entry is offered to its bank; the grant comes back registered, so the next
-// entry is offered while the granted one is still held. The word returns on the gather
-// bus a fixed time later into a response queue whose credits are taken at the grant.
+// One payload read port. Requests wait in a four-entry queue with the generation they
+// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
+// the port-side copy once the copy holds that generation. Looked-up entries are offered
+// to their banks in order from an offer register, and the word returns from the gather
+// register a fixed time after the grant into a response queue whose credits are taken
+// at the grant.
 module pfa_port_rd #(
   parameter int BANKS = 32
 ) (
@@ -56,7 +56,7 @@ module pfa_port_rd #(
   output logic [7:0]  drop_tag
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
 
   logic gated_clk;
   logic clock_enable;
@@ -69,28 +69,24 @@ module pfa_port_rd #(
   );
 
   // Request queue: looked-up entries from the head to the lookup pointer
-  logic [2:0]      count;
-  logic [2:0]      looked_count;
-  logic [1:0]      write_pointer;
-  logic [1:0]      head;
-  logic [1:0]      look_pointer;
-  logic [3:0][5:0] entry_wave;
-  logic [3:0][7:0] entry_offset;
-  logic [3:0][7:0] entry_tag;
-  logic [3:0][2:0] entry_generation;
-  logic [3:0]      entry_error;
-  logic [3:0][5:0] entry_bank;
-  logic [3:0][7:0] entry_row;
-  logic            fresh;
-  logic [1:0]      fresh_index;
-  logic            accept;
-  logic            look_valid;
-  logic [2:0]      look_generation;
-  logic            lookup;
-  logic            granted;
-  logic            grant_held;
-  logic [5:0]      look_wave;
-  logic [2:0]      looked_next;
+  logic [2:0]             count;
+  logic [2:0]             looked_count;
+  logic [1:0]             write_pointer;
+  logic [1:0]             head;
+  logic [1:0]             look_pointer;
+  logic [3:0][5:0]        entry_wave;
+  logic [3:0][13:0]       entry_place;
+  logic [3:0][7:0]        entry_tag;
+  logic [3:0][2:0]        entry_generation;
+  logic [3:0]             entry_error;
+  logic                   accept;
+  logic                   look_valid;
+  logic [2:0]             look_generation;
+  logic                   lookup;
+  logic                   granted;
+  logic                   grant_held;
+  logic [5:0]             look_wave;
+  logic [2:0]             looked_next;
 
   logic [2:0] count_next;
 
@@ -110,16 +106,16 @@ module pfa_port_rd #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
-  assign fresh_wave = entry_wave[fresh_index];
-  assign look_generation = (fresh && (fresh_index == look_pointer)) ? fresh_generation
-                                                                    : entry_generation[look_pointer];
+  assign fresh_wave = request_wave;
+  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
   logic       in_range;
 
-  assign in_range = entry_offset[look_pointer] < frame_size;
-  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_offset[look_pointer]}, BANKS);
+  // An entry holds its offset until the lookup, and its bank and row after it
+  assign in_range = entry_place[look_pointer][7:0] < frame_size;
+  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
   assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
 
   always_ff @(posedge clk) begin
@@ -130,8 +126,6 @@ module pfa_port_rd #(
       write_pointer <= '0;
       head <= '0;
       look_pointer <= '0;
-      fresh <= 1'b0;
-      fresh_index <= '0;
       grant_held <= 1'b0;
     end else begin
       count <= count_next;
@@ -139,13 +133,11 @@ module pfa_port_rd #(
       looked_count <= looked_next;
       if (accept) begin
         write_pointer <= write_pointer + 2'd1;
-        fresh_index <= write_pointer;
       end
       if (lookup) begin
         look_pointer <= look_pointer + 2'd1;
       end
       head <= head + {1'b0, grant_held};
-      fresh <= accept;
       grant_held <= granted;
     end
   end
@@ -153,30 +145,73 @@ module pfa_port_rd #(
   always_ff @(posedge gated_clk) begin
     if (accept) begin
       entry_wave[write_pointer] <= request_wave;
-      entry_offset[write_pointer] <= request_offset;
+      entry_place[write_pointer] <= {6'd0, request_offset};
       entry_tag[write_pointer] <= request_tag;
-    end
-    if (fresh) begin
-      entry_generation[fresh_index] <= fresh_generation;
+      entry_generation[write_pointer] <= fresh_generation;
     end
     if (lookup) begin
       entry_error[look_pointer] <= !in_range;
-      entry_bank[look_pointer] <= pfa_pkg::pos_bank(pos, BANKS);
-      entry_row[look_pointer] <= pfa_pkg::arena_row(frame_region, pos, BANKS);
+      entry_place[look_pointer] <= {pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
     end
   end
 
-  // Offer to the bank; the entry granted last cycle is still held at the head
-  logic [1:0] offer;
-  logic       offer_valid;
-  logic       credit;
+  // Offer to the bank, from registers. The offer is the oldest looked-up entry not yet
+  // granted, and each edge loads the next one: the same entry, or the one after it when
+  // the bank grants this one, taken from this cycle's lookup where the lookup writes
+  // it. The grant then passes only a two-way select on its way back to the port.
+  logic [1:0]  offer;
+  logic        offer_valid;
+  logic        offer_error;
+  logic [5:0]  offer_bank;
+  logic [7:0]  offer_row;
+  logic [1:0]  offer_after;
+  logic [13:0] looked_place;
+  logic [13:0] same_place;
+  logic [13:0] after_place;
+  logic        same_error;
+  logic        after_error;
+  logic        valid_if_same;
+  logic        valid_if_after;
+  logic        credit;
+  logic        credit_next_same;
+  logic [2:0]  credit_base;
+  logic [2:0]  outstanding;
+  logic        take;
 
-  assign offer = head + {1'b0, grant_held};
-  assign offer_valid = looked_count > {2'b00, grant_held};
-  assign access_valid = offer_valid && !entry_error[offer] && credit;
-  assign access_bank = entry_bank[offer];
-  assign access_row = entry_row[offer];
-  assign granted = offer_valid && credit && (entry_error[offer] || access_grant);
+  assign offer_after = offer + 2'd1;
+  assign looked_place = {pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
+  assign same_place = (lookup && (look_pointer == offer)) ? looked_place : entry_place[offer][13:0];
+  assign same_error = (lookup && (look_pointer == offer)) ? !in_range : entry_error[offer];
+  assign after_place = (lookup && (look_pointer == offer_after)) ? looked_place : entry_place[offer_after][13:0];
+  assign after_error = (lookup && (look_pointer == offer_after)) ? !in_range : entry_error[offer_after];
+  assign valid_if_same = looked_next > 3'd0;
+  assign valid_if_after = looked_next > 3'd1;
+
+  // Credits come back as responses are taken
+  assign credit_base = outstanding + {2'b00, grant_held} - {2'b00, take};
+  assign credit_next_same = credit_base < 3'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer <= '0;
+      offer_valid <= 1'b0;
+      credit <= 1'b1;
+    end else begin
+      offer <= granted ? offer_after : offer;
+      offer_valid <= granted ? valid_if_after : valid_if_same;
+      credit <= granted ? ((credit_base + 3'd1) < 3'(DEPTH)) : credit_next_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_error <= granted ? after_error : same_error;
+    {offer_bank, offer_row} <= granted ? after_place : same_place;
+  end
+
+  assign access_valid = offer_valid && !offer_error && credit;
+  assign access_bank = offer_bank;
+  assign access_row = offer_row;
+  assign granted = offer_valid && credit && (offer_error || access_grant);
 
   // Range errors
   always_ff @(posedge clk) begin
@@ -192,10 +227,13 @@ module pfa_port_rd #(
     drop_tag <= entry_tag[look_pointer];
   end
 
-  // Gather delay: the two bank registers, then the SRAM edge
+  // Gather delay: the two bank registers, the SRAM edge, then the gather register
   logic       granted_valid;
   logic [7:0] granted_tag;
   logic       granted_error;
+  logic       read_valid;
+  logic [7:0] read_tag;
+  logic       read_error;
   logic       arrive;
   logic [7:0] arrive_tag;
   logic       arrive_error;
@@ -203,33 +241,35 @@ module pfa_port_rd #(
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= 1'b0;
+      read_valid <= 1'b0;
       arrive <= 1'b0;
     end else begin
       granted_valid <= grant_held;
-      arrive <= granted_valid;
+      read_valid <= granted_valid;
+      arrive <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     granted_tag <= entry_tag[head];
     granted_error <= entry_error[head];
-    arrive_tag <= granted_tag;
-    arrive_error <= granted_error;
+    read_tag <= granted_tag;
+    read_error <= granted_error;
+    arrive_tag <= read_tag;
+    arrive_error <= read_error;
   end
 
   // Response queue, bypassed into the output register when empty. An error response
   // can share its gather cycle with a spill read, which owns every slot.
-  logic [2:0]             outstanding;
   logic [2:0]             stored_count;
-  logic [1:0]             stored_read;
-  logic [1:0]             stored_write;
-  logic [1:0]             stored_read_next;
-  logic [1:0]             stored_write_next;
+  logic [2:0]             stored_read;
+  logic [2:0]             stored_write;
+  logic [2:0]             stored_read_next;
+  logic [2:0]             stored_write_next;
   logic [DEPTH-2:0][63:0] stored_data;
   logic [DEPTH-2:0][7:0]  stored_tag;
   logic [DEPTH-2:0]       stored_error;
   logic [63:0]            arrive_data;
-  logic                   take;
   logic                   to_output;
   logic                   from_store;
 
@@ -243,13 +283,11 @@ module pfa_port_rd #(
   assign stored_head_tag = stored_tag[stored_read];
   assign stored_head_error = stored_error[stored_read];
 
-  assign credit = (outstanding + {2'b00, grant_held}) < 3'(DEPTH);
-
   assign take = response_valid && response_ready;
   assign from_store = (take || !response_valid) && (stored_count != 3'd0);
   assign to_output = arrive && (take || !response_valid) && (stored_count == 3'd0);
-  assign stored_read_next = stored_read + 2'd1;
-  assign stored_write_next = stored_write + 2'd1;
+  assign stored_read_next = (stored_read == 3'(DEPTH - 2)) ? 3'd0 : stored_read + 3'd1;
+  assign stored_write_next = (stored_write == 3'(DEPTH - 2)) ? 3'd0 : stored_write + 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -258,6 +296,7 @@ module pfa_port_rd #(
       stored_read <= '0;
       stored_write <= '0;
       response_valid <= 1'b0;
+      response_error <= 1'b0;
     end else begin
       outstanding <= outstanding + {2'b00, grant_held} - {2'b00, take};
       stored_count <= stored_count + {2'b00, arrive && !to_output} - {2'b00, from_store};
@@ -272,6 +311,11 @@ module pfa_port_rd #(
       end else if (take) begin
         response_valid <= 1'b0;
       end
+      if (from_store) begin
+        response_error <= stored_head_error;
+      end else if (to_output) begin
+        response_error <= arrive_error;
+      end
     end
   end
 
@@ -284,15 +328,13 @@ module pfa_port_rd #(
     if (from_store) begin
       response_data <= stored_head_data;
       response_tag <= stored_head_tag;
-      response_error <= stored_head_error;
     end else if (to_output) begin
       response_data <= arrive_data;
       response_tag <= arrive_tag;
-      response_error <= arrive_error;
     end
   end
 
-  assign clock_enable = accept || fresh || look_valid || grant_held || granted_valid || arrive || from_store;
+  assign clock_enable = accept || look_valid || grant_held || granted_valid || read_valid || arrive || from_store;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older
@@ -310,8 +352,7 @@ module pfa_port_rd #(
       logic       waiting;
       index = head + 2'(i);
       looked = 3'(i) < looked_count;
-      waiting = (3'(i) >= looked_count) && (3'(i) < count)
-             && !(fresh && (fresh_index == index));
+      waiting = (3'(i) >= looked_count) && (3'(i) < count);
       if ((entry_wave[index] == probe_wave)
           && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
@@ -319,11 +360,29 @@ module pfa_port_rd #(
     end
   end
 
-  // Invariants
-  assert property (@(posedge clk) disable iff (reset) (count <= 3'd4) && (looked_count <= count));
-  assert property (@(posedge clk) disable iff (reset) !(grant_held && (looked_count == '0)));
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
 
-  assert property (@(posedge clk) disable iff (reset) outstanding <= 3'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset) !(arrive && !to_output && (stored_count == 3'(DEPTH - 1))));
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset || !checked) (count <= 3'd4) && (looked_count <= count));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(grant_held && (looked_count == '0)));
+
+  assert property (@(posedge clk) disable iff (reset || !checked) outstanding <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(arrive && !to_output && (stored_count == 3'(DEPTH - 1))));
+`endif
 
 endmodule

@@ -1,9 +1,8 @@
-// One payload write port. Writes wait in a four-entry queue. The oldest entry not yet
-// looked up takes its wave's frame from the port-side copy once the copy holds the
-// generation that the write saw at acceptance, and gets its bank and row, or is dropped
-// there if it lies past the frame. The oldest looked-up entry is offered to its bank;
-// the grant comes back registered, so the next entry is offered while the granted one
-// is still held.
+// One payload write port. Writes wait in a four-entry queue with the generation they
+// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
+// the port-side copy once the copy holds that generation, or is dropped there if it
+// lies past the frame. Looked-up entries are offered to their banks in order from an
+// offer register, and the data follows on the scatter lane a cycle after the grant.
 module pfa_port_wr #(
   parameter int BANKS = 32
 ) (
@@ -67,15 +66,10 @@ module pfa_port_wr #(
   logic [1:0]       head;
   logic [1:0]       look_pointer;
   logic [3:0][5:0]  entry_wave;
-  logic [3:0][7:0]  entry_offset;
-  logic [3:0][7:0]  entry_tag;
+  logic [3:0][15:0] entry_place;
   logic [3:0][63:0] entry_data;
   logic [3:0][2:0]  entry_generation;
   logic [3:0]       entry_error;
-  logic [3:0][5:0]  entry_bank;
-  logic [3:0][7:0]  entry_row;
-  logic             fresh;
-  logic [1:0]       fresh_index;
   logic             accept;
   logic             look_valid;
   logic [2:0]       look_generation;
@@ -103,16 +97,16 @@ module pfa_port_wr #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
-  assign fresh_wave = entry_wave[fresh_index];
-  assign look_generation = (fresh && (fresh_index == look_pointer)) ? fresh_generation
-                                                                    : entry_generation[look_pointer];
+  assign fresh_wave = request_wave;
+  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
   logic       in_range;
 
-  assign in_range = entry_offset[look_pointer] < frame_size;
-  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_offset[look_pointer]}, BANKS);
+  // An entry holds its tag and offset until the lookup, and its bank and row after it
+  assign in_range = entry_place[look_pointer][7:0] < frame_size;
+  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
   assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
 
   always_ff @(posedge clk) begin
@@ -123,8 +117,6 @@ module pfa_port_wr #(
       write_pointer <= '0;
       head <= '0;
       look_pointer <= '0;
-      fresh <= 1'b0;
-      fresh_index <= '0;
       grant_held <= 1'b0;
     end else begin
       count <= count_next;
@@ -132,13 +124,11 @@ module pfa_port_wr #(
       looked_count <= looked_next;
       if (accept) begin
         write_pointer <= write_pointer + 2'd1;
-        fresh_index <= write_pointer;
       end
       if (lookup) begin
         look_pointer <= look_pointer + 2'd1;
       end
       head <= head + {1'b0, grant_held};
-      fresh <= accept;
       grant_held <= granted;
     end
   end
@@ -146,32 +136,64 @@ module pfa_port_wr #(
   always_ff @(posedge gated_clk) begin
     if (accept) begin
       entry_wave[write_pointer] <= request_wave;
-      entry_offset[write_pointer] <= request_offset;
-      entry_tag[write_pointer] <= request_tag;
+      entry_place[write_pointer] <= {request_tag, request_offset};
+      entry_generation[write_pointer] <= fresh_generation;
       entry_data[write_pointer] <= request_data;
-    end
-    if (fresh) begin
-      entry_generation[fresh_index] <= fresh_generation;
     end
     if (lookup) begin
       entry_error[look_pointer] <= !in_range;
-      entry_bank[look_pointer] <= pfa_pkg::pos_bank(pos, BANKS);
-      entry_row[look_pointer] <= pfa_pkg::arena_row(frame_region, pos, BANKS);
+      entry_place[look_pointer] <= {2'b00, pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
     end
   end
 
-  // Offer to the bank; the entry granted last cycle is still held at the head
-  logic [1:0] offer;
-  logic       offer_valid;
+  // Offer to the bank, from registers. The offer is the oldest looked-up entry not yet
+  // granted, and each edge loads the next one: the same entry, or the one after it when
+  // the bank grants this one, taken from this cycle's lookup where the lookup writes
+  // it. The grant then passes only a two-way select on its way back to the port.
+  logic [1:0]  offer;
+  logic        offer_valid;
+  logic        offer_error;
+  logic [5:0]  offer_bank;
+  logic [7:0]  offer_row;
+  logic [1:0]  offer_after;
+  logic [13:0] looked_place;
+  logic [13:0] same_place;
+  logic [13:0] after_place;
+  logic        same_error;
+  logic        after_error;
+  logic        valid_if_same;
+  logic        valid_if_after;
 
-  assign offer = head + {1'b0, grant_held};
-  assign offer_valid = looked_count > {2'b00, grant_held};
-  assign access_valid = offer_valid && !entry_error[offer];
-  assign access_bank = entry_bank[offer];
-  assign access_row = entry_row[offer];
+  assign offer_after = offer + 2'd1;
+  assign looked_place = {pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
+  assign same_place = (lookup && (look_pointer == offer)) ? looked_place : entry_place[offer][13:0];
+  assign same_error = (lookup && (look_pointer == offer)) ? !in_range : entry_error[offer];
+  assign after_place = (lookup && (look_pointer == offer_after)) ? looked_place : entry_place[offer_after][13:0];
+  assign after_error = (lookup && (look_pointer == offer_after)) ? !in_range : entry_error[offer_after];
+  assign valid_if_same = looked_next > 3'd0;
+  assign valid_if_after = looked_next > 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer <= '0;
+      offer_valid <= 1'b0;
+    end else begin
+      offer <= granted ? offer_after : offer;
+      offer_valid <= granted ? valid_if_after : valid_if_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_error <= granted ? after_error : same_error;
+    {offer_bank, offer_row} <= granted ? after_place : same_place;
+  end
+
+  assign access_valid = offer_valid && !offer_error;
+  assign access_bank = offer_bank;
+  assign access_row = offer_row;
   // The lane carries the data of the entry granted last cycle, still at the head
   assign access_data = entry_data[head];
-  assign granted = offer_valid && (entry_error[offer] || access_grant);
+  assign granted = offer_valid && (offer_error || access_grant);
 
   // Range errors
   always_ff @(posedge clk) begin
@@ -184,10 +206,10 @@ module pfa_port_wr #(
 
   always_ff @(posedge clk) begin
     drop_wave <= head_wave;
-    drop_tag <= entry_tag[look_pointer];
+    drop_tag <= entry_place[look_pointer][15:8];
   end
 
-  assign clock_enable = accept || fresh || look_valid;
+  assign clock_enable = accept || look_valid;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older
@@ -205,8 +227,7 @@ module pfa_port_wr #(
       logic       waiting;
       index = head + 2'(i);
       looked = 3'(i) < looked_count;
-      waiting = (3'(i) >= looked_count) && (3'(i) < count)
-             && !(fresh && (fresh_index == index));
+      waiting = (3'(i) >= looked_count) && (3'(i) < count);
       if ((entry_wave[index] == probe_wave)
           && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
@@ -214,8 +235,26 @@ module pfa_port_wr #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) (count <= 3'd4) && (looked_count <= count));
-  assert property (@(posedge clk) disable iff (reset) !(grant_held && (looked_count == '0)));
+  assert property (@(posedge clk) disable iff (reset || !checked) (count <= 3'd4) && (looked_count <= count));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(grant_held && (looked_count == '0)));
+`endif
 
 endmodule

@@ -461,15 +461,16 @@ module pfa_request #(
 
   assign bypass = apply_done && (wave == fetch_wave);
 
-  // Top of the stack, from the frame's base and size
-  logic [12:0] fetched_base;
-  logic [7:0]  fetched_size;
-
-  assign fetched_base = bypass ? apply_base : base[fetch_wave];
-  assign fetched_size = bypass ? apply_size : size[fetch_wave];
+  // Top of the stack, from the frame's base and size. The applying request has its
+  // new top already, so the bypass takes that and adds nothing behind the apply mux.
+  logic [13:0] apply_top;
 
   always_ff @(posedge clk) begin
-    entry_top <= {1'b0, fetched_base} + {9'd0, pfa_pkg::size_blocks(fetched_size)};
+    if (bypass) begin
+      entry_top <= apply_top;
+    end else begin
+      entry_top <= {1'b0, base[fetch_wave]} + {9'd0, pfa_pkg::size_blocks(size[fetch_wave])};
+    end
     if (bypass) begin
       entry_base <= apply_base;
       entry_base_pos <= apply_base_pos;
@@ -588,20 +589,18 @@ module pfa_request #(
     end
   end
 
-  // A resize judges its range on the frame's size, which a pending restore has not set yet
+  // Every request, a dropped one too, waits while a restore, fill, spill or record
+  // transfer of its wave is under way. A restore then never meets an applying request
+  // of its wave, and no other writer of the entry meets one either.
   logic need_region;
 
   assign need_region = SHARED && !entry_owned;
 
   always_comb begin
-    wait_state = entry_restore && (operation == OP_RESIZE) && !stage_format_error[2];
+    wait_state = entry_restore || wave_filling || wave_spilling || wave_recording;
     wait_engine = 1'b0;
     if (error == '0) begin
-      if (operation == OP_PUSH) begin
-        wait_state = (entry_restore && entry_from_l1) || wave_filling || wave_spilling || wave_recording || need_region;
-      end else begin
-        wait_state = entry_restore || wave_filling || wave_spilling || wave_recording || need_region;
-      end
+      wait_state = wait_state || need_region;
       wait_engine = need_room || need_record_spill
                  || ((operation == OP_POP) && (entry_depth != 8'd1) && !record_on_chip && record_active);
     end
@@ -625,6 +624,17 @@ module pfa_request #(
   assign acts = error == '0;
   assign popping = applying && (operation == OP_POP);
   assign popped_depth = entry_depth - 8'd1;
+
+  always_comb begin
+    apply_top = entry_top;
+    if (acts) begin
+      case (operation)
+        OP_PUSH: apply_top = push_top[13:0];
+        OP_POP: apply_top = {1'b0, entry_base};
+        default: apply_top = resize_top[13:0];
+      endcase
+    end
+  end
 
   always_comb begin
     apply_valid = apply_done;
@@ -709,15 +719,25 @@ module pfa_request #(
   assign record_sequence = apply_sequence;
 
   // ------------------------------------------------------------------
-  // Caller frame restore, registered first
+  // Caller frame restore, registered first. The tag check and the fill decision are
+  // made on the way into the register. Nothing else writes the wave's pending flag,
+  // sequence or spill mark while its restore is pending, so they still hold a cycle
+  // later.
   logic        returned_valid;
   logic        returned_from_link;
   logic [5:0]  returned_wave;
-  logic [2:0]  returned_sequence;
   logic [7:0]  returned_frame;
   logic [63:0] returned_record;
+  logic        returned_current;
+  logic        returned_fill;
+  logic [5:0]  arriving_wave;
+  logic [2:0]  arriving_sequence;
+  logic [12:0] arriving_base;
 
   assign fetched_ready = !link_return_valid;
+  assign arriving_wave = link_return_valid ? link_return_wave : fetched_wave;
+  assign arriving_sequence = link_return_valid ? link_return_sequence : fetched_sequence;
+  assign arriving_base = link_return_valid ? link_return_record[15:3] : fetched_record[15:3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -729,28 +749,21 @@ module pfa_request #(
 
   always_ff @(posedge clk) begin
     returned_from_link <= link_return_valid;
-    if (link_return_valid) begin
-      returned_wave <= link_return_wave;
-      returned_sequence <= link_return_sequence;
-      returned_record <= link_return_record;
-    end else begin
-      returned_wave <= fetched_wave;
-      returned_sequence <= fetched_sequence;
-      returned_record <= fetched_record;
-    end
+    returned_wave <= arriving_wave;
+    returned_record <= link_return_valid ? link_return_record : fetched_record;
     returned_frame <= fetched_frame;
+    returned_current <= restore_pending[arriving_wave] && (sequence_number[arriving_wave] == arriving_sequence);
+    returned_fill <= {1'b0, arriving_base} < mark[arriving_wave];
   end
 
-  assign restore_write = returned_valid && restore_pending[returned_wave]
-                      && (sequence_number[returned_wave] == returned_sequence)
-                      && !(apply_done && (wave == returned_wave));
+  assign restore_write = returned_valid && returned_current;
   assign restore_valid = restore_write;
   assign restore_wave = returned_wave;
   assign restore_base = returned_record[15:3];
   assign restore_base_pos = returned_record[39:32];
   assign restore_size = returned_record[23:16];
   assign restore_hit = returned_record[31:24];
-  assign restore_fill = {1'b0, returned_record[15:3]} < mark[returned_wave];
+  assign restore_fill = returned_fill;
   assign restore_record_low_valid = !returned_from_link;
   assign restore_record_low = returned_frame;
 
@@ -873,27 +886,71 @@ module pfa_request #(
   assign fill_start_wave = read_wave;
   assign fill_start_write = fill_start;
 
-  // Background spill
+  // Background spill, decided on the entry read and launched a cycle later. Every
+  // request of the wave that has been accepted and not yet applied holds it off,
+  // because a pending pop makes the caller the top frame, whose blocks must stay.
   logic [14:0] scan_resident;
   logic [13:0] scan_below_top;
   logic [14:0] scan_excess;
   logic [14:0] scan_count;
+  logic        scan_found;
   logic        scan_launch;
   logic [12:0] room_distance;
   logic [12:0] scan_distance;
+  logic        scan_valid;
+  logic [5:0]  scan_wave;
+  logic [4:0]  scan_blocks;
+  logic [13:0] scan_block;
+  logic [7:0]  scan_pos;
+  logic [5:0]  scan_region;
 
   assign scan_resident = {1'b0, read_top} - {1'b0, read_mark};
   assign scan_below_top = {1'b0, read_base} - read_mark;
   assign scan_excess = scan_resident - {10'd0, watermark_low};
   assign scan_count = (scan_excess > {1'b0, scan_below_top}) ? {1'b0, scan_below_top} : scan_excess;
-  assign scan_launch = read_current && (read_purpose == PURPOSE_SCAN) && background_enable
-                    && !spill_active && !launch_room_spill
-                    && (scan_resident > {10'd0, watermark_high}) && (scan_count != '0)
-                    && !read_restore && !read_fill_wait && !(fill_active && (fill_job_wave == read_wave))
-                    && !(stage_valid[2] && (wave == read_wave))
-                    && (read_owned || !SHARED);
+  assign scan_found = read_current && (read_purpose == PURPOSE_SCAN) && background_enable && !spill_active
+                   && (scan_resident > {10'd0, watermark_high}) && (scan_count != '0)
+                   && !read_restore && !read_fill_wait && !(fill_active && (fill_job_wave == read_wave))
+                   && (read_owned || !SHARED);
   assign room_distance = entry_base - entry_mark[12:0];
   assign scan_distance = read_base - read_mark[12:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_valid <= 1'b0;
+    end else begin
+      scan_valid <= scan_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_wave <= read_wave;
+    scan_blocks <= scan_count[4:0];
+    scan_block <= read_mark;
+    scan_pos <= pfa_pkg::pos_sub(read_base_pos, {scan_distance[5:0], 3'b000}, BANKS);
+    scan_region <= read_region;
+  end
+
+  // Requests accepted and not yet applied
+  logic scan_held;
+
+  always_comb begin
+    scan_held = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (stage_valid[k] && (stage_data[k][7:2] == scan_wave)) begin
+        scan_held = 1'b1;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if ((queue_count > 2'(k)) && (queue_data[queue_read_pointer ^ 1'(k)][7:2] == scan_wave)) begin
+        scan_held = 1'b1;
+      end
+    end
+  end
+
+  // The entry read is still current here. A request of the wave that applies now is
+  // held off above, and a restore, fill or spill of it would have been seen in the read.
+  assign scan_launch = scan_valid && !scan_held && !spill_active && !launch_room_spill;
 
   logic       evict_spill;
   logic [5:0] evict_wave;
@@ -917,11 +974,11 @@ module pfa_request #(
       spill_pos = pfa_pkg::pos_sub(entry_base_pos, {room_distance[5:0], 3'b000}, BANKS);
       spill_region = entry_region;
     end else begin
-      spill_wave = read_wave;
-      spill_count = scan_count[4:0];
-      spill_block = read_mark;
-      spill_pos = pfa_pkg::pos_sub(read_base_pos, {scan_distance[5:0], 3'b000}, BANKS);
-      spill_region = read_region;
+      spill_wave = scan_wave;
+      spill_count = scan_blocks;
+      spill_block = scan_block;
+      spill_pos = scan_pos;
+      spill_region = scan_region;
     end
   end
 
@@ -1010,16 +1067,20 @@ module pfa_request #(
       hit_wanted_wave_q <= hit_wanted_wave;
     end
 
-    // Wave to give a region to
+    // Wave to give a region to. A request in the apply stage asks for its own wave, and
+    // the ports and the hit writer never ask for that wave, so that a region is never
+    // given in the cycle in which a dropped request rewrites the entry.
     always_comb begin
       want = 1'b0;
       want_wave = wave;
       if (stage_valid[2] && entry_fresh && need_region && (error == '0)) begin
         want = 1'b1;
-      end else if (wanted_valid_q && !owned[wanted_wave_q] && (size[wanted_wave_q] != '0)) begin
+      end else if (wanted_valid_q && !owned[wanted_wave_q] && (size[wanted_wave_q] != '0)
+                   && !(stage_valid[2] && (wave == wanted_wave_q))) begin
         want = 1'b1;
         want_wave = wanted_wave_q;
-      end else if (hit_wanted_valid_q && !owned[hit_wanted_wave_q] && (size[hit_wanted_wave_q] != '0)) begin
+      end else if (hit_wanted_valid_q && !owned[hit_wanted_wave_q] && (size[hit_wanted_wave_q] != '0)
+                   && !(stage_valid[2] && (wave == hit_wanted_wave_q))) begin
         want = 1'b1;
         want_wave = hit_wanted_wave_q;
       end
@@ -1190,10 +1251,28 @@ module pfa_request #(
     drop_wave <= wave;
   end
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) !(restore_valid && apply_valid && (restore_wave == apply_wave)));
-  assert property (@(posedge clk) disable iff (reset) !(apply_valid && !entry_fresh));
-  assert property (@(posedge clk) disable iff (reset) !(spill_start && spill_active));
-  assert property (@(posedge clk) disable iff (reset) !(launch_room_spill && scan_launch && (spill_wave != wave)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(restore_valid && apply_valid && (restore_wave == apply_wave)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(apply_valid && !entry_fresh));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(spill_start && spill_active));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(launch_room_spill && scan_launch && (spill_wave != wave)));
+`endif
 
 endmodule

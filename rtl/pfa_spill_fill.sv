@@ -102,11 +102,19 @@ module pfa_spill_fill #(
 
   localparam int OUTSTANDING = 16;
 
-  // Line address of a wave's area
-  function automatic logic [33:0] wave_line(input logic [5:0] wave,
-                                            input logic [33:0] base_line,
-                                            input logic [25:0] stride_line);
-    return base_line + 34'(wave * stride_line);
+  // Offset of a wave's area in lines, as the products of the stride with the wave's
+  // low and high three bits. The next stage adds them and the base, so the multiply
+  // is split evenly over two cycles.
+  function automatic logic [57:0] wave_offset(input logic [5:0] wave, input logic [25:0] stride_line);
+    logic [28:0] low;
+    logic [28:0] high;
+    low = {26'd0, wave[2:0]} * {3'd0, stride_line};
+    high = {26'd0, wave[5:3]} * {3'd0, stride_line};
+    return {high, low};
+  endfunction
+
+  function automatic logic [33:0] wave_line(input logic [57:0] offset, input logic [33:0] base_line);
+    return base_line + {5'd0, offset[28:0]} + {2'd0, offset[57:29], 3'd0};
   endfunction
 
   // Rows of the eight words of a block at a region position
@@ -136,9 +144,10 @@ module pfa_spill_fill #(
   logic [4:0]  spill_reads_left;
   logic [4:0]  spill_accepts_left;
   logic [13:0] spill_send_block;
+  logic [57:0] spill_wave_offset;
   logic [33:0] spill_wave_line;
   logic        spill_issue;
-  logic [3:0]  spill_return;
+  logic [4:0]  spill_return;
   logic        spill_arrive;
   logic        spill_accept;
 
@@ -148,7 +157,7 @@ module pfa_spill_fill #(
       spill_settled <= 1'b0;
       spill_return <= '0;
     end else begin
-      spill_return <= {spill_return[2:0], spill_issue};
+      spill_return <= {spill_return[3:0], spill_issue};
       if (spill_start) begin
         spill_running <= 1'b1;
         spill_settled <= 1'b0;
@@ -162,7 +171,8 @@ module pfa_spill_fill #(
   end
 
   always_ff @(posedge clk) begin
-    spill_wave_line <= wave_line(spill_job_wave, spill_base_line, spill_stride_line);
+    spill_wave_offset <= wave_offset(spill_job_wave, spill_stride_line);
+    spill_wave_line <= wave_line(spill_wave_offset, spill_base_line);
     if (spill_start) begin
       spill_job_wave <= spill_wave;
       spill_read_block <= spill_block;
@@ -182,9 +192,9 @@ module pfa_spill_fill #(
     end
   end
 
-  // The read leaves the engine's register, passes the two bank registers, and the block
-  // reaches the gather bus on the cycle after the SRAM edge
-  assign spill_arrive = spill_return[3];
+  // The read leaves the engine's register, passes the two bank registers and the SRAM
+  // edge, and the block leaves the gather register on the cycle after that
+  assign spill_arrive = spill_return[4];
 
   // ------------------------------------------------------------------
   // Staging queues and pairs
@@ -197,6 +207,7 @@ module pfa_spill_fill #(
 
   logic spill_stage_write;
   logic fill_stage_write;
+  logic response_block;
   logic spill_stage_read;
   logic fill_commit;
   logic spill_stage_read_want;
@@ -215,10 +226,12 @@ module pfa_spill_fill #(
 
   // Pair use: a fill read committed a cycle earlier, the spill write and the fill write
   // that it was committed around, then a spill read. The pins' ready already reserves
-  // the fill write's pair, so addresses and data never wait for l1_rsp_valid.
+  // the fill write's pair, and the pair writes the pins whenever the ready is high, so
+  // that no SRAM pin waits for l1_rsp_valid. A write with no response lands in the free
+  // entry that the next response writes again.
   logic [1:0] fill_write_slot;
 
-  assign fill_write_slot = (response_ready && (read_count != '0)) ? (2'b01 << fill_queue_write[0]) : 2'b00;
+  assign fill_write_slot = response_ready ? (2'b01 << fill_queue_write[0]) : 2'b00;
 
   always_comb begin
     logic [1:0] taken;
@@ -232,7 +245,7 @@ module pfa_spill_fill #(
       pair_write_data[q] = l1_rsp_data;
       pair_address[q] = {1'b1, fill_queue_write[5:1]};
     end
-    if (fill_stage_write) begin
+    if (response_ready) begin
       pair_enable[fill_queue_write[0]] = 1'b1;
       pair_write[fill_queue_write[0]] = 1'b1;
     end
@@ -278,7 +291,7 @@ module pfa_spill_fill #(
       fill_read_valid <= 1'b0;
     end else begin
       spill_queue_count <= spill_queue_count + {6'd0, spill_stage_write} - {6'd0, spill_stage_read};
-      fill_queue_count <= fill_queue_count + {6'd0, fill_stage_write} - {6'd0, fill_commit};
+      fill_queue_count <= fill_queue_count + {6'd0, response_block} - {6'd0, fill_commit};
       if (spill_stage_write) begin
         spill_queue_write <= spill_queue_write + 6'd1;
       end
@@ -324,6 +337,29 @@ module pfa_spill_fill #(
   assign fill_stage_write = response && !response_record;
   assign l1_rsp_ready = response_ready;
 
+  // Only the staging pointers and the ready see the response at the pins. The counts and
+  // the record take it from registers an edge later.
+  logic        response_taken;
+  logic        response_taken_record;
+  logic [63:0] response_low;
+  logic        record_response;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_taken <= 1'b0;
+    end else begin
+      response_taken <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_taken_record <= response_record;
+    response_low <= l1_rsp_data[63:0];
+  end
+
+  assign response_block = response_taken && !response_taken_record;
+  assign record_response = response_taken && response_taken_record;
+
   // A response goes straight into staging, so the pins are ready only when the next
   // fill write cannot meet a spill write on the same pair and the queue has room.
   // They stay low with no read outstanding, so that a line that the L1 answers after
@@ -337,8 +373,8 @@ module pfa_spill_fill #(
       response_ready <= 1'b0;
     end else begin
       response_ready <= ((link_reads + {4'd0, link_read_accept} - {4'd0, response}) != 5'd0)
-                     && ((fill_queue_count + {6'd0, fill_stage_write}) < 7'd63)
-                     && !(spill_return[2] && (next_fill_pair == next_spill_pair))
+                     && ((fill_queue_count + {6'd0, response_block} + {6'd0, response_ready}) < 7'd63)
+                     && !(spill_return[3] && (next_fill_pair == next_spill_pair))
                      && !(fill_commit && (next_fill_pair == fill_queue_read[0]));
     end
   end
@@ -366,7 +402,7 @@ module pfa_spill_fill #(
       if (read_issue) begin
         read_write_pointer <= read_write_pointer + 4'd1;
       end
-      read_count <= read_count + {4'd0, read_issue} - {4'd0, response};
+      read_count <= read_count + {4'd0, read_issue} - {4'd0, response_taken};
     end
   end
 
@@ -378,6 +414,7 @@ module pfa_spill_fill #(
 
   // ------------------------------------------------------------------
   // Fill job
+  logic        fill_settling;
   logic        fill_settled;
   logic        fill_read_done;
   logic [13:0] fill_read_block;
@@ -385,6 +422,7 @@ module pfa_spill_fill #(
   logic [12:0] fill_job_low;
   logic [7:0]  fill_job_pos;
   logic [5:0]  fill_job_region;
+  logic [57:0] fill_wave_offset;
   logic [33:0] fill_wave_line;
   logic        fill_read_issue;
   logic        fill_arena_write;
@@ -401,15 +439,18 @@ module pfa_spill_fill #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_running <= 1'b0;
+      fill_settling <= 1'b0;
       fill_settled <= 1'b0;
       fill_read_done <= 1'b0;
     end else begin
       if (fill_start) begin
         fill_running <= 1'b1;
+        fill_settling <= 1'b0;
         fill_settled <= 1'b0;
         fill_read_done <= 1'b0;
       end else begin
-        fill_settled <= fill_running;
+        fill_settling <= fill_running;
+        fill_settled <= fill_settling;
         if (fill_arena_write && fill_last) begin
           fill_running <= 1'b0;
         end
@@ -421,7 +462,8 @@ module pfa_spill_fill #(
   end
 
   always_ff @(posedge clk) begin
-    fill_wave_line <= wave_line(fill_job_wave, spill_base_line, spill_stride_line);
+    fill_wave_offset <= wave_offset(fill_job_wave, spill_stride_line);
+    fill_wave_line <= wave_line(fill_wave_offset, spill_base_line);
     if (fill_start) begin
       fill_job_wave <= fill_wave;
       fill_read_block <= fill_high - 14'd1;
@@ -454,21 +496,23 @@ module pfa_spill_fill #(
   logic [7:0]  record_job_frame;
   logic [2:0]  record_job_sequence;
   logic [63:0] record_value;
-  logic [33:0] record_wave_line;
+  logic [57:0] record_wave_offset;
+  logic [33:0] record_line;
+  logic        record_settling;
   logic        record_settled;
   logic        record_load;
   logic        record_accept;
-  logic        record_response;
 
   assign record_running = record_state != RECORD_IDLE;
-  assign record_response = response && response_record;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       record_state <= RECORD_IDLE;
+      record_settling <= 1'b0;
       record_settled <= 1'b0;
     end else begin
-      record_settled <= record_running;
+      record_settling <= record_running;
+      record_settled <= record_settling && record_running;
       case (record_state)
         RECORD_IDLE: begin
           if (record_start) begin
@@ -512,7 +556,8 @@ module pfa_spill_fill #(
   end
 
   always_ff @(posedge clk) begin
-    record_wave_line <= wave_line(record_job_wave, spill_base_line, spill_stride_line);
+    record_wave_offset <= wave_offset(record_job_wave, spill_stride_line);
+    record_line <= wave_line(record_wave_offset, spill_base_line) + 34'h2000 + 34'(record_job_frame);
     if (record_start && (record_state == RECORD_IDLE)) begin
       record_job_wave <= record_wave;
       record_job_fetch <= record_fetch;
@@ -522,7 +567,7 @@ module pfa_spill_fill #(
     if ((record_state == RECORD_WAIT_LINK) && link_return_valid) begin
       record_value <= link_return_record;
     end else if (record_response) begin
-      record_value <= l1_rsp_data[63:0];
+      record_value <= response_low;
     end
   end
 
@@ -573,29 +618,36 @@ module pfa_spill_fill #(
   always_ff @(posedge clk) begin
     if (reset) begin
       l1_req_valid <= 1'b0;
-    end else if (load_spill_staged || load_spill_bypass || load_record || load_fill) begin
-      l1_req_valid <= 1'b1;
-    end else if (l1_accept) begin
-      l1_req_valid <= 1'b0;
+      l1_req_write <= 1'b0;
+    end else begin
+      if (load_spill_staged || load_spill_bypass || load_record || load_fill) begin
+        l1_req_valid <= 1'b1;
+      end else if (l1_accept) begin
+        l1_req_valid <= 1'b0;
+      end
+      if (load_spill_staged || load_spill_bypass) begin
+        l1_req_write <= 1'b1;
+      end else if (load_record) begin
+        l1_req_write <= !record_job_fetch;
+      end else if (load_fill) begin
+        l1_req_write <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_spill_staged || load_spill_bypass) begin
-      l1_req_write <= 1'b1;
       l1_kind_spill <= 1'b1;
       l1_kind_record <= 1'b0;
       l1_block <= spill_send_block;
       l1_req_addr <= {spill_wave_line + 34'(spill_send_block), 6'd0};
       l1_req_data <= load_spill_staged ? pair_read_data[spill_read_pair] : spill_data;
     end else if (load_record) begin
-      l1_req_write <= !record_job_fetch;
       l1_kind_spill <= 1'b0;
       l1_kind_record <= !record_job_fetch;
-      l1_req_addr <= {record_wave_line + 34'h2000 + 34'(record_job_frame), 6'd0};
+      l1_req_addr <= {record_line, 6'd0};
       l1_req_data <= {448'd0, record_value};
     end else if (load_fill) begin
-      l1_req_write <= 1'b0;
       l1_kind_spill <= 1'b0;
       l1_kind_record <= 1'b0;
       l1_req_addr <= {fill_wave_line + 34'(fill_read_block), 6'd0};
@@ -622,7 +674,7 @@ module pfa_spill_fill #(
   assign spill_issue = spill_wants_slot && !(fill_wants_slot && slot_turn);
   // A fill read is committed only where the next cycle's spill write cannot meet it
   assign fill_commit = fill_wants_slot && !spill_issue
-                    && !(spill_return[2] && (next_spill_pair == fill_queue_read[0]));
+                    && !(spill_return[3] && (next_spill_pair == fill_queue_read[0]));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -696,18 +748,36 @@ module pfa_spill_fill #(
 
   assign busy = spill_active || fill_active || record_active || l1_req_valid || (read_count != '0);
 
+`ifndef SYNTHESIS
+  // Registers start random, so the checks begin one edge after the first reset edge
+  bit reset_seen;
+  bit checked;
+
+  initial begin
+    reset_seen = 1'b0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    checked <= reset_seen;
+  end
+
   // Invariants: the pins' readiness keeps fill writes off the pair a spill writes
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checked)
     !(spill_stage_write && fill_stage_write && (spill_queue_write[0] == fill_queue_write[0])));
-  assert property (@(posedge clk) disable iff (reset) (spill_queue_count <= 7'd64) && (fill_queue_count <= 7'd64));
-  assert property (@(posedge clk) disable iff (reset) read_count <= 5'(OUTSTANDING));
-  assert property (@(posedge clk) disable iff (reset) !(spill_issue && fill_commit));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checked) (spill_queue_count <= 7'd64) && (fill_queue_count <= 7'd64));
+  assert property (@(posedge clk) disable iff (reset || !checked) read_count <= 5'(OUTSTANDING));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(spill_issue && fill_commit));
+  assert property (@(posedge clk) disable iff (reset || !checked)
     !(fill_read_valid && ((spill_stage_write && (spill_queue_write[0] == fill_read_pair))
                           || (fill_stage_write && (fill_queue_write[0] == fill_read_pair)))));
-  assert property (@(posedge clk) disable iff (reset) !(record_response && (record_state != RECORD_WAIT_L1)));
-  assert property (@(posedge clk) disable iff (reset) !(spill_start && spill_running));
-  assert property (@(posedge clk) disable iff (reset) !(fill_start && fill_running));
-  assert property (@(posedge clk) disable iff (reset) !(record_start && record_running));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(record_response && (record_state != RECORD_WAIT_L1)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(spill_start && spill_running));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(fill_start && fill_running));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(record_start && record_running));
+`endif
 
 endmodule

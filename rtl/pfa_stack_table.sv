@@ -1,10 +1,13 @@
 // Stack table of the 64 waves, held in flops. The request unit rewrites a whole entry
 // in the cycle that it applies a request, while restores, spill and fill progress,
 // record spills and the port-copy sender each touch only their own fields. A restore
-// of a wave never meets a request of the same wave, because the request unit drops it.
-module pfa_stack_table (
+// of a wave never meets a request of the same wave, because every request of the wave
+// waits while its restore is pending.
+module pfa_stack_table #(
+  parameter int BANKS = 32
+) (
   input  logic              clk,
-  input  logic              reset,
+  input  logic [3:0]        reset,
 
   // Request applied
   input  logic              apply_valid,
@@ -76,6 +79,8 @@ module pfa_stack_table (
   output logic [63:0][5:0]  region
 );
 
+  localparam bit SHARED = pfa_pkg::region_count(BANKS) < pfa_pkg::WAVES;
+
   for (genvar w = 0; w < 64; w++) begin : g_wave
     logic applied;
     logic restored;
@@ -86,7 +91,7 @@ module pfa_stack_table (
     assign filled = fill_done_valid && (fill_done_wave == 6'(w));
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset[w / 16]) begin
         base[w] <= '0;
         base_pos[w] <= '0;
         size[w] <= '0;
@@ -101,8 +106,6 @@ module pfa_stack_table (
         from_l1[w] <= 1'b0;
         fill_wait[w] <= 1'b0;
         dirty[w] <= 1'b0;
-        owned[w] <= 1'b0;
-        region[w] <= 6'(w);
       end else begin
         // Whole entry from a request
         if (applied) begin
@@ -162,12 +165,24 @@ module pfa_stack_table (
         end else if (sent_valid && (sent_wave == 6'(w))) begin
           dirty[w] <= 1'b0;
         end
+      end
+    end
 
-        if (region_write && (region_wave == 6'(w))) begin
+    // Regions are handed out below 32 banks only. From 32 banks up each wave keeps
+    // the region of its own number, and owned stays low.
+    if (SHARED) begin : g_shared
+      always_ff @(posedge clk) begin
+        if (reset[w / 16]) begin
+          owned[w] <= 1'b0;
+          region[w] <= 6'(w);
+        end else if (region_write && (region_wave == 6'(w))) begin
           owned[w] <= region_owned;
           region[w] <= region_index;
         end
       end
+    end else begin : g_own
+      assign owned[w] = 1'b0;
+      assign region[w] = 6'(w);
     end
   end
 

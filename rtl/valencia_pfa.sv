@@ -77,7 +77,7 @@ module valencia_pfa #(
   localparam int PORTS = pfa_pkg::PORTS;
 
   // Resets and the AXI clock
-  logic [7:0] core_reset;
+  logic [11:0] core_reset;
   logic       core_reset_early;
   logic       axi_reset_early;
   logic       axi_reset;
@@ -91,7 +91,7 @@ module valencia_pfa #(
   );
 
   pfa_reset #(
-    .COPIES (8)
+    .COPIES (12)
   ) u_core_reset (
     .clk     (core_clk),
     .reset_n (core_rst_n),
@@ -377,9 +377,11 @@ module valencia_pfa #(
     .l1_used                  (l1_used)
   );
 
-  pfa_stack_table u_stack_table (
+  pfa_stack_table #(
+    .BANKS (BANKS)
+  ) u_stack_table (
     .clk                      (core_clk),
-    .reset                    (core_reset[1]),
+    .reset                    ({core_reset[11:9], core_reset[1]}),
     .apply_valid              (apply_valid),
     .apply_wave               (apply_wave),
     .apply_base               (apply_base),
@@ -812,6 +814,7 @@ module valencia_pfa #(
     .axi_reset          (axi_reset),
     .core_reset_n       (core_rst_n),
     .core_reset_early   (core_reset_early),
+    .core_reset_slave   (core_reset[8]),
     .awvalid            (s_axi_awvalid),
     .awready            (s_axi_awready),
     .awaddr             (s_axi_awaddr),

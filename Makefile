@@ -113,6 +113,32 @@ final: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	  flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1 || (tail $(FINAL_DIR)/power_sources.log; exit 1)
 	grep "power_sources:" $(FINAL_DIR)/power_sources.log
 
+# Sign-off's power sources, which the configuration includes, follow the final layout's M7 straps
+SOURCES_FILE := signoff/valencia_pfa.sources.toml
+
+.PHONY: power-sources
+power-sources:
+	test -f $(FINAL_DIR)/power_sources.toml || (echo "power-sources: run make final first"; exit 1)
+	cmp -s $(FINAL_DIR)/power_sources.toml $(SOURCES_FILE) || cp $(FINAL_DIR)/power_sources.toml $(SOURCES_FILE)
+	grep -c '"M7"' $(SOURCES_FILE)
+
+# Views for the parent: abstract, netlist, SDC, and Liberty and SPEF at each corner. Each corner has a session
+# of its own, and the SDC has no driving cells.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	test -f $(RESULTS)/6_final.odb || (echo "handoff: run make final first"; exit 1)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^\s*set_driving_cell /d' constraints/func.sdc > $(HANDOFF_DIR)/views.sdc
+	for corner in slow typical fast; do
+	  PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(HANDOFF_DIR)/views.sdc CORNER=$$corner \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || (tail $(HANDOFF_DIR)/$$corner.log; exit 1)
+	  grep "handoff:" $(HANDOFF_DIR)/$$corner.log
+	done
+	ls $(HANDOFF_DIR)
+
 # Netlist of the last stage reached, and the copy for the equivalence check
 last-netlist:
 	test -n "$(LAST_ODB)" || (echo "last-netlist: nothing is placed yet"; exit 1)
@@ -164,9 +190,10 @@ PENDING := signoff/pending
 CLOCK_ODB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 
 .PHONY: checks check-floorplan check-floorplan-selftest check-slvt check-slvt-selftest check-clock-tree \
-  check-clock-tree-selftest check-gds-layers check-gds-layers-selftest check-flow check-flow-selftest
+  check-clock-tree-selftest check-gds-layers check-gds-layers-selftest check-grid-tracks check-grid-tracks-selftest \
+  check-flow check-flow-selftest
 checks: check-kit check-kit-selftest check-floorplan check-floorplan-selftest check-slvt check-slvt-selftest \
-  check-clock-tree check-clock-tree-selftest check-flow check-flow-selftest
+  check-clock-tree check-clock-tree-selftest check-grid-tracks check-grid-tracks-selftest check-flow check-flow-selftest
 
 check-floorplan: $(PLACED_DEF)
 	@PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl \
@@ -214,8 +241,8 @@ check-clock-tree:
 	done
 	exit $$status
 
-# A tree with a weak leaf buffer and a register taken off the tree must fail on both. The faults go into the
-# tree before routing, whose wires would no longer fit the changed cells.
+# A tree with a weak leaf buffer, an inverting leaf and a register taken off the tree must fail on each. The
+# faults go into the tree before routing, whose wires would no longer fit the changed cells.
 check-clock-tree-selftest:
 	test -f $(RESULTS)/4_cts.odb || (echo "check-clock-tree-selftest: no clock tree is built yet"; exit 1)
 	mkdir -p $(CHECK_DIR)
@@ -225,7 +252,7 @@ check-clock-tree-selftest:
 	    CORNER=slow $(PNR_EXE) -exit -no_init scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_bad.log 2>&1; then
 	  echo "check-clock-tree-selftest: the bad tree passed"; exit 1
 	fi
-	for fault in "over the 60 ps slew limit" "register clock pins hang on the tree"; do
+	for fault in "over the 60 ps slew limit" "odd number of inverters" "register clock pins hang on the tree"; do
 	  grep "FAIL.*$$fault" $(CHECK_DIR)/clock_tree_bad.log
 	done
 	echo "check-clock-tree-selftest: the bad tree fails on each fault"
@@ -246,6 +273,23 @@ check-gds-layers-selftest:
 	  grep "FAIL .* shapes on $$layer " $(CHECK_DIR)/gds_bad.log
 	done
 	echo "check-gds-layers-selftest: the bad GDS fails on each layer"
+
+# Share of the M6 and M7 tracks that the power grid of the final layout takes
+TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+check-grid-tracks:
+	python3 scripts/check_grid_tracks.py $(FINAL_DIR)/valencia_pfa.def $(TECH_LEF)
+
+# A copy with M7 straps three times as wide must fail
+check-grid-tracks-selftest:
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/grid_wide_m7.sed $(FINAL_DIR)/valencia_pfa.def > $(CHECK_DIR)/grid_bad.def
+	if python3 scripts/check_grid_tracks.py $(CHECK_DIR)/grid_bad.def $(TECH_LEF) > $(CHECK_DIR)/grid_bad.log; then
+	  echo "check-grid-tracks-selftest: the bad grid passed"; exit 1
+	fi
+	grep "FAIL the power grid takes .* of the M7 tracks" $(CHECK_DIR)/grid_bad.log
+	rm -f $(CHECK_DIR)/grid_bad.def
+	echo "check-grid-tracks-selftest: the bad grid fails as it should"
 
 # Constraints, macros, supplies, routing and slack of the last stage, in each mode at the slow and fast corners
 check-flow:
@@ -393,7 +437,24 @@ include model/model.mk
 SIGNOFF_CONFIG := signoff/valencia_pfa.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early signoff
+
+# Whole sign-off from a clean checkout: the layout to GDS, sign-off itself, then the own checks of the final
+# layout. Every step runs, and the target fails at the end if any of them failed. The committed power sources
+# are not refreshed here, so sign-off's rebuilt check sees a stale copy.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck
+
+signoff:
+	status=0
+	$(MAKE) --no-print-directory final last-netlist || status=1
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole || status=1
+	for check in $(SIGNOFF_CHECKS); do
+	  if ! $(MAKE) --no-print-directory $$check CLOCK_ODB=$(RESULTS)/6_final.odb; then
+	    echo "signoff: $$check FAILED"; status=1
+	  fi
+	done
+	exit $$status
 
 # The function checks that CI runs; mutants join once the bench passes
 ci-function: $(KIT_STAMP)

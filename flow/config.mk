@@ -42,13 +42,23 @@ export PLACE_DENSITY = 0.60
 # Clock tree and the repair behind it
 # The SRAM clock pins stay on core_clk while the tree is built. Taken off and hung on the register tree
 # afterwards, they ended 50 to 170 um from the nearest ungated leaf or bank clock gate, with 170 to 670 ps
-# of slew, while the tree builder itself clocked them within 5 ps of the registers' mean.
+# of slew, while the tree builder itself clocked them within 5 ps of the registers' mean. The tree now clocks
+# the arena and staging SRAMs ahead of the registers (cts_pre.tcl).
 # The flow's own repair after the tree is skipped, because the constraints must be read again first.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SRAM_CLOCK_PINS = u_arena.g_bank*.u_bank.u_sram.u_ram/clk u_spill_fill.g_stage*.u_sram.u_ram/clk
 # Once extracted, nets of 100 to 180 um inside the ports' gated subtrees reached 92 ps of slew at the slow
 # corner, over the 60 ps limit, while the estimate gave 46. At 60 um between tree buffers, nets of 50 to
 # 57 um behind BUFx3 still reached 63 to 66 ps, so the buffers are at most 45 um apart.
 export CTS_BUF_DISTANCE = 45
+# Routed, the tree's BUFx2 and BUFx3 reached 58 to 67 ps at the slow corner on 45 to 60 um nets, which the
+# placement estimate put at 36 to 43 ps, so the tree is built from BUFx4f upwards.
+CLOCK_BUFFERS = BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_BUF_LIST = $(foreach vt,L SL,$(foreach buffer,$(CLOCK_BUFFERS),$(buffer)_ASAP7_75t_$(vt)))
+# The router's own options for the tree come from CTS_TOOL_ARGS
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
@@ -59,6 +69,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
+# Repair of the routed layout on extracted wires, ahead of the fill cells
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
+
 # Final report
 # Static drop is judged at sign-off from the parent's M7 feed points, which the flow's own analysis lacks.
 export PWR_NETS_VOLTAGES =
@@ -68,5 +81,6 @@ export GND_NETS_VOLTAGES =
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(FLOW_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(DESIGN_CONFIG)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

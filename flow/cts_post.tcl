@@ -1,5 +1,8 @@
 # Port budgets from the built tree, then timing repair
 
+# The SRAM latencies of cts_pre.tcl are part of the tree now
+unset_clock_latency [get_pins -hierarchical $::env(SRAM_CLOCK_PINS)]
+
 # The constraints count port delays from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

@@ -12,6 +12,7 @@ set pitch 30.0
 set offsets {VDD 15.0 VSS 30.0}
 
 set out [open $::env(SOURCES_FILE) w]
+puts $out "# Generated from the final layout by flow/power_sources.tcl (make power-sources). Do not edit."
 puts $out "# Feed points of the parent's M7 power array, $pitch um apart for each rail"
 puts $out "\[power\]"
 foreach {name offset} $offsets {

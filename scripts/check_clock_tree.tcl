@@ -58,23 +58,39 @@ proc run_checks {} {
     set wires estimated
   }
 
-  # The tree, walked from the clock port through buffers, inverters and clock gates to the sinks
+  # The tree, walked from the clock port through buffers, inverters and clock gates to the sinks. The tree
+  # builder may use inverter pairs as well as buffers, so cells are told apart by their Liberty function, and
+  # each pin carries the number of inversions above it. Every sink of this design is rising-edge.
   set tree_pins {}
   set sinks {}
   set gates 0
-  set pending [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+  set inverted 0
+  set pending {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"] {
+    lappend pending [list $pin 0]
+  }
   while {[llength $pending]} {
-    set pending [lassign $pending pin]
+    set pending [lassign $pending item]
+    lassign $item pin parity
     lappend tree_pins $pin
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
+    set library_cell [get_lib_cells -of_objects $cell]
     if {[is_block $cell] || [get_property $pin is_register_clock] && ![string match ICG* $master]} {
       lappend sinks $pin
+      if {$parity} {
+        incr inverted
+        if {$inverted <= 5} {
+          fault "[get_full_name $pin] is clocked through an odd number of inverters"
+        }
+      }
       continue
     }
     if {[string match ICG* $master]} {
       incr gates
-    } elseif {![regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[get_property $library_cell is_inverter]} {
+      set parity [expr {!$parity}]
+    } elseif {![get_property $library_cell is_buffer]} {
       fault "the tree passes a $master ([get_full_name $cell])"
       continue
     }
@@ -82,9 +98,14 @@ proc run_checks {} {
       lappend tree_pins $output
       set net [get_nets -quiet -of_objects $output]
       if {$net ne ""} {
-        lappend pending {*}[get_pins -of_objects $net -filter "direction == input"]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          lappend pending [list $load $parity]
+        }
       }
     }
+  }
+  if {$inverted > 5} {
+    fault "$inverted sinks in all are clocked through an odd number of inverters"
   }
   puts [format "check_clock_tree: %s %s: %d tree pins, %d clock gates, %d sinks, wires %s" \
     $::env(MODE) $::env(CORNER) [llength $tree_pins] $gates [llength $sinks] $wires]

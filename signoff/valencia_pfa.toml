@@ -1,5 +1,5 @@
 # Valencia-PFA sign-off configuration
-include = "signoff/valencia_pfa.limits.toml"
+include = ["signoff/valencia_pfa.limits.toml", "signoff/valencia_pfa.sources.toml"]
 design = "design.json"
 
 [files]
@@ -38,7 +38,12 @@ reason = "scan flip-flops are swapped in after the floorplan and chains are stit
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# The parent's M7 feed points (power.sources) come from the final layout, by make power-sources
+[[rebuilt]]
+committed = "signoff/valencia_pfa.sources.toml"
+built = "build/flow/final/power_sources.toml"
 
 # Seven-metal copy of the kit, made by make kit
 [platform]

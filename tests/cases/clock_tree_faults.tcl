@@ -1,4 +1,4 @@
-# Bad input for check_clock_tree: a layout with a weak leaf buffer and one register off the tree
+# Bad input for check_clock_tree: a weak leaf buffer, an inverting leaf and one register off the tree
 #   openroad -exit -no_init tests/cases/clock_tree_faults.tcl, with ODB_FILE and BAD_ODB_FILE
 
 read_db $::env(ODB_FILE)
@@ -28,6 +28,16 @@ if {$weakest eq ""} {
 regsub {^BUF\w+?_} [[$weakest getMaster] getName] {BUFx2_} small
 $weakest swapMaster [$db findMaster $small]
 puts "clock_tree_faults: [$weakest getName] with $most pins is now $small"
+
+# Another leaf buffer becomes an inverter, so that its registers see the falling edge
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] && $inst ne $weakest} {
+    regsub {^BUF\w+?_} [[$inst getMaster] getName] {INVx4_} inverter
+    $inst swapMaster [$db findMaster $inverter]
+    puts "clock_tree_faults: [$inst getName] is now $inverter"
+    break
+  }
+}
 
 # A scan flop with its clock pin on a net of its own
 foreach inst [$block getInsts] {

@@ -1,0 +1,135 @@
+# Repair of the routed layout on extracted wires, before the fill cells go in
+
+proc extract_both_corners {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Tree nets whose slowest load pin is over the aim: driving cell and that slew
+proc slow_clock_nets {aim} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$driver ne "" && $worst > $aim} {
+      lappend found [list $driver $worst]
+    }
+  }
+  return $found
+}
+
+proc worst_slacks {stage} {
+  set clock_nets [slow_clock_nets 55.0]
+  puts [format "route_eco: %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d clock nets over 55 ps" \
+    $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [llength $clock_nets]]
+}
+
+# Constraints with the tree built, then the routed wires
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_both_corners $::env(RESULTS_DIR)/5_2_route.spef
+worst_slacks "routed"
+
+# Where each cell stands, to find the nets that need new wires afterwards
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# Clock slew
+# The tree builder sizes its drivers on estimated wires, and a few routed tree nets still come out over the
+# 60 ps limit at the slow corner. Their drivers grow one size at a time, on the same wires, until every
+# load pin is under 55 ps. The margin covers the change of the wires when the grown cells are routed again.
+set clock_buffers {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+for {set round 1} {$round <= 4} {incr round} {
+  set grown 0
+  foreach item [slow_clock_nets 55.0] {
+    lassign $item inst slew
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $clock_buffers [regsub {_ASAP7_75t_\w+$} $master ""]]
+    if {![regexp {_(ASAP7_75t_\w+)$} $master -> flavour] || $size == [llength $clock_buffers] - 1
+        || $size < 0 && ![string match BUF* $master]} {
+      puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps and cannot grow"
+      continue
+    }
+    set larger [lindex $clock_buffers [expr {max($size + 1, 0)}]]_$flavour
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps, now $larger"
+    incr grown
+  }
+  puts "route_eco: round $round, $grown clock drivers made larger"
+  if {!$grown} {
+    break
+  }
+}
+
+# Hold at the fast corner
+# The flow drops HOLD_SLACK_MARGIN after the tree, so the margin is set here. Sign-off read the worst scan
+# hold path 3 ps worse than this extraction, and the new buffers' wires add a little once routed.
+repair_timing -hold -hold_margin 10 -verbose
+
+# Only changed and new cells move. The rest are locked while the rows are legalized.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# New wires for every net of a cell that moved, changed or is new
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route_eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+extract_both_corners $::env(RESULTS_DIR)/5_2_route_eco.spef
+worst_slacks "repaired"

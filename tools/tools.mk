@@ -4,6 +4,9 @@
 SYNTH_TOOL ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# Four-state simulator of the bench's reset check (make xcheck)
+SIM_FOUR_STATE ?= poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --seed 1
+
 # Synthesis
 $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_STAMP)
 	@mkdir -p $(SYNTH_DIR)

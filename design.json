@@ -64,7 +64,8 @@
       "+test=errors +seed=7",
       "+test=resets +seed=8",
       "+test=ordering +seed=9",
-      "+test=banks +seed=10"
+      "+test=banks +seed=10",
+      "+test=directed +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

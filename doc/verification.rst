@@ -59,7 +59,10 @@ every accepted request leaves it. L1 transfers are checked against the stack
 as the requests in effect leave it, with the spill and record marks. A request
 joins that second view when an L1 transfer shows it, when a read of its wave
 accepted after it is answered (the read waited for it), or when the block is
-quiet.
+quiet. The block is taken as quiet when every queue of the bench is drained,
+the L1 link has been idle and no request has been accepted for 64 cycles, and
+``STATUS`` shows the spill/fill engine idle. The last acceptance counts because
+pops queued behind each other keep the block busy without any L1 traffic.
 
 A wave is busy while the record of its top frame or a block of its top frame
 is in the L1, or (from 32 banks up) while it holds more words than its region.
@@ -109,6 +112,44 @@ after that decision, which the ports do not show. A block spilled then may
 leave out the last writes of the wave, and those writes must then show after
 the block comes back.
 
+Directed checks
+~~~~~~~~~~~~~~~
+
+The model accepts any value that the order rules still allow, and a word that
+was never written accepts anything. Where a test must see one exact outcome it
+marks its accesses instead. A marked write records its value under the virtual
+address that the model gave it at acceptance, and a marked read expects the
+last marked write of that address accepted before the read. A marked read past
+its frame fails. The tests let every marked write settle before they read it,
+except where the read is meant to overtake later writes. Each test also checks
+that its coincidence happened, for example that a write was accepted in the
+same cycle as the push, and fails if it did not. For every case below we saw
+the check fail once with a wrong expectation put into a scratch copy of the
+bench (for example the writes behind a pop taken as lost, or the held reads
+expected to return the new frame's words).
+
+=====================================  ===========================================================
+Case                                   Outcome checked word for word
+=====================================  ===========================================================
+writes behind a pop while the caller   a second callee that reuses every region position spills
+is filled back                         the caller again, and the caller comes back with those writes
+accesses around a push and a pop,      a write accepted before the push (held at a bank that hit
+some held by a bank conflict           records and 15 ports keep busy) or with it lands in the old
+                                       frame, one accepted a cycle later in the new one, and reads
+                                       with a pop return the popped frame's words
+reads held by ``pl_rd_rsp_ready``      six reads accepted before a pop return the popped frame's
+across a pop and a push                words after 80 cycles in which a new frame is pushed and
+                                       written over the same space
+pop, pop, push with records read       the pushed frame keeps its own size and hit-attribute offset
+from the L1 (100 to 140 cycles)        (hit records at offset 29), no fill lands on it, and every
+                                       caller underneath comes back as written
+fill reads outstanding at a core       the L1 answers in the first three cycles of the reset and
+reset                                  drops the rest, and the first fills after the reset get
+                                       their own lines
+region taken back (below 32 banks)     a wave idle for two 256-cycle periods loses its region to
+                                       a new wave, and its reads return its own words
+=====================================  ===========================================================
+
 L1 link
 ~~~~~~~
 
@@ -121,7 +162,9 @@ region size). A fill must read the next block below the mark, inside the top
 frame, and a record read must be that of the top frame. A read of a line that
 was not written since the last core reset fails, and so does a spill of a block
 whose fill data has not come back. With an injected read error the L1 returns
-corrupted data, which the model then expects the block to hold.
+corrupted data, which the model then expects the block to hold. The L1 model
+drops its outstanding reads while ``core_rst_n`` is low, in the directed run
+only after answering them for three cycles, as a real L1 may while it resets.
 ``l1_rsp_ready`` must be low while no read is outstanding.
 
 Registers and ports
@@ -182,15 +225,19 @@ The review rows are those of the table in *Valencia-PFA design review*.
        master at a third of ``core_clk`` and with random gaps.
      - 9
    * - ``+test=errors +seed=7``
-     - Every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``, nine zero-
+     - Frames of 127 and 128 words on every wave read and given hit records at their
+       last word and one past it, then the caller restored under them. A resize right
+       behind a pop, judged on the restored caller (record on chip and from the L1).
+       Every drop of the error table, flags, ``ERROR_INFO``, ``DROP_COUNT``, nine zero-
        size frames, the 255-frame limit with 255 pops queued back to back, a frame that
        must survive.
      - 6
    * - ``+test=resets +seed=8``
      - Random traffic before a first reset of minimum length, core reset alone with
        fill reads held in the L1 (fails if none was dropped), AXI reset alone in mid-
-       spill then fills, both together, offers in the first cycle after each reset, a
-       reset in each of 12 cycles of a register write and read, for each reset.
+       spill then fills, both together, offers on every port and an AXI read in the
+       first cycle after each reset, a reset in each of 12 cycles of a register write
+       and read, for each reset.
      - 8, 18
    * - ``+test=ordering +seed=9``
      - Pop-pop-push and pop-push with late records, then the new top, written first and
@@ -201,10 +248,20 @@ The review rows are those of the table in *Valencia-PFA design review*.
        ``pl_rd_rsp_ready``, background spill beside the top frame.
      - 1, 2, 7, 14 to 17
    * - ``+test=banks +seed=10``
-     - 128-word frames on more waves than regions, read back, deep stacks.
+     - 128-word frames on more waves than regions, read back, deep stacks. Below 32
+       banks first the directed region case.
      - 5, 19
+   * - ``+test=directed +seed=12``
+     - The directed cases above other than the region case, the held reads twice
+       on each read port. Then 32 requests, each with a read and a write offered in
+       its cycle and one right behind it, and 32 pushes that wait for their spills
+       with a read and a write accepted behind each and a pop right behind those,
+       moving over all read and write ports. The core reset comes last, with reads
+       on every bank in flight.
+     - 1, 2, 7, 14 to 18
 
-The bank script builds the bench with the DUT at 8, 20 and 40 banks, where the
+The bank script builds the bench with the DUT at 8, 20 and 40 banks, one build
+at a time, where the
 regions (16, 36 and 64) may be fewer than the waves, and runs ``banks``,
 ``spill`` and ``mixed`` at each with ``+banks=N``. Below 32 banks a wave whose
 region was taken back may have its top frame spilled, and it must read back its
@@ -235,10 +292,11 @@ after each release these outputs must be 0 or 1 between edges:
 Inputs stay idle for 400 cycles, then a frame is pushed and written, read back
 with one read past the frame, a hit record and two register transfers go in, a
 second frame spills the first and a pop fills it back. ``scan_out`` and the data
-outputs may be unknown. ``make -f tb/bench.mk xcheck`` runs it with the
-simulator named by ``SIM_FOUR_STATE``. ``make -f tb/bench.mk xcheck-selftest``
-runs it with a clock-gate model whose output is always unknown and passes only
-if the check then reports the AXI ready outputs.
+outputs may be unknown. ``make xcheck`` runs it with the simulator named by
+``SIM_FOUR_STATE``, which the tools' make include sets (see ``tools/``), and
+``make -f tb/bench.mk xcheck`` needs it on the command line. ``make
+xcheck-selftest`` runs it with a clock-gate model whose output is always unknown
+and passes only if the check then reports the AXI ready outputs.
 
 Readings of the interface
 -------------------------
@@ -258,6 +316,54 @@ A few rules leave room, and the bench reads them as follows:
   written only before the push of a ninth on-chip frame.
 * The request queue is shared by all waves, but the model does not hold a
   request back for another wave's busy one.
+
+Results
+-------
+
+Measured with sign-off on the RTL of this tree (the bench run with ``signoff
+run signoff/valencia_pfa.toml --only bench``, the others with ``--only
+coverage`` and ``--only mutants``):
+
+==========================  ===================  ===================================
+Check                       Limit                Result
+==========================  ===================  ===================================
+bench runs                  12 runs, 40 s        12 pass, 9.1 s of simulation
+line coverage               90%                  99.86% (1,412 of 1,414)
+branch coverage             90%                  99.28% (551 of 555)
+mutants, all modules        26 of 30             27 of 30
+mutants, control logic      14 of 20             18 of 20
+four-state check            no unknown control   pass, selftest reports the readies
+==========================  ===================  ===================================
+
+The lines and branches left are the drop of a resize to a top past 65,535
+words, which cannot be reached, and the record engine waiting for the link
+table or for the request unit to take a fetched record. Neither wait came up,
+because record traffic never met the request unit's own use of the link table.
+No exclusion is used.
+
+Five mutants survive, and we found no run that shows them:
+
+* ``won_valid`` of bank 16 reset to 1. The bank then makes one SRAM access in
+  the cycle after the reset, with the row and slot of its last access before
+  it. The directed core reset has reads in flight on every bank, and no stray
+  response or word came out.
+* Bit 12 of wave 33's frame base stuck at 0. Only a frame based at 4,096 words
+  or above shows it, which takes 32 pushes of 128 words and about 500 spilled
+  blocks on that wave. The runs reach such depths on no wave.
+* Bit 2 of the probe generation stuck at 1 at read port 1. Only an access that
+  waits for an earlier request of its wave, while a later request probes, is
+  judged by generation. The directed run makes that case on every port (a push
+  that waits for its spills, an access and a pop right behind it), but the
+  access still found its frame.
+* The start of the search for the next owed frame-copy update moved by 32
+  waves. Every owed update is still sent, only in another order.
+* AXI write data taken on the edges without a write handshake. The slave raises
+  ``wready`` only after it has seen ``wvalid``, and the data is stable while
+  ``wvalid`` is high, so the register still gets the written value.
+
+The four-state check passes. After reset ``pl_rd_rsp_data``,
+``pl_rd_rsp_tag``, ``l1_req_addr``, ``l1_req_data`` and ``s_axi_rdata`` are
+still unknown until their first transfer, which the interface allows.
 
 Not covered
 -----------

@@ -8,7 +8,7 @@ banks_list=${BANKS_LIST:-"8 20 40"}
 runs=("+test=banks +seed=21" "+test=spill +seed=22" "+test=mixed +seed=23")
 out=${BANKS_BENCH_DIR:-build/tb/banks}
 period=0.869
-threads=${BENCH_THREADS:-2}
+threads=${BENCH_THREADS:-4}
 rtl="rtl/pfa_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/pfa_pkg.sv$' | sort) $(ls models/*.v | sort)"
 
 # The sign-off bench overrides no parameter, so the instance is changed in a
@@ -23,7 +23,7 @@ build() {
     return 1
   fi
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
-    -Itb --top-module valencia_pfa_tb -j $threads -Mdir $dir/obj \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb --top-module valencia_pfa_tb -j $threads -Mdir $dir/obj \
     $rtl tb/kit_cells.v tb/pfa_ref_model.sv $dir/valencia_pfa_tb.sv > $dir/build.log 2>&1
   status=$?
   if [ $status -ne 0 ]; then
@@ -33,12 +33,10 @@ build() {
   return $status
 }
 
+# One build at a time, so that the thread count stays at BENCH_THREADS
 status=0
 for banks in $banks_list; do
-  build $banks &
-done
-for job in $(jobs -p); do
-  wait $job || status=1
+  build $banks || status=1
 done
 [ $status -eq 0 ] || exit 1
 

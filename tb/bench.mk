@@ -17,11 +17,13 @@ BENCH_RUNS = \
   "+test=errors +seed=7" \
   "+test=resets +seed=8" \
   "+test=ordering +seed=9" \
-  "+test=banks +seed=10"
+  "+test=banks +seed=10" \
+  "+test=directed +seed=12"
 
 BENCH_RTL = rtl/pfa_pkg.sv $(filter-out rtl/pfa_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.v))
 BENCH_SOURCES = tb/kit_cells.v tb/pfa_ref_model.sv tb/valencia_pfa_tb.sv
 BENCH_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+  --output-groups $(BENCH_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Itb --top-module valencia_pfa_tb -j $(BENCH_THREADS)
 
 BENCH_BINARY = $(BENCH_DIR)/obj/Vvalencia_pfa_tb

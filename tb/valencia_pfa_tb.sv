@@ -119,11 +119,14 @@ module valencia_pfa_tb;
   // Stimulus queues and scoreboards
   //--------------------------------------------------------------------------
 
+  // A marked access is checked word for word against directed_value, and its
+  // acceptance cycle is kept in marked_cycles
   typedef struct {
     int wave;
     int offset;
     int tag;
     bit measure;
+    int mark;
   } read_item_t;
 
   typedef struct {
@@ -131,12 +134,14 @@ module valencia_pfa_tb;
     int offset;
     int tag;
     longint value;
+    int mark;
   } write_item_t;
 
   typedef struct {
     int wave;
     int lane;
     bit [127:0] data;
+    int mark;
   } hit_item_t;
 
   typedef struct {
@@ -145,6 +150,9 @@ module valencia_pfa_tb;
     int tag;
     longint accepted;
     bit measure;
+    int mark;
+    bit expected_known;
+    longint expected;
   } pending_read_t;
 
   typedef struct {
@@ -253,6 +261,20 @@ module valencia_pfa_tb;
   bit axi_read_took = 0;
   logic [40:0] axi_outputs_last = '0;
 
+  // Directed checks: exact word values, acceptance cycles and L1 events
+  longint directed_value[longint];
+  longint marked_cycles[int];
+  longint request_cycles[longint];
+  longint directed_checked = 0;
+  longint directed_unknown = 0;
+  longint record_reads_of[int];
+  longint last_record_return[int];
+  longint last_block_return[int];
+  longint top_spills_of[int];
+  int l1_discard_delay = 0;
+  longint late_answers_offered = 0;
+  int core_reset_low_cycles = 0;
+
   //--------------------------------------------------------------------------
   // Cycle engine: monitors, scoreboards and drivers on every core_clk edge
   //--------------------------------------------------------------------------
@@ -311,6 +333,9 @@ module valencia_pfa_tb;
           if (!error || data != 0)
             fail($sformatf("read port %0d tag %02x past the frame of wave %0d: error %0b data %016x, expected error 1 data 0",
                            p, tag, pending.wave, error, data));
+          if (pending.mark != 0)
+            fail($sformatf("directed read %0d of wave %0d on port %0d fell past its frame", pending.mark,
+                           pending.wave, p));
         end else begin
           if (error)
             fail($sformatf("read port %0d tag %02x of wave %0d word 0x%04x returned an error", p, tag,
@@ -318,6 +343,8 @@ module valencia_pfa_tb;
           else if (!model.word_matches(pending.wave, pending.address, data, pending.accepted, cycle, 0))
             fail($sformatf("read port %0d tag %02x accepted at cycle %0d: %s", p, tag, pending.accepted,
                            model.why));
+          if (pending.mark != 0)
+            check_directed(p, pending, error, data);
         end
         if (pending.measure) begin
           int latency = int'(cycle - 1 - pending.accepted);
@@ -331,6 +358,19 @@ module valencia_pfa_tb;
         end
       end
     end
+  endfunction
+
+  // The expected word is the last marked write of it before the read was accepted
+  function automatic void check_directed(int port, pending_read_t pending, bit error, longint data);
+    if (!pending.expected_known) begin
+      directed_unknown++;
+      return;
+    end
+    directed_checked++;
+    if (error || data != pending.expected)
+      fail($sformatf("directed read %0d of wave %0d word 0x%04x on port %0d (accepted at %0d) returned %016x error %0b, expected %016x",
+                     pending.mark, pending.wave, pending.address, port, pending.accepted, data, error,
+                     pending.expected));
   endfunction
 
   function automatic void check_read_age();
@@ -379,7 +419,13 @@ module valencia_pfa_tb;
         pending.tag = item.tag;
         pending.accepted = cycle;
         pending.measure = item.measure;
+        pending.mark = item.mark;
+        if (item.mark != 0)
+          marked_cycles[item.mark] = cycle;
         pending.address = model.read_access(item.wave, item.offset, p, item.tag);
+        pending.expected_known = pending.address >= 0
+                                 && directed_value.exists(model.word_key(item.wave, pending.address));
+        pending.expected = pending.expected_known ? directed_value[model.word_key(item.wave, pending.address)] : 0;
         access_waves[item.wave] = 1'b1;
         if (item.wave == debug_wave)
           note($sformatf("wave %0d read port %0d offset %0d tag %02x -> 0x%04x", item.wave, p, item.offset, item.tag,
@@ -395,6 +441,11 @@ module valencia_pfa_tb;
           last_accept = cycle;
         begin
           int address = model.write_access(item.wave, item.offset, item.value, p, item.tag, cycle);
+          if (item.mark != 0) begin
+            marked_cycles[item.mark] = cycle;
+            if (address >= 0)
+              directed_value[model.word_key(item.wave, address)] = item.value;
+          end
           if (item.wave == debug_wave)
             note($sformatf("wave %0d write port %0d offset %0d value %016x -> 0x%04x", item.wave, p, item.offset,
                            item.value, address));
@@ -408,7 +459,17 @@ module valencia_pfa_tb;
       last_progress = cycle;
       last_hit_accept = cycle;
       hit_waves[item.wave] = 1'b1;
-      void'(model.hit_record(item.wave, item.lane, item.data, WRITER_HIT + int'(hits_accepted % 1000000), cycle));
+      begin
+        int address = model.hit_record(item.wave, item.lane, item.data, WRITER_HIT + int'(hits_accepted % 1000000),
+                                        cycle);
+        if (item.mark != 0) begin
+          marked_cycles[item.mark] = cycle;
+          if (address >= 0) begin
+            directed_value[model.word_key(item.wave, address)] = longint'(item.data[63:0]);
+            directed_value[model.word_key(item.wave, address + 1)] = longint'(item.data[127:64]);
+          end
+        end
+      end
     end
   endfunction
 
@@ -427,13 +488,25 @@ module valencia_pfa_tb;
       if (data[1:0] == OP_POP && depth >= 2
           && (model.link[wave].record_mark >= depth - 1 || model.link[wave].records_in_flight != 0))
         record_pops++;
+      request_cycles[requests_accepted] = cycle;
       begin
+        frame_t old_top = model.top_frame(wave);
         int outcome = model.request(data, cycle);
+        frame_t new_top = model.top_frame(wave);
+        if (outcome < 0 && data[1:0] == OP_PUSH)
+          forget_directed(wave, new_top.base, new_top.base + round_up(new_top.size));
+        if (outcome < 0 && data[1:0] == OP_RESIZE && new_top.size > old_top.size)
+          forget_directed(wave, old_top.base + old_top.size, old_top.base + round_up(new_top.size));
         if (wave == debug_wave)
           note($sformatf("wave %0d request %016x outcome %0d: depth %0d top 0x%04x, %s", wave, data, outcome,
                          model.depth(wave), model.stacks[wave].top, model.link_view(wave)));
       end
     end
+  endfunction
+
+  function automatic void forget_directed(int wave, int first, int last);
+    for (int address = first; address < last; address++)
+      directed_value.delete(model.word_key(wave, address));
   endfunction
 
   function automatic void take_l1();
@@ -450,6 +523,9 @@ module valencia_pfa_tb;
           line_t line = model.decode(l1_req_addr);
           if (line.valid && !line.record)
             spill_accept_cycles.push_back(cycle);
+          if (line.valid && !line.record && line.block + BLOCK_WORDS > model.top_frame(line.wave).base
+              && model.depth(line.wave) != 0)
+            top_spills_of[line.wave] = (top_spills_of.exists(line.wave) ? top_spills_of[line.wave] : 0) + 1;
           if (!model.l1_write(l1_req_addr, l1_req_data, cycle, top_may_spill))
             fail(model.why);
           if (line.valid) begin
@@ -465,6 +541,8 @@ module valencia_pfa_tb;
         int latency = $urandom_range(l1_latency_max, l1_latency_min);
         l1_fills++;
         read.line = model.decode(l1_req_addr);
+        if (read.line.valid && read.line.record)
+          record_reads_of[read.line.wave] = (record_reads_of.exists(read.line.wave) ? record_reads_of[read.line.wave] : 0) + 1;
         read.stale = !l1_memory.exists(key) || l1_generation_of[key] != l1_generation;
         read.data = l1_memory.exists(key) ? l1_memory[key] : '0;
         read.error = 0;
@@ -508,6 +586,10 @@ module valencia_pfa_tb;
       last_progress = cycle;
       if (read.error)
         l1_errors_sent++;
+      if (read.line.valid && read.line.record)
+        last_record_return[read.line.wave] = cycle;
+      if (read.line.valid && !read.line.record)
+        last_block_return[read.line.wave] = cycle;
       if (read.line.wave == debug_wave)
         note($sformatf("wave %0d L1 data %s %0d error %0b word0 %016x", read.line.wave, read.line.record ? "record" : "block",
                        read.line.record ? read.line.frame : read.line.block, read.error, read.data[63:0]));
@@ -601,6 +683,7 @@ module valencia_pfa_tb;
   function automatic void core_logic_reset();
     model.reset();
     flush_scoreboards();
+    directed_value.delete();
     spill_accept_cycles.delete();
     l1_generation++;
     core_reset_entries++;
@@ -663,14 +746,18 @@ module valencia_pfa_tb;
     end
 
     // L1: back-pressure and in-order read data. Reads that the L1 accepted
-    // are discarded while the core reset is low, as the link requires.
+    // are discarded while the core reset is low, as the link requires, after
+    // l1_discard_delay cycles in which it may still answer them.
     l1_req_ready <= chance(l1_ready_pct);
-    if (!core_rst_n) begin
+    core_reset_low_cycles = core_rst_n ? 0 : core_reset_low_cycles + 1;
+    if (!core_rst_n && core_reset_low_cycles > l1_discard_delay) begin
       l1_reads_dropped += l1_reads.size();
       l1_reads.delete();
       l1_last_due = cycle;
       l1_rsp_valid <= 1'b0;
     end else if (l1_reads.size() != 0 && l1_reads[0].due <= cycle + 1) begin
+      if (!core_rst_n)
+        late_answers_offered++;
       l1_rsp_valid <= 1'b1;
       l1_rsp_data <= l1_reads[0].data;
       l1_rsp_error <= l1_reads[0].error;
@@ -846,31 +933,34 @@ module valencia_pfa_tb;
     request_and_wait(resize_request(wave, change));
   endtask
 
-  function automatic void queue_read(int port, int wave, int offset, bit measure = 0);
+  function automatic void queue_read(int port, int wave, int offset, bit measure = 0, int mark = 0);
     read_item_t item;
     item.wave = wave;
     item.offset = offset;
     item.tag = read_tag[port];
     item.measure = measure;
+    item.mark = mark;
     read_tag[port] = (read_tag[port] + 1) % 256;
     read_queue[port].push_back(item);
   endfunction
 
-  function automatic void queue_write(int port, int wave, int offset, longint value);
+  function automatic void queue_write(int port, int wave, int offset, longint value, int mark = 0);
     write_item_t item;
     item.wave = wave;
     item.offset = offset;
     item.tag = write_tag[port];
     item.value = value;
+    item.mark = mark;
     write_tag[port] = (write_tag[port] + 1) % 256;
     write_queue[port].push_back(item);
   endfunction
 
-  function automatic void queue_hit(int wave, int lane, bit [127:0] data);
+  function automatic void queue_hit(int wave, int lane, bit [127:0] data, int mark = 0);
     hit_item_t item;
     item.wave = wave;
     item.lane = lane;
     item.data = data;
+    item.mark = mark;
     hit_queue.push_back(item);
   endfunction
 
@@ -904,14 +994,17 @@ module valencia_pfa_tb;
       fail($sformatf("traffic did not drain within %0d cycles", limit));
   endtask
 
-  // Drained, the L1 link idle for a while and the spill/fill engine not busy
+  // Drained, the L1 link idle for a while and the spill/fill engine not busy.
+  // Requests queued inside the block can keep it busy with no L1 traffic, for
+  // example pops that each wait for a restore, so the last acceptance of a
+  // request counts as activity too.
   task automatic wait_quiet(int limit = 20000);
     int waited = 0;
     bit [31:0] status;
     bit [1:0] resp;
     wait_drained(limit);
     forever begin
-      while ((l1_idle_cycles < 64 || l1_reads.size() != 0) && waited < limit) begin
+      while ((l1_idle_cycles < 64 || l1_reads.size() != 0 || cycle - last_request_accept < 64) && waited < limit) begin
         @(posedge core_clk);
         waited++;
       end
@@ -1258,6 +1351,7 @@ module valencia_pfa_tb;
       "resets": test_resets();
       "ordering": test_ordering();
       "banks": test_banks();
+      "directed": test_directed();
       default: fail({"unknown test ", test_name});
     endcase
 

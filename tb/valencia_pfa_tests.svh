@@ -653,6 +653,8 @@
       register_write_expect(writable[i], $urandom(), 4'($urandom()), "random strobes");
       register_write_expect(writable[i], $urandom(), 4'hF, "random value");
     end
+    register_write_expect(REG_WATERMARK, 32'h0000_1F1F, 4'b0001, "watermark high byte kept");
+    register_write_expect(REG_WATERMARK, 32'h0000_0101, 4'b0010, "watermark low byte kept");
     set_register(REG_CONTROL, 0);
     set_register(REG_WATERMARK, WATERMARK_RESET);
     set_register(REG_SPILL_BASE_LO, 0);
@@ -699,8 +701,78 @@
     set_register(REG_ERROR_STATUS, 32'hFF);
   endtask
 
+  // Every wave: a frame at each size boundary, then its caller restored under it
+  task automatic frame_edges();
+    int waves[$];
+    configure_l1(100, 3, 12, 0);
+    for (int w = 0; w < WAVES; w++)
+      waves.push_back(w);
+    push_frames(waves, 64, 3);
+    foreach (waves[i])
+      write_top_frame(waves[i]);
+    wait_drained();
+    push_frames(waves, 127, 125);
+    foreach (waves[i]) begin
+      queue_read(i % PORTS, waves[i], 126);
+      queue_read((i + 1) % PORTS, waves[i], 127);
+      queue_hit(waves[i], 0, random128());
+      queue_hit(waves[i], 1, random128());
+    end
+    wait_drained();
+    foreach (waves[i])
+      void'(issue_request(resize_request(waves[i], 1)));
+    foreach (waves[i]) begin
+      queue_read(i % PORTS, waves[i], 127);
+      queue_read((i + 1) % PORTS, waves[i], 128);
+    end
+    wait_drained();
+    pop_frames(waves);
+    foreach (waves[i]) begin
+      queue_hit(waves[i], 0, random128());
+      queue_read(i % PORTS, waves[i], 63);
+      queue_read((i + 1) % PORTS, waves[i], 64);
+    end
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+    foreach (waves[i])
+      check_top_frame(waves[i]);
+    wait_drained();
+    pop_frames(waves);
+    expect_error("size boundaries on every wave");
+  endtask
+
+  // A resize right behind a pop is judged on the restored caller, with its
+  // record on chip and from the L1
+  task automatic resize_behind_pop(int wave);
+    for (int record = 0; record < 2; record++) begin
+      push_frame(wave, 120, 0);
+      write_top_frame(wave);
+      push_frame(wave, 10, 0);
+      if (record == 1)
+        for (int i = 0; i < 8; i++)
+          push_frame(wave, 0, 0);
+      for (int i = 0; i < 8 * record; i++)
+        void'(issue_request(pop_request(wave)));
+      void'(issue_request(pop_request(wave)));
+      void'(issue_request(resize_request(wave, -100)));
+      expect_error("resize right behind a pop");
+      queue_read(0, wave, 19);
+      queue_read(1, wave, 20);
+      expect_error("reads of the resized caller");
+      push_frame(wave, 10, 0);
+      void'(issue_request(pop_request(wave)));
+      void'(issue_request(resize_request(wave, 120)));
+      expect_error("resize too far right behind a pop");
+      pop_all(wave);
+      expect_error("frames of the resize case popped");
+    end
+  endtask
+
   task automatic test_errors();
     int kept = 30;
+
+    frame_edges();
+    resize_behind_pop(13);
 
     // A frame that must survive every dropped request
     push_frame(kept, 77, 20);
@@ -859,9 +931,17 @@
       core_reset(4);
     flush_drivers();
     wait (core_reset_high_edge > core_reset_low_edge);
-    first_cycle_offers(core_reset_high_edge);
+    if (with_axi)
+      fork
+        first_cycle_offers(core_reset_high_edge);
+        axi_master_wait_after_reset();
+      join
+    else
+      first_cycle_offers(core_reset_high_edge);
     note({label, ": offers after the reset taken"});
-    if (l1_reads_dropped == dropped_before)
+    if (l1_reads_dropped == dropped_before && !with_axi)
+      fail({label, ": the L1 held no fill read at the reset, so dropping them went untested"});
+    else if (l1_reads_dropped == dropped_before)
       note({label, ": the L1 held no read at the reset"});
     configure_l1(80, 3, 20, 0);
     wait_quiet();
@@ -1284,6 +1364,46 @@
   // banks: 128-word frames, spill and fill, and regions taken back
   //--------------------------------------------------------------------------
 
+  // Below 32 banks: the region of an idle wave goes to another wave, whose
+  // words then fill those rows. The idle wave's reads wait for a region and
+  // the fill of its top frame, and return its own words.
+  task automatic directed_region_taken();
+    int owner = 0;
+    int taker = model.regions;
+    int fillers[$];
+    longint checked = directed_checked;
+    longint spills_before;
+    configure_l1(100, 3, 20, 0);
+    push_frame(owner, 128, 0);
+    write_top_marked(owner);
+    wait_quiet();
+
+    // The owner idles for two 256-cycle periods, then every other region gets a wave
+    wait_cycles(600);
+    for (int w = 1; w < taker; w++)
+      fillers.push_back(w);
+    push_frames(fillers, 128, 0);
+    wait_quiet();
+    spills_before = top_spills_of.exists(owner) ? top_spills_of[owner] : 0;
+    push_frame(taker, 128, 0);
+    write_top_marked(taker);
+    read_top_marked(owner);
+    wait_drained();
+    wait_quiet();
+    if ((top_spills_of.exists(owner) ? top_spills_of[owner] : 0) == spills_before)
+      fail($sformatf("directed region: wave %0d kept its region when wave %0d pushed", owner, taker));
+
+    // Either those reads or these find the owner without a region
+    read_top_marked(owner);
+    read_top_marked(taker);
+    wait_drained();
+    expect_checked(checked, 3 * 128, "directed region");
+    pop_frame(owner);
+    pop_frame(taker);
+    pop_frames(fillers);
+    wait_quiet();
+  endtask
+
   task automatic test_banks();
     int waves[$];
     int used = model.regions + 8;
@@ -1295,6 +1415,8 @@
       fail($sformatf("GEOMETRY reads %08x, expected %08x for %0d banks", geometry, model.geometry(),
                      banks_expected));
     top_may_spill = model.regions < WAVES;
+    if (model.regions < WAVES)
+      directed_region_taken();
     if (used > WAVES)
       used = WAVES;
     configure_l1(70, 3, 30, 0);
@@ -1331,4 +1453,389 @@
       pop_all(waves[i]);
     wait_quiet();
     check_registers("banks");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // directed: order, spill and reset cases checked word for word
+  //--------------------------------------------------------------------------
+
+  int next_mark = 1;
+
+  function automatic int new_mark();
+    return next_mark++;
+  endfunction
+
+  function automatic void write_marked(int wave, int first, int count);
+    for (int offset = first; offset < first + count; offset++)
+      queue_write(offset % PORTS, wave, offset, random64(), new_mark());
+  endfunction
+
+  function automatic void read_marked(int wave, int first, int count);
+    for (int offset = first; offset < first + count; offset++)
+      queue_read(offset % PORTS, wave, offset, 0, new_mark());
+  endfunction
+
+  function automatic void write_top_marked(int wave);
+    write_marked(wave, 0, model.top_frame(wave).size);
+  endfunction
+
+  function automatic void read_top_marked(int wave);
+    read_marked(wave, 0, model.top_frame(wave).size);
+  endfunction
+
+  function automatic longint mark_cycle(int mark);
+    return marked_cycles.exists(mark) ? marked_cycles[mark] : -1;
+  endfunction
+
+  function automatic void expect_checked(longint start, int count, string what);
+    if (directed_checked - start < count)
+      fail($sformatf("%s: %0d reads checked word for word, expected %0d", what, directed_checked - start, count));
+  endfunction
+
+  // Writes to a frame that is being filled back, while part of it is in the
+  // L1, must survive a second spill over the same region positions
+  task automatic directed_spilled_top(int wave);
+    longint checked = directed_checked;
+    int first_write;
+    configure_l1(80, 20, 50, 0);
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_drained();
+
+    // The callee spills the lower half of the caller
+    push_frame(wave, 64, 0);
+    write_top_marked(wave);
+    wait_quiet();
+    if (model.link[wave].spill_mark == 0)
+      fail("directed spill: the callee spilled no block of its caller");
+
+    // Writes right behind the pop wait for the fill of the lower half
+    pop_frame(wave);
+    first_write = next_mark;
+    for (int offset = 0; offset < 128; offset++)
+      if (offset % 3 != 0)
+        queue_write(offset % PORTS, wave, offset, random64(), new_mark());
+    wait_drained();
+    if (mark_cycle(first_write) < 0 || !last_block_return.exists(wave)
+        || mark_cycle(first_write) > last_block_return[wave])
+      fail("directed spill: no write was accepted while the caller was filled back");
+    wait_cycles(SETTLE_CYCLES);
+
+    // A full callee reuses every position of the caller, then the caller comes back
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_quiet();
+    pop_frame(wave);
+    read_top_marked(wave);
+    wait_drained();
+    expect_checked(checked, 128, "directed spill");
+    pop_frame(wave);
+  endtask
+
+  // Accesses around a push and a pop act on the frame that was on top when
+  // they were accepted, even when a bank conflict holds them
+  task automatic directed_access_order(int wave);
+    int others[$];
+    longint checked = directed_checked;
+    bit [31:0] conflicts_start;
+    bit [31:0] conflicts_end;
+    longint number;
+    longint request_cycle;
+    int ahead_of_push, with_push, after_push, after_push_high;
+    int read_with_pop, read_after_pop, write_with_pop, write_after_pop;
+    configure_l1(100, 3, 10, 0);
+    for (int i = 0; i < 15; i++)
+      others.push_back(40 + i);
+    push_frames(others, 128, 0);
+    push_frame(wave, 64, 0);
+    write_top_marked(wave);
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+    read_conflicts(conflicts_start);
+
+    // Hit records and fifteen ports keep the bank of words 5 and 37 busy
+    for (int i = 0; i < 8; i++)
+      queue_hit(others[i], i % 2 ? 18 : 2, random128());
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 1; p < PORTS; p++)
+        queue_write(p, others[p], 5 + 32 * ((round + p) % 4), random64());
+      for (int p = 0; p < PORTS; p++)
+        queue_read(p, others[8 + p % 7], 5 + 32 * ((round + p) % 4));
+    end
+    @(posedge core_clk);
+    ahead_of_push = new_mark();
+    queue_write(0, wave, 5, random64(), ahead_of_push);
+    @(posedge core_clk);
+    number = issue_request(push_request(wave, 64, 0));
+    with_push = new_mark();
+    queue_write(0, wave, 37, random64(), with_push);
+    after_push = new_mark();
+    queue_write(0, wave, 5, random64(), after_push);
+    after_push_high = new_mark();
+    queue_write(0, wave, 37, random64(), after_push_high);
+    wait_accepted(number);
+    wait_drained();
+    request_cycle = request_cycles[number];
+    read_conflicts(conflicts_end);
+    if (!(mark_cycle(ahead_of_push) < request_cycle && mark_cycle(with_push) == request_cycle
+          && mark_cycle(after_push) > request_cycle && mark_cycle(after_push_high) > request_cycle))
+      fail($sformatf("directed order: writes accepted at %0d, %0d, %0d and %0d around a push at %0d",
+                     mark_cycle(ahead_of_push), mark_cycle(with_push), mark_cycle(after_push),
+                     mark_cycle(after_push_high), request_cycle));
+    if (conflicts_end == conflicts_start)
+      fail("directed order: no bank conflict held the writes around the push");
+    wait_cycles(SETTLE_CYCLES);
+    queue_read(0, wave, 5, 0, new_mark());
+    queue_read(1, wave, 37, 0, new_mark());
+    wait_drained();
+
+    // Reads and writes offered with a pop and one cycle after it
+    write_top_marked(wave);
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+    number = issue_request(pop_request(wave));
+    read_with_pop = new_mark();
+    queue_read(2, wave, 10, 0, read_with_pop);
+    read_after_pop = new_mark();
+    queue_read(2, wave, 10, 0, read_after_pop);
+    write_with_pop = new_mark();
+    queue_write(3, wave, 11, random64(), write_with_pop);
+    write_after_pop = new_mark();
+    queue_write(3, wave, 12, random64(), write_after_pop);
+    wait_accepted(number);
+    wait_drained();
+    request_cycle = request_cycles[number];
+    if (!(mark_cycle(read_with_pop) == request_cycle && mark_cycle(write_with_pop) == request_cycle
+          && mark_cycle(read_after_pop) > request_cycle && mark_cycle(write_after_pop) > request_cycle))
+      fail($sformatf("directed order: accesses accepted at %0d, %0d, %0d and %0d around a pop at %0d",
+                     mark_cycle(read_with_pop), mark_cycle(write_with_pop), mark_cycle(read_after_pop),
+                     mark_cycle(write_after_pop), request_cycle));
+    wait_cycles(SETTLE_CYCLES);
+    read_marked(wave, 0, 64);
+    wait_drained();
+    expect_checked(checked, 2 + 2 + 64, "directed order");
+    pop_frame(wave);
+    pop_frames(others);
+  endtask
+
+  // Reads accepted before a pop return the popped frame's words although
+  // their responses are held back while the pop and a new push go on. Every
+  // read port takes two rounds, four requests apart.
+  task automatic directed_held_reads(int wave);
+    configure_l1(100, 3, 10, 0);
+    for (int round = 0; round < 2 * PORTS; round++) begin
+      longint checked = directed_checked;
+      int first_read = next_mark;
+      int port = round / 2;
+      int accepted = 0;
+      longint number;
+      longint release_cycle;
+      push_frame(wave, 32, 0);
+      write_top_marked(wave);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
+
+      response_hold[port] = 1'b1;
+      for (int i = 0; i < 6; i++)
+        queue_read(port, wave, i, 0, new_mark());
+      wait_cycles(20);
+      for (int i = 0; i < 6; i++)
+        if (mark_cycle(first_read + i) >= 0)
+          accepted++;
+      if (accepted < 5)
+        fail($sformatf("directed held reads: only %0d reads accepted on port %0d with the responses held", accepted,
+                       port));
+      void'(issue_request(pop_request(wave)));
+      number = issue_request(push_request(wave, 32, 0));
+      wait_accepted(number);
+      write_marked(wave, 0, 32);
+      wait_cycles(80);
+      release_cycle = cycle;
+      response_hold[port] = 1'b0;
+      if (request_cycles[number] >= release_cycle)
+        fail("directed held reads: the pop and push were not accepted while the responses were held");
+      wait_drained();
+      expect_checked(checked, 6, "directed held reads");
+      wait_cycles(SETTLE_CYCLES);
+      read_top_marked(wave);
+      wait_drained();
+      pop_frame(wave);
+    end
+  endtask
+
+  // Pop, pop and push while the callers' records come back late from the L1
+  task automatic directed_late_record(int wave);
+    int sizes[$] = '{40, 24, 56, 16, 72, 32, 48, 8, 64, 24, 40, 16};
+    longint checked = directed_checked;
+    longint records_before;
+    longint number;
+    longint push_cycle;
+    configure_l1(100, 100, 140, 0);
+    foreach (sizes[i]) begin
+      push_frame(wave, sizes[i], 2 * i + 1);
+      write_top_marked(wave);
+      wait_drained();
+    end
+    for (int i = 0; i < 7; i++)
+      pop_frame(wave);
+    wait_quiet();
+    if (model.link[wave].record_mark < model.depth(wave) - 1)
+      fail($sformatf("directed late record: %0d records in the L1 at depth %0d", model.link[wave].record_mark,
+                     model.depth(wave)));
+
+    records_before = record_reads_of.exists(wave) ? record_reads_of[wave] : 0;
+    void'(issue_request(pop_request(wave)));
+    void'(issue_request(pop_request(wave)));
+    number = issue_request(push_request(wave, 64, 29));
+    wait_accepted(number);
+    push_cycle = request_cycles[number];
+
+    // Hit records at offset 29 and writes around them, into the pushed frame
+    for (int lane = 0; lane < 16; lane++)
+      queue_hit(wave, lane, random128(), new_mark());
+    write_marked(wave, 0, 29);
+    write_marked(wave, 61, 3);
+    wait_drained();
+    wait_quiet();
+    if ((record_reads_of.exists(wave) ? record_reads_of[wave] : 0) - records_before < 2)
+      fail("directed late record: the two pops read fewer than two records from the L1");
+    if (!last_record_return.exists(wave) || last_record_return[wave] <= push_cycle)
+      fail("directed late record: no record came back after the push was accepted");
+    wait_cycles(SETTLE_CYCLES);
+    read_top_marked(wave);
+    wait_drained();
+    expect_checked(checked, 64, "directed late record");
+
+    // The callers underneath come back as they were written
+    while (model.depth(wave) != 0) begin
+      pop_frame(wave);
+      if (model.depth(wave) != 0) begin
+        read_top_marked(wave);
+        wait_drained();
+      end
+    end
+    expect_checked(checked, 64 + 56 + 24 + 40, "directed late record callers");
+  endtask
+
+  // Fill reads outstanding at a core reset, the L1 answering during the
+  // reset: the next fills after it get their own lines
+  task automatic directed_reset_late_answers(int wave);
+    longint checked;
+    longint answers_before = late_answers_offered;
+    int waited = 0;
+    int reader = wave + 1;
+    push_frame(reader, 128, 0);
+    write_top_frame(reader);
+    wait_drained();
+    // A fixed latency, so that the answers come on consecutive cycles
+    configure_l1(100, 60, 60, 0);
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_drained();
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_quiet();
+
+    // Reads on every bank right up to the reset, none of which may answer after it
+    for (int i = 0; i < 8 * 128; i++)
+      queue_read(i % PORTS, reader, i % 128);
+    void'(issue_request(pop_request(wave)));
+    // The reset starts as the first answer is due
+    while ((l1_reads.size() < 4 || l1_reads[0].due > cycle + 1) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (l1_reads.size() < 4)
+      fail("directed reset: the fill had fewer than four reads in the L1");
+    l1_discard_delay = 3;
+    core_reset(4);
+    flush_drivers();
+    wait (core_reset_high_edge > core_reset_low_edge);
+    l1_discard_delay = 0;
+    if (late_answers_offered == answers_before)
+      fail("directed reset: the L1 offered no answer while the core reset was low");
+    wait_cycles(4);
+
+    // Right away a frame spilled and filled back
+    checked = directed_checked;
+    configure_l1(100, 2, 6, 0);
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_drained();
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    pop_frame(wave);
+    read_top_marked(wave);
+    wait_drained();
+    expect_checked(checked, 128, "directed reset");
+    pop_frame(wave);
+    wait_quiet();
+    check_registers("directed reset");
+  endtask
+
+  // One read port and one write port at a time take an access with each of
+  // 32 requests and one right behind it. The one behind is younger than the
+  // request and must not hold it.
+  task automatic directed_younger_accesses(int wave);
+    longint number;
+    configure_l1(100, 3, 10, 0);
+    push_frame(wave, 64, 0);
+    write_top_marked(wave);
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+    for (int round = 0; round < 32; round++) begin
+      int read_port = (round / 2) % PORTS;
+      int write_port = (round / 2 + 3) % PORTS;
+      if (round % 2 == 0)
+        number = issue_request(push_request(wave, 16, 0));
+      else
+        number = issue_request(pop_request(wave));
+      queue_read(read_port, wave, round % 16, 0, new_mark());
+      queue_read(read_port, wave, round % 16, 0, new_mark());
+      queue_write(write_port, wave, 15 - round % 16, random64(), new_mark());
+      queue_write(write_port, wave, 15 - round % 16, random64(), new_mark());
+      wait_accepted(number);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
+    end
+    pop_frame(wave);
+
+    // A push that waits for its spills, with a read and a write accepted in
+    // its cycle, a read and a write right behind it, and a pop right behind
+    // those. The pop must wait for the accesses that wait for the push.
+    configure_l1(20, 20, 40, 0);
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+    for (int round = 0; round < 4 * PORTS; round++) begin
+      int port = round / 4;
+      int offset = (5 * round) % 128;
+      number = issue_request(push_request(wave, 128, 0));
+      queue_read(port, wave, offset, 0, new_mark());
+      queue_read(port, wave, offset);
+      queue_write((port + 3) % PORTS, wave, (offset + 1) % 128, random64(), new_mark());
+      queue_write((port + 3) % PORTS, wave, (offset + 1) % 128, random64());
+      number = issue_request(pop_request(wave));
+      wait_accepted(number);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
+      queue_read(port, wave, offset, 0, new_mark());
+      queue_read(port, wave, (offset + 1) % 128, 0, new_mark());
+      wait_drained();
+    end
+    pop_frame(wave);
+  endtask
+
+  task automatic test_directed();
+    directed_spilled_top(21);
+    directed_younger_accesses(22);
+    directed_access_order(5);
+    directed_held_reads(6);
+    directed_late_record(7);
+    wait_quiet();
+    check_registers("directed");
+    directed_reset_late_answers(8);
+    note($sformatf("directed: %0d reads checked word for word, %0d reads of unwritten words", directed_checked,
+                   directed_unknown));
   endtask

@@ -456,9 +456,9 @@ signoff:
 	done
 	exit $$status
 
-# The function checks that CI runs; mutants join once the bench passes
+# The function checks that CI runs, with coverage and mutants since the bench passes
 ci-function: $(KIT_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early

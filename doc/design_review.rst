@@ -31,30 +31,31 @@ updated as those runs land.
      - Record reads are tagged and restore only on a match (now the sequence
        number, row 17). The top frame's base and hit offset live in the
        stack table.
-     - Murphi pipeline model, passed. Bench run test=restore (pop-pop and
-       pop-push back to back, reads of the new top), planned.
+     - Murphi pipeline model, passed. Bench runs test=ordering and
+       test=directed (pop-pop-push and pop-push with late records, then the
+       new top read and given hit records), passed.
    * - 2
      - Pop F3 then push F3' (48 words). F2's base returns after the push and
        starts a fill of v 0 to 39 over F3'.
      - high
      - A fill is decided only on a matching restore.
-     - Murphi pipeline model, passed. Bench run test=restore with a spilled
-       caller, planned.
+     - Murphi pipeline model, passed. Bench run test=ordering (a pop then a
+       push over a spilled caller), passed.
    * - 3
      - A 128-word hit frame at base 12. The spill mark moves in blocks to
        16, so offsets 0 to 3 count as spilled while lanes still write them,
        and the refill returns old data.
      - high
      - Frame sizes are rounded up to whole blocks, so bases are aligned.
-     - Bench run test=sizes (odd sizes up to 128 words, spilled and filled
-       back), planned.
+     - Bench runs test=spill, seeds 4 and 11 (sizes 0 to 128 with 1, 7, 65
+       and 127, spilled and filled back), passed.
    * - 4
      - Read gather of 4 column pairs x 8 ports x 64 bits (2,048 wires) plus
        about 750 others through a 40 um spine of about 1,800 usable tracks.
      - high
      - Chained gather, one 512-bit bus along the spine, about 1,300 wires.
-     - Global-route congestion report and layout picture of the first placed
-       run, planned.
+     - Global-route congestion of the first placed runs (runs 03), then every
+       routed run since with no router violation (runs 05 and 06).
    * - 5
      - At 8 banks R was 32 words, below a 64-word payload, and the push
        stalled the shared request port for good.
@@ -62,7 +63,8 @@ updated as those runs land.
      - Regions of K = ceil(128 / BANKS) rows, at least 128 words. Below 32
        banks regions are assigned on demand and taken back from the longest
        idle wave.
-     - Bench runs at BANKS 8, 20 and 40 with 128-word frames, planned.
+     - Bench at BANKS 8, 20 and 40 (make bench-banks, runs banks, spill and
+       mixed with 128-word frames), passed.
    * - 6
      - A push or resize past the region, or a ninth zero-size frame with no
        record spill, waited forever on the shared request port.
@@ -70,7 +72,8 @@ updated as those runs land.
      - Such requests are dropped, counted and flagged. Records spill on
        their own.
      - Bench run test=errors (oversize push and resize, pop of an empty
-       stack, offset past the frame, nine zero-size frames), planned.
+       stack, offsets past the frame, nine zero-size frames, 255 frames),
+       passed.
    * - 7
      - A write to wave 5 waits at a busy bank while a push of wave 5 spills
        that block. The spill wins the bank, copies the old word, and the
@@ -79,7 +82,8 @@ updated as those runs land.
      - A spill read waits until the wave's earlier writes and hit records
        have reached their banks (Order, rule 6).
      - Murphi link model, passed, and fails with the rule switched off. Bench
-       run test=spill_conflict, planned.
+       runs test=mixed and test=ordering (writes held at a bank where all 16
+       ports meet while a push spills their block), passed.
    * - 8
      - ``axi_rst_n`` during traffic returned spill base and stride to their
        reset values, so fills read the wrong lines.
@@ -87,8 +91,8 @@ updated as those runs land.
      - The core copies of the configuration reset only with ``core_rst_n``.
        Base and stride writes are refused with SLVERR while anything is
        spilled.
-     - Bench run test=reset (AXI reset alone in mid-spill, then fills
-       checked), planned.
+     - Bench run test=resets (AXI reset alone in mid-spill, then fills
+       checked), passed.
    * - 9
      - An ICG passes the pulse after the cycle in which its enable is high,
        so an enable in phase with the master's clock put ``axi_clk`` on the
@@ -97,8 +101,8 @@ updated as those runs land.
      - ``axi_clk_en`` is high in the cycle before each master rising edge,
        and ``axi_clk`` is generated on the gate output with edges 1, 2 and
        5. ``axi_rst_n`` is counted in ``axi_clk`` cycles.
-     - Bench run test=axi with the master's clock modelled, planned. Sign-off
-       timing report read back for ``axi_clk``, planned.
+     - Bench run test=registers with the master's clock modelled, passed.
+       Timing of axi_clk in the whole sign-off runs (runs 04 and 07).
    * - 10
      - A port at the north-west corner fetching its base from the stack
        table at the south needs about 690 um of wire, about 1.23 ns against
@@ -106,29 +110,30 @@ updated as those runs land.
      - medium
      - A copy of each wave's top frame beside the ports. ``pl_rd_rsp_valid``
        comes straight from the output register, with the FIFO bypassed.
-     - Bench figure read_latency_cycles (at most 6), planned. Placed timing,
-       planned.
+     - Bench figure read_latency_cycles, 6 against the limit of 6, passed.
+       Routed timing at the slow corner, -64.3 ps (run 06), open.
    * - 11
      - With one 1RW staging pair, each spilled block needs a write and a
        read of the same pair, so 8 blocks take 16 cycles.
      - medium
      - Blocks alternate between the two pairs and bypass staging when the
        far side is ready.
-     - Bench figure of spill blocks per cycle in test=spill, planned.
+     - Bench figure spill_blocks_per_cycle in test=spill, printed by every
+       run of it.
    * - 12
      - 48 mW of arena SRAMs with M7 feed points on a 50 um array gave about
        19 mV of mesh drop against 21 mV.
      - high
      - Feed points on a 30 um array for each rail, about 7 mV of mesh drop.
-     - Sign-off static IR with the feed points as sources, planned.
+     - Sign-off static IR with the M7 feed points as sources (run 07).
    * - 13
      - The bands added up with no clearance, and two stacked banks in one
        orientation put a VDD pin 48 nm from a VSS pin on M4 (72 nm needed).
      - medium
      - Stacked banks alternate R0 and MX, so facing pins share a net. The
        first floorplan recomputes the bands from the LEF sizes.
-     - Router DRC of the first routed run, planned. Own floorplan check of
-       macro orientation, planned.
+     - Router DRC, 0 on every routed run. Own floorplan check of macro
+       orientation, passes in CI.
    * - 14
      - A background spill copies a block of the top frame to the L1 while
        the lanes go on writing it in the arena. The next fill of that block
@@ -138,7 +143,9 @@ updated as those runs land.
        the old top frame waits first for the wave's earlier writes. A pop
        waits for spills of its wave in flight (Order, rules 6 and 7).
      - Murphi link model, passed, and fails with each rule switched off.
-       Bench run test=bg_spill, planned.
+       Bench runs test=spill (background spill with writes to the top frame)
+       and test=directed (writes behind a pop while the caller is filled
+       back), passed.
    * - 15
      - A write of wave 3 accepted in the cycle after a push of wave 3 takes
        its address from the frame copy before the push reaches it, finds no
@@ -149,7 +156,8 @@ updated as those runs land.
        accesses, since waiting for younger ones deadlocks (Order, rules 1
        to 3).
      - Murphi pipeline model, passed, and fails with either rule switched
-       off. Bench run test=ordering, planned.
+       off. Bench runs test=ordering and test=directed (writes before, with
+       and after a push, some held at a busy bank), passed.
    * - 16
      - A read of frame F has its address but waits for a busy bank. Pop F,
        push G over the same space, and a write to G all complete first, so
@@ -159,7 +167,8 @@ updated as those runs land.
        reads, writes and hit records have reached their banks (Order, rule
        4).
      - Murphi pipeline model, passed, and fails with the rule switched off.
-       Bench run test=ordering, planned.
+       Bench run test=directed (reads held by pl_rd_rsp_ready across a pop
+       and a push, twice on each read port), passed.
    * - 17
      - Pop, pop, push of one wave with the first pop's record read still
        outstanding. The push brings the depth back to the read's tag, and
@@ -169,7 +178,8 @@ updated as those runs land.
        every push, pop, resize and dropped request and cannot repeat while a
        read is outstanding (Order, rule 5).
      - Murphi pipeline model, passed with either tag, because a pop also
-       waits for the previous restore. Bench run test=restore, planned.
+       waits for the previous restore. Bench run test=directed (pop, pop,
+       push with both records read back from a slow L1), passed.
    * - 18
      - A core reset with a fill read outstanding. The L1 answers after the
        reset, and the engine takes the old line as the answer to its next
@@ -179,7 +189,8 @@ updated as those runs land.
        released, and the reset's minimum length covers that.
        ``l1_rsp_ready`` is low while no read is outstanding.
      - Murphi link model, passed, and fails with the rule switched off. Bench
-       run test=reset with a fill read held across the reset, planned.
+       runs test=resets (fill reads held across a core reset) and
+       test=directed (the L1 answers in the first reset cycles), passed.
    * - 19
      - Below 32 banks the region of wave 7 is given to wave 9 while wave 7's
        frame copy still shows it, so wave 7's next read returns wave 9's
@@ -188,5 +199,6 @@ updated as those runs land.
      - Clear the victim's base valid at the ports and wait for its accesses
        before taking its region. Its next access, hit record or request
        first gets a region and fills its top frame.
-     - Bench run test=regions at BANKS 20, planned. Not in the Murphi
-       models.
+     - Bench at BANKS 8 (make bench-banks, run banks: a wave idle long enough
+       loses its region and then reads back its own words), passed. Not in
+       the Murphi models.

@@ -495,7 +495,8 @@ Full scan uses 32 chains of about equal length, about 700 flip-flops each at
 the expected 22,000, from ``scan_in[c]`` to ``scan_out[c]`` on the east edge.
 Every ``DFFHQN`` is swapped for ``SDFH`` after the floorplan, and the chains
 are stitched by location after a first global placement, so ``scan_out`` is
-0 in the RTL. SDFH has only an inverted output, so each chain inverts. In
+0 in the RTL. SDFH has only an inverted output, so a chain with an odd
+number of flip-flops inverts. In
 shift mode ``scan_en`` reaches the SE pin of every clock gate, all registers
 shift on one clock, and no lockup latch is needed. A chain shifts in about
 7 us at 100 MHz. Macros are not scanned.
@@ -504,22 +505,23 @@ Floorplan
 ---------
 
 The block is a rectangle with a height of 1.3 times its width. The outline
-starts from 56% utilization of the synthesized cells and the macros, and the
-exact outline is to be set at the first synthesis. It grows where the bands
-below need more than that gives, and it is frozen at RTL freeze.
+was sized for 56% utilization of the synthesized cells and the macros, and
+would grow where the bands below need more than that gives. It is frozen
+(see RTL freeze below) at a die of 260.874 x 338.580 um, 88,327 um2, and a
+core of 258.714 x 336.420 um inside a 1.08 um margin.
 
 ===========  =================================================================
 Band         Contents
 ===========  =================================================================
 West         16 port units, the frame copy, the response FIFOs and the west
-             end of the gather, about 45 um wide
+             end of the gather, at least 67 um wide
 Centre       the arena: four column pairs around a 40 um horizontal spine
-North        the four staging macros in a row, pins facing the spill/fill
-             logic, about 62 um high
+North        the four staging macros in two facing pairs with 24 um channels
+             for the spill/fill logic, at least 62 um high
 South        request unit, stack table, the four link-table macros in a row,
-             hit writer, about 60 um high
+             hit writer, at least 60 um high
 East         AXI registers, counters, clock entry, reset re-timing, scan
-             ports, about 34 um wide
+             ports, at least 12 um wide
 ===========  =================================================================
 
 In the centre each column pair is two columns of banks facing a shared 10 um
@@ -541,6 +543,15 @@ west edge, the L1 link on the north edge, requests, hit records and
 ``core_rst_n`` on the south edge, and the AXI4-Lite port, ``axi_clk_en``,
 ``axi_rst_n``, ``core_clk`` and scan on the east edge. The order within each
 edge is given in the Valencia-PFA integration notes.
+
+RTL freeze
+  The RTL is frozen with the outline above. The first placements showed
+  that the West band needs 67 um rather than the first estimate of 45 um,
+  and the East band only 12 um, so the bands were redrawn inside the same
+  outline. After the freeze an RTL change needs a reason from a report, a
+  review finding or a failing test, and it keeps the outline.
+  ``flow/outline.tcl`` reports what a new netlist alone would need, but the
+  core stays at 258.714 x 336.420 um and only the utilization moves.
 
 Power grid
   Rails on M1 and M2 follow the rows. Straps run horizontally on M6 and
@@ -587,6 +598,12 @@ by 330 um. The bands without halos need 45 + 174 + 34 = 253 um of width and
 60 + 208 + 62 = 330 um of height, so they fit with no spare. The 48 nm gaps
 between stacked banks and any halo grow the outline, and the utilization
 then falls below 56%.
+
+Synthesis came out larger than this estimate. The RTL at freeze gives
+132,604 cells with 18,575 um2 of cell area, so 56% needs a core of 87,037
+um2, which is the frozen outline. The cell count is over the planned 85,000
+because the crossbars, the 64-entry selects of the port lookups and the
+stack table are built from many small cells (see the run records).
 
 Spine tracks
 ~~~~~~~~~~~~

@@ -71,6 +71,15 @@ set row_height 0.270
 set margin 1.08
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+
+# Core frozen at RTL freeze, so that later netlists only change the utilization
+set frozen_core_width 258.714
+set frozen_core_height 336.420
+if {abs($core_width - $frozen_core_width) > $site_width || abs($core_height - $frozen_core_height) > $row_height} {
+  puts [format "outline: this netlist alone would give a core of %.3f x %.3f um" $core_width $core_height]
+}
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_area [expr {$core_width * $core_height}]

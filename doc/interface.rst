@@ -200,7 +200,7 @@ are also the outcome for a wave with no frame.
 Each port takes at most one access per cycle. An access whose wave's top
 frame is not yet restored after a pop, or is being filled, is accepted and
 waits inside its port, and later accesses of that port wait behind it. A
-port's ready is low while its two-entry queue is full. Read responses of one
+port's ready is low while its four-entry queue is full. Read responses of one
 port come back in the order in which their requests were accepted, each with
 its tag. With no bank conflict
 and the response ready, ``pl_rd_rsp_valid`` rises on the sixth rising edge

@@ -198,7 +198,7 @@ takes that top without adding base and size again.
 Payload accesses
 ----------------
 
-Each port takes one access per cycle into a two-entry queue. The access is
+Each port takes one access per cycle into a four-entry queue. The access is
 looked up in the frame copy of its wave, its offset is checked against the
 size, and its region position, bank and row are computed. It then competes
 for its bank. The port offers it from an offer register that each edge loads

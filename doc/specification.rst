@@ -204,25 +204,16 @@ size, and its region position, bank and row are computed. It then competes
 for its bank. The port offers it from an offer register that each edge loads
 with the access of the next cycle: the same one, or the next one when the
 bank grants this one, taken from the lookup of the cycle where that lookup
-writes it. The request reaches the banks straight from registers. Each bank
-has its own arbiter beside it, which gives the bank to the spill/fill
-engine, then to hit records, then to the 16 ports in round-robin order, so
-spill and fill always progress. The ports do not wait for the banks' answer,
-which would have to come back along the spine in the cycle of the decision.
-A copy of the arbiters sits beside the ports, sees the same registered
-requests and keeps the same round-robin state, so it makes the same choice
-as the banks, and each port's next offer depends only on logic in the west
-band. The word of a granted read comes back on the gather a fixed time after
-the grant, into a response FIFO of five entries whose credit is taken at the
-grant, so the gather never has to wait for ``pl_rd_rsp_ready``. Five entries
-and the output register cover the six cycles from a grant to the return of
-its credit, so a port with its response ready reads one word every cycle.
-
-A read port takes an access from the pins into a landing register, and the
-access moves into its queue slot one edge later. Until then the slot is read
-from the landing register. The port's clock gate is enabled from registers
-only (the landing register, the queue and the response FIFO), so no input
-pin reaches a gate enable.
+writes it. The request reaches the banks straight from registers, and the
+grant passes only a two-way select on its way back. Each bank has its own
+arbiter beside it, which gives the bank to the spill/fill engine, then to
+hit records, then to the 16 ports in round-robin order, so spill and fill
+always progress. The word of a granted read comes back on the gather a fixed
+time after the grant, into a response FIFO of five entries whose credit is
+taken at the grant, so the gather never has to wait for ``pl_rd_rsp_ready``.
+Five entries and the output register cover the six cycles from a grant to
+the return of its credit, so a port with its response ready reads one word
+every cycle.
 
 A payload read without a bank conflict, with its response ready, presents
 ``pl_rd_rsp_valid`` at edge 6 after the edge that accepted it:
@@ -230,12 +221,10 @@ A payload read without a bank conflict, with its response ready, presents
 ====  ===========================  ==========================================================
 Edge  Register                     Work in the cycle before it
 ====  ===========================  ==========================================================
-0     landing register (West)      request accepted from the pins
-1     address register (West)      generation from the count of the landed wave, look up the
-                                   frame copy, check generation, base valid and offset, add
-                                   the offset, bank and row
-2     bank register (channel)      scatter east along the spine, bank arbitration and its
-                                   copy beside the ports
+0     port register (West)         request accepted, its generation taken from the frame copy
+1     address register (West)      look up the frame copy, check generation, base valid and
+                                   offset, add the offset, bank and row
+2     bank register (channel)      scatter east along the spine, bank arbitration
 3     SRAM input register          bank register drives the SRAM pins
 4     SRAM clock edge (macro)      SRAM read
 5     gather register (West)       the column pair's OR of its selected word, chained gather
@@ -251,14 +240,14 @@ reaches its bank at edge 3. The ports that waited for their bank are
 registered before they are counted, so ``CONFLICT_COUNT`` takes a conflict
 two edges after the cycle in which the access waited.
 
-The hit writer takes a record at edge 0 and its generation one edge later,
-as a port does, and looks up the stack table as a port looks up the frame
-copy. The lookup registers the frame's hit offset, size, region position and
-region, and the next cycle computes the two addresses from that register. It
-writes two words at offsets ``h + 2 x lane`` and ``h + 2 x lane + 1`` of the
-top frame, which always lie in two different banks, in the same cycle. A
-record counts for the probe from acceptance until its words are granted,
-including the cycle between lookup and address whatever its generation.
+The hit writer takes a record at edge 0, with its generation, and looks up
+the stack table as a port looks up the frame copy. The lookup registers the
+frame's hit offset, size, region position and region, and the next cycle
+computes the two addresses from that register. It writes two words at
+offsets ``h + 2 x lane`` and ``h + 2 x lane + 1`` of the top frame, which
+always lie in two different banks, in the same cycle. A record counts for
+the probe from acceptance until its words are granted, including the cycle
+between lookup and address whatever its generation.
 
 Order of accesses and requests
 ------------------------------
@@ -270,12 +259,10 @@ review.
 1. **Order by acceptance.** An access or hit record belongs to the frame that
    was on top of its wave at the edge that accepted it, counting requests of
    the wave accepted at earlier edges only. Each access takes as its
-   generation the wave's count of announced requests in the cycle after its
-   acceptance, selected by its registered wave. The count takes a request one
-   edge after its acceptance, so at that point it holds the requests accepted
-   at earlier edges, modulo 8, and not one accepted at the same edge. Taking
-   the generation a cycle late keeps the input pins away from the 64-way
-   select.
+   generation, in the cycle in which it is accepted, the wave's count of
+   announced requests in the frame copy plus the requests announced one and
+   two edges earlier that have not reached the count yet. That is exactly
+   the number of requests accepted at earlier edges, modulo 8.
 
 2. **An access takes its address from its own frame.** An access waits at
    its port until the frame copy shows base valid and a sequence number
@@ -363,9 +350,7 @@ The L1 line address of a job's wave, ``SPILL_BASE + w * SPILL_STRIDE``, is
 computed over two edges, the product first and the base added after it. A
 fill or record job therefore sends its first request three edges after it
 starts, and a spill job's first block reaches the link later than that in
-any case. The base comes from a copy in the engine that trails the register
-by one edge. Writes of the base are refused while the engine is busy or
-anything is in the L1, so a job does not see the two differ.
+any case.
 
 Background spill
   With ``CONTROL.BG_SPILL`` set, a wave holding more than ``WATERMARK.HIGH``

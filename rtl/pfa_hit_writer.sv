@@ -65,7 +65,7 @@ module pfa_hit_writer #(
     end
   end
 
-  // Record queue
+  // Record queue; the generation is taken in the cycle of acceptance
   logic [1:0]        queue_count;
   logic              queue_write_pointer;
   logic              queue_read_pointer;
@@ -82,33 +82,6 @@ module pfa_hit_writer #(
   logic [1:0]        queue_count_next;
 
   assign accept = hit_valid && hit_ready;
-
-  // Generation, taken in the cycle after acceptance from the registered wave. The count
-  // then holds the requests accepted before the record, and the slot is written at the
-  // next edge.
-  logic            landed;
-  logic            land_pointer;
-  logic [5:0]      land_wave;
-  logic [1:0][2:0] record_generation;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      landed <= 1'b0;
-    end else begin
-      landed <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    land_pointer <= queue_write_pointer;
-    land_wave <= hit_wave;
-  end
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      record_generation[i] = (landed && (land_pointer == 1'(i))) ? announced[land_wave] : queue_generation[i];
-    end
-  end
   assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, address};
   assign head_valid = queue_count != 2'd0;
 
@@ -149,9 +122,7 @@ module pfa_hit_writer #(
       queue_wave[queue_write_pointer] <= hit_wave;
       queue_lane[queue_write_pointer] <= hit_lane;
       queue_data[queue_write_pointer] <= hit_data;
-    end
-    if (landed) begin
-      queue_generation[land_pointer] <= announced[land_wave];
+      queue_generation[queue_write_pointer] <= announced[hit_wave] + {2'b00, freeze_valid && (freeze_wave == hit_wave)};
     end
   end
 
@@ -163,11 +134,8 @@ module pfa_hit_writer #(
   logic [7:0] looked_pos;
   logic [5:0] looked_region;
 
-  logic generation_match;
-
-  assign generation_match = (landed && (land_pointer == queue_read_pointer)) ? (generation[head_wave] == announced[land_wave])
-                                                                           : (generation[head_wave] == queue_generation[queue_read_pointer]);
-  assign frame_usable = ready[head_wave] && (owned[head_wave] || (size[head_wave] == '0) || !SHARED) && generation_match;
+  assign frame_usable = ready[head_wave] && (owned[head_wave] || (size[head_wave] == '0) || !SHARED)
+                     && (generation[head_wave] == queue_generation[queue_read_pointer]);
   assign lookup = head_valid && !looked && frame_usable;
 
   always_ff @(posedge clk) begin
@@ -282,7 +250,7 @@ module pfa_hit_writer #(
       logic       occupied;
       logic [2:0] distance;
       occupied = (queue_count == 2'd2) || ((queue_count == 2'd1) && (1'(i) == queue_read_pointer));
-      distance = probe_generation_q - record_generation[i];
+      distance = probe_generation_q - queue_generation[i];
       if (occupied && (queue_wave[i] == probe_wave_q) && (distance != 3'd0) && (distance < 3'd4)) begin
         probe_hit = 1'b1;
       end

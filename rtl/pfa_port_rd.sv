@@ -1,8 +1,7 @@
-// One payload read port. An accepted request lands in a register straight from the
-// pins and moves into a four-entry queue one edge later, when it also takes its
-// generation. The oldest entry not yet looked up takes its bank and row from the
-// port-side copy once the copy holds that generation. Looked-up entries are offered to
-// their banks in order from an offer register, and the word returns from the gather
+// One payload read port. Requests wait in a four-entry queue with the generation they
+// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
+// the port-side copy once the copy holds that generation. Looked-up entries are offered
+// to their banks in order from an offer register, and the word returns from the gather
 // register a fixed time after the grant into a response queue whose credits are taken
 // at the grant.
 module pfa_port_rd #(
@@ -82,7 +81,7 @@ module pfa_port_rd #(
   logic [3:0]             entry_error;
   logic                   accept;
   logic                   look_valid;
-  logic                   generation_match;
+  logic [2:0]             look_generation;
   logic                   lookup;
   logic                   granted;
   logic                   grant_held;
@@ -91,59 +90,14 @@ module pfa_port_rd #(
 
   logic [2:0] count_next;
 
-  // Landing register. Its slot in the queue is written one edge after acceptance, and
-  // until then the slot is read from here.
-  logic       landed;
-  logic [1:0] land_pointer;
-  logic [7:0] land_offset;
-  logic [7:0] land_tag;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      landed <= 1'b0;
-    end else begin
-      landed <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    land_pointer <= write_pointer;
-    fresh_wave <= request_wave;
-    land_offset <= request_offset;
-    land_tag <= request_tag;
-  end
-
-  logic [3:0][5:0] queue_wave;
-  logic [3:0][7:0] queue_offset;
-  logic [3:0][7:0] queue_tag;
-  logic [3:0][2:0] queue_generation;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (landed && (land_pointer == 2'(i))) begin
-        queue_wave[i] = fresh_wave;
-        queue_offset[i] = land_offset;
-        queue_tag[i] = land_tag;
-        queue_generation[i] = fresh_generation;
-      end else begin
-        queue_wave[i] = entry_wave[i];
-        queue_offset[i] = entry_place[i][7:0];
-        queue_tag[i] = entry_tag[i];
-        queue_generation[i] = entry_generation[i];
-      end
-    end
-  end
-
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
   assign looked_next = looked_count + {2'b00, lookup} - {2'b00, grant_held};
 
-  // The wave of the next entry to look up is registered for the frame copy's mux. A
-  // lookup that empties the queue loads a wave that is not used, which keeps the
-  // acceptance out of the select.
+  // The wave of the next entry to look up is registered for the frame copy's mux
   always_ff @(posedge clk) begin
-    if (lookup) begin
-      look_wave <= (count == looked_count + 3'd1) ? request_wave : queue_wave[look_pointer + 2'd1];
+    if (lookup && (count_next != looked_next)) begin
+      look_wave <= (count == looked_count + 3'd1) ? request_wave : entry_wave[look_pointer + 2'd1];
     end else if (!look_valid) begin
       look_wave <= request_wave;
     end
@@ -152,19 +106,17 @@ module pfa_port_rd #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
+  assign fresh_wave = request_wave;
+  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
   logic       in_range;
 
   // An entry holds its offset until the lookup, and its bank and row after it
-  assign in_range = queue_offset[look_pointer] < frame_size;
-  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, queue_offset[look_pointer]}, BANKS);
-  // The two generation compares run side by side, so that the landed entry's generation
-  // does not pass the queue's select
-  assign generation_match = (landed && (land_pointer == look_pointer)) ? (frame_generation == fresh_generation)
-                                                                       : (frame_generation == entry_generation[look_pointer]);
-  assign lookup = look_valid && lookup_turn && frame_ready && generation_match;
+  assign in_range = entry_place[look_pointer][7:0] < frame_size;
+  assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
+  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -191,11 +143,11 @@ module pfa_port_rd #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (landed) begin
-      entry_wave[land_pointer] <= fresh_wave;
-      entry_place[land_pointer] <= {6'd0, land_offset};
-      entry_tag[land_pointer] <= land_tag;
-      entry_generation[land_pointer] <= fresh_generation;
+    if (accept) begin
+      entry_wave[write_pointer] <= request_wave;
+      entry_place[write_pointer] <= {6'd0, request_offset};
+      entry_tag[write_pointer] <= request_tag;
+      entry_generation[write_pointer] <= fresh_generation;
     end
     if (lookup) begin
       entry_error[look_pointer] <= !in_range;
@@ -272,7 +224,7 @@ module pfa_port_rd #(
 
   always_ff @(posedge clk) begin
     drop_wave <= head_wave;
-    drop_tag <= queue_tag[look_pointer];
+    drop_tag <= entry_tag[look_pointer];
   end
 
   // Gather delay: the two bank registers, the SRAM edge, then the gather register
@@ -382,8 +334,7 @@ module pfa_port_rd #(
     end
   end
 
-  // The gate opens only on registered conditions, so no port input reaches its enable
-  assign clock_enable = landed || look_valid || arrive || (stored_count != 3'd0);
+  assign clock_enable = accept || look_valid || grant_held || granted_valid || read_valid || arrive || from_store;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older
@@ -402,8 +353,8 @@ module pfa_port_rd #(
       index = head + 2'(i);
       looked = 3'(i) < looked_count;
       waiting = (3'(i) >= looked_count) && (3'(i) < count);
-      if ((queue_wave[index] == probe_wave)
-          && ((looked && !entry_error[index]) || (waiting && older(queue_generation[index], probe_generation)))) begin
+      if ((entry_wave[index] == probe_wave)
+          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
       end
     end

@@ -1,9 +1,8 @@
-// One payload write port. Writes wait in a four-entry queue, and each takes its
-// generation one edge after acceptance from its registered wave. The oldest one not yet
-// looked up takes its bank and row from the port-side copy once the copy holds that
-// generation, or is dropped there if it lies past the frame. Looked-up entries are
-// offered to their banks in order from an offer register, and the data follows on the
-// scatter lane a cycle after the grant.
+// One payload write port. Writes wait in a four-entry queue with the generation they
+// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
+// the port-side copy once the copy holds that generation, or is dropped there if it
+// lies past the frame. Looked-up entries are offered to their banks in order from an
+// offer register, and the data follows on the scatter lane a cycle after the grant.
 module pfa_port_wr #(
   parameter int BANKS = 32
 ) (
@@ -73,7 +72,7 @@ module pfa_port_wr #(
   logic [3:0]       entry_error;
   logic             accept;
   logic             look_valid;
-  logic             generation_match;
+  logic [2:0]       look_generation;
   logic             lookup;
   logic             granted;
   logic             grant_held;
@@ -82,40 +81,13 @@ module pfa_port_wr #(
 
   logic [2:0] count_next;
 
-  // Generation of the write accepted at the last edge, taken now from its registered
-  // wave and written into its slot at the next edge
-  logic            landed;
-  logic [1:0]      land_pointer;
-  logic [3:0][2:0] queue_generation;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      landed <= 1'b0;
-    end else begin
-      landed <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    land_pointer <= write_pointer;
-    fresh_wave <= request_wave;
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      queue_generation[i] = (landed && (land_pointer == 2'(i))) ? fresh_generation : entry_generation[i];
-    end
-  end
-
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
   assign looked_next = looked_count + {2'b00, lookup} - {2'b00, grant_held};
 
-  // The wave of the next entry to look up is registered for the frame copy's mux. A
-  // lookup that empties the queue loads a wave that is not used, which keeps the
-  // acceptance out of the select.
+  // The wave of the next entry to look up is registered for the frame copy's mux
   always_ff @(posedge clk) begin
-    if (lookup) begin
+    if (lookup && (count_next != looked_next)) begin
       look_wave <= (count == looked_count + 3'd1) ? request_wave : entry_wave[look_pointer + 2'd1];
     end else if (!look_valid) begin
       look_wave <= request_wave;
@@ -125,6 +97,8 @@ module pfa_port_wr #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
+  assign fresh_wave = request_wave;
+  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
@@ -133,11 +107,7 @@ module pfa_port_wr #(
   // An entry holds its tag and offset until the lookup, and its bank and row after it
   assign in_range = entry_place[look_pointer][7:0] < frame_size;
   assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
-  // The two generation compares run side by side, so that the landed entry's generation
-  // does not pass the queue's select
-  assign generation_match = (landed && (land_pointer == look_pointer)) ? (frame_generation == fresh_generation)
-                                                                       : (frame_generation == entry_generation[look_pointer]);
-  assign lookup = look_valid && lookup_turn && frame_ready && generation_match;
+  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,10 +137,8 @@ module pfa_port_wr #(
     if (accept) begin
       entry_wave[write_pointer] <= request_wave;
       entry_place[write_pointer] <= {request_tag, request_offset};
+      entry_generation[write_pointer] <= fresh_generation;
       entry_data[write_pointer] <= request_data;
-    end
-    if (landed) begin
-      entry_generation[land_pointer] <= fresh_generation;
     end
     if (lookup) begin
       entry_error[look_pointer] <= !in_range;
@@ -261,7 +229,7 @@ module pfa_port_wr #(
       looked = 3'(i) < looked_count;
       waiting = (3'(i) >= looked_count) && (3'(i) < count);
       if ((entry_wave[index] == probe_wave)
-          && ((looked && !entry_error[index]) || (waiting && older(queue_generation[index], probe_generation)))) begin
+          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
       end
     end

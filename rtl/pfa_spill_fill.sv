@@ -126,15 +126,6 @@ module pfa_spill_fill #(
     return rows;
   endfunction
 
-  // Copy of the spill base beside the engine, so that the line sums start from local
-  // registers. It trails the register by one edge, which no job sees, because writes
-  // of the base are refused while the engine is busy or anything is in the L1.
-  logic [33:0] base_line_copy;
-
-  always_ff @(posedge clk) begin
-    base_line_copy <= spill_base_line;
-  end
-
   // Jobs stay busy until their last progress event has reached the stack table
   logic spill_running;
   logic fill_running;
@@ -181,7 +172,7 @@ module pfa_spill_fill #(
 
   always_ff @(posedge clk) begin
     spill_wave_offset <= wave_offset(spill_job_wave, spill_stride_line);
-    spill_wave_line <= wave_line(spill_wave_offset, base_line_copy);
+    spill_wave_line <= wave_line(spill_wave_offset, spill_base_line);
     if (spill_start) begin
       spill_job_wave <= spill_wave;
       spill_read_block <= spill_block;
@@ -472,7 +463,7 @@ module pfa_spill_fill #(
 
   always_ff @(posedge clk) begin
     fill_wave_offset <= wave_offset(fill_job_wave, spill_stride_line);
-    fill_wave_line <= wave_line(fill_wave_offset, base_line_copy);
+    fill_wave_line <= wave_line(fill_wave_offset, spill_base_line);
     if (fill_start) begin
       fill_job_wave <= fill_wave;
       fill_read_block <= fill_high - 14'd1;
@@ -566,7 +557,7 @@ module pfa_spill_fill #(
 
   always_ff @(posedge clk) begin
     record_wave_offset <= wave_offset(record_job_wave, spill_stride_line);
-    record_line <= wave_line(record_wave_offset, base_line_copy) + 34'h2000 + 34'(record_job_frame);
+    record_line <= wave_line(record_wave_offset, spill_base_line) + 34'h2000 + 34'(record_job_frame);
     if (record_start && (record_state == RECORD_IDLE)) begin
       record_job_wave <= record_wave;
       record_job_fetch <= record_fetch;

@@ -306,8 +306,9 @@ check-flow:
 	done
 	exit $$status
 
-# A copy of the last stage with a macro on another, a supply pin off its net and, once routed, a net without
-# wires, read with constraints that name missing ports, must fail on each
+# A copy of the last stage with a macro on another, a supply pin off its net, a port that meets logic beside
+# its buffer and, once routed, a net without wires, read with constraints that name missing ports, must fail
+# on each
 check-flow-selftest:
 	test -n "$(LAST_ODB)" || (echo "check-flow-selftest: nothing is placed yet"; exit 1)
 	mkdir -p $(CHECK_DIR)
@@ -319,7 +320,7 @@ check-flow-selftest:
 	    $(PNR_EXE) -exit -no_init scripts/check_flow.tcl > $(CHECK_DIR)/flow_bad.log 2>&1; then
 	  echo "check-flow-selftest: the bad stage passed"; exit 1
 	fi
-	faults=("matches nothing" "check_setup is not clean" "overlaps" "is not on a POWER net")
+	faults=("matches nothing" "check_setup is not clean" "overlaps" "is not on a POWER net" "have no buffer of their own")
 	if grep -q "routed net" $(CHECK_DIR)/flow_faults.log; then faults+=("is not routed"); fi
 	for fault in "$${faults[@]}"; do
 	  grep -m 2 "FAIL.*$$fault" $(CHECK_DIR)/flow_bad.log

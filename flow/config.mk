@@ -48,10 +48,11 @@ export PLACE_DENSITY = 0.60
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SRAM_CLOCK_PINS = u_arena.g_bank*.u_bank.u_sram.u_ram/clk u_spill_fill.g_stage*.u_sram.u_ram/clk
-# Once extracted, nets of 100 to 180 um inside the ports' gated subtrees reached 92 ps of slew at the slow
-# corner, over the 60 ps limit, while the estimate gave 46. At 60 um between tree buffers, nets of 50 to
-# 57 um behind BUFx3 still reached 63 to 66 ps, so the buffers are at most 45 um apart.
-export CTS_BUF_DISTANCE = 45
+# Tree buffers stand at most 70 um apart. At 45 um the tree was 17 to 27 cells deep, with about 500 ps of
+# insertion at the slow corner, and the 5% derates on that latency cost the port and clock-gate paths more
+# than the longer nets cost the tree. At 80 um a routed net reached 59.8 ps at the slow corner, set by its
+# wire rather than its driver, so route_eco.tcl could not bring it down by growing the driver.
+export CTS_BUF_DISTANCE = 70
 # Routed, the tree's BUFx2 and BUFx3 reached 58 to 67 ps at the slow corner on 45 to 60 um nets, which the
 # placement estimate put at 36 to 43 ps, so the tree is built from BUFx4f upwards.
 CLOCK_BUFFERS = BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
@@ -81,6 +82,6 @@ export GND_NETS_VOLTAGES =
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(DESIGN_CONFIG)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl

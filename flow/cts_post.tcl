@@ -12,6 +12,11 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Port buffers back before the repair, which then keeps them
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+buffer_bare_ports "tree"
+keep_port_nets
+
 # Setup and hold repair, hold at the fast corner
 repair_timing_helper
 source $::env(PROJECT_DIR)/flow/limit_slvt.tcl

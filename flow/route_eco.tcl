@@ -90,6 +90,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # hold path 3 ps worse than this extraction, and the new buffers' wires add a little once routed.
 repair_timing -hold -hold_margin 10 -verbose
 
+# Port buffers, in case the hold repair reached a port net
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+buffer_bare_ports "routed"
+
 # Only changed and new cells move. The rest are locked while the rows are legalized.
 set unchanged {}
 foreach inst [$block getInsts] {

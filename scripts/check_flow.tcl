@@ -2,8 +2,8 @@
 #   openroad -exit -no_init scripts/check_flow.tcl, with PLATFORM_DIR, ODB_FILE, SDC_FILE, MODE, CORNER,
 #   PENDING_FILE, REPORT_DIR and, after detailed routing, DRC_REPORT in the environment
 #
-# A fault in the constraints, a macro, a supply or a net always fails. Negative slack and the router's
-# violations fail unless the pending list names them as valencia_pfa:slack or valencia_pfa:routing rows.
+# A fault in the constraints, a macro, a supply, a port buffer or a net always fails. Negative slack and the
+# router's violations fail unless the pending list names them as valencia_pfa:slack or valencia_pfa:routing rows.
 
 set faults {}
 proc fault {text} {
@@ -159,6 +159,46 @@ proc run_checks {} {
     if {[catch {check_power_grid -net $net} message]} {
       fault "$net grid: $message"
     }
+  }
+
+  # Port buffers: an input port drives one buffer and nothing else, and an output port hangs alone on the
+  # output of a buffer. Clock ports and tied outputs need none.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set bare {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set cell [get_lib_cells -quiet */[$master getName]]
+    if {[llength $iterms] == 1 && [llength $cell] && [get_property [lindex $cell 0] is_buffer]} {
+      continue
+    }
+    if {[$term getIoType] ne "INPUT"} {
+      set driver ""
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if {[string match TIE* $driver]} {
+        continue
+      }
+    }
+    lappend bare [$term getName]
+  }
+  if {[llength $bare]} {
+    fault "[llength $bare] ports have no buffer of their own: [lrange $bare 0 4]"
   }
 
   # Unrouted nets, once the design is routed

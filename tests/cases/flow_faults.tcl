@@ -1,5 +1,5 @@
-# Bad input for check_flow: a saved stage with a macro on another, a supply pin off its net and, once routed,
-# a net without wires
+# Bad input for check_flow: a saved stage with a macro on another, a supply pin off its net, an input port
+# that reaches logic beside its buffer and, once routed, a net without wires
 #   openroad -exit -no_init tests/cases/flow_faults.tcl, with ODB_FILE and BAD_ODB_FILE
 
 read_db $::env(ODB_FILE)
@@ -19,6 +19,33 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     [$inst findITerm VDD] disconnect
     puts "flow_faults: VDD of [$inst getName] disconnected"
+    break
+  }
+}
+
+# A load of an input port's buffer moved onto the port's own net
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set load ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          set load $other
+          break
+        }
+      }
+    }
+  }
+  if {$load ne ""} {
+    $net setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    puts "flow_faults: [[$load getInst] getName] moved onto port [$term getName]"
     break
   }
 }

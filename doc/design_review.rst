@@ -102,7 +102,7 @@ updated as those runs land.
        and ``axi_clk`` is generated on the gate output with edges 1, 2 and
        5. ``axi_rst_n`` is counted in ``axi_clk`` cycles.
      - Bench run test=registers with the master's clock modelled, passed.
-       Timing of axi_clk in the whole sign-off runs (runs 04 and 07).
+       Timing of axi_clk in the whole sign-off runs (runs 04 and 09).
    * - 10
      - A port at the north-west corner fetching its base from the stack
        table at the south needs about 690 um of wire, about 1.23 ns against
@@ -125,7 +125,7 @@ updated as those runs land.
        19 mV of mesh drop against 21 mV.
      - high
      - Feed points on a 30 um array for each rail, about 7 mV of mesh drop.
-     - Sign-off static IR with the M7 feed points as sources (run 07).
+     - Sign-off static IR with the M7 feed points as sources (run 09).
    * - 13
      - The bands added up with no clearance, and two stacked banks in one
        orientation put a VDD pin 48 nm from a VSS pin on M4 (72 nm needed).

@@ -17,8 +17,19 @@ global route 1        global route               -245       n/a        n/a      
 global route 5        detailed route             n/a        n/a        n/a       28,368       20         n/a
 route 6 (08:49 RTL)   GDS                        -259.8     n/a        -7.0 ps   17,798       0          52,649
 CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps   n/a          0          54,260
+04 sign-off, 602527a  whole run, stopped in DRC  -210.5     -322.3     -1.0 ps   n/a          n/a        n/a
+05 tree and hold,     GDS                        -96.0      -101.8     +7.4 ps   n/a          0          n/a
+602527a
+06 RTL 67ddeef        GDS                        -64.3      n/a        +12.2 ps  n/a          0          n/a
+07 arbiter copy       GDS                        -103.4     n/a        +12.3 ps  n/a          0          n/a
+08 port buffers,      GDS                        -53.4      n/a        +12.0 ps  n/a          0          54,302
+70 um tree
+08 sign-off slack     slack, electrical          -42.8      n/a        +11.7 ps  n/a          n/a        n/a
+on 08
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
-``ci_a65d749.txt`` holds excerpts of its reports. Hold in that row is at the
-fast corner.
+``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
+from the CI row on. Row 04 and the last row are sign-off's own figures, the
+others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
+of commit ``aef704e``.

@@ -9,71 +9,97 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-**It is not signed off.** Two of the eleven bench runs still fail and setup
-is missed by about 230 ps; see *Open* below.
+**It is not signed off.** Setup at the slow corner misses by 42.8 ps on
+438 RTL paths, and the whole sign-off run has not yet passed; see *Closed
+and open* below. The RTL is frozen with the outline (core 258.714 x
+336.420 um, die 260.874 x 338.580 um).
 
-![Routed layout, placement density](runs/layout.png)
+![Placed layout, placement density over the floorplan](runs/layout.png)
 
 ## Targets and measured results
 
-Layout figures come from `make ci` on a clean clone of commit `a65d749`
-(flow through detailed routing, 24 Dec). Bench figures come from sign-off's
-bench check on commit `34bebfa`, whose RTL adds the `l1_rsp_ready` fix.
+Layout figures come from `make final THREADS=8` on commit `aef704e` (25 Dec,
+01:15) and the own checks on that layout. Sign-off figures marked (S) come
+from `signoff run signoff/valencia_pfa.toml --only electrical,slack` on the
+same layout (an identical DEF). Bench, coverage and mutant figures come from
+`signoff run ... --only lock,design,bench,coverage,mutants` on commit
+`e879c8d`, whose RTL and bench are those of `aef704e`. The whole sign-off run
+is run 09 in `runs/`, on the layout of commit `243bd24` (same RTL, the flow
+before the port buffers and the 70 um tree).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, slow corner, func | slack >= 0 | -229.5 ps (func, slow); -101.6 ps (func, fast) | open |
-| Hold, both corners | slack >= 0 | -0.7 ps (fast, scan SI) | open |
+| Setup, func, slow corner | slack >= 0 | -42.8 ps, 438 endpoints (S) | open |
+| Setup, func, typical and fast; shift, all corners | slack >= 0 | +74.1, +123.1; +4,310 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +11.7 ps, func and shift, fast corner (S) | met |
+| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items (S) | met |
 | Router DRC on M1 to M7 | 0 | 0 | met |
-| SLVT share of cells | <= 25% | 10.2% of 174,420 cells | met |
-| Clock slew at the slow corner | <= 60 ps | 67.7 ps, 8 pins over | open |
-| Layers in the GDS | none above M7 | check passes (earlier run, not in CI) | met |
+| Clock slew, slow corner | <= 60 ps | 52.8 ps | met |
+| SLVT share of cells | <= 25% | 13.7% of 172,264 cells | met |
+| Grid share of M6 and M7 tracks | <= 20% | 8.3% and 16.8% | met |
+| Layers in the GDS | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
-| Synthesized cells | about 85,000 | 130,322 (22,693 registers) | open (see runs/01) |
-| Utilization at the floorplan | 56% | 56.0% (61.0% placed) | met |
-| Outline | H = 1.3 W | core 257.9 x 335.3 um | met |
+| Static IR drop per rail | <= 3% | see run 09 | open |
+| Equivalence with the RTL | equal | synthesized and routed netlists EQUIVALENT | met |
+| Scan shift through every chain | all pass | 32 chains of 728 or 729 flops | met |
+| Control outputs after reset | never unknown | four-state check passes | met |
+| Synthesized cells | about 85,000 | 132,604 (23,321 registers) | open |
+| Utilization | 56% at the floorplan | 56.0% (61.1% placed) | met |
+| Outline | H = 1.3 W | core 258.714 x 336.420 um | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 | met |
-| `bench_read_latency_cycles` | <= 6 | 5 | met |
-| Bench runs | all pass | 9 of 11 pass | open |
-| Static IR drop per rail | <= 3% | not run | open |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run | open |
+| `bench_read_latency_cycles` | <= 6 | 6 | met |
+| Bench runs | all pass | 12 of 12, 9.1 s | met |
+| Coverage, lines and branches | 90% each | 99.86%, 99.28% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | run 09, not passed | open |
 
 ## Closed and open
 
 Closed: the interface specification (`doc/interface.rst`), the
-specification with its floorplan and clocking, the review table, two Murphi
-models of the spill/fill ordering and the request pipeline (both pass), the
+specification with its floorplan, clocking and RTL freeze, the review table,
+two Murphi models of the spill/fill ordering and the request pipeline, the
 constraints for the `func` and `shift` modes, the seven-metal kit set-up and
-its check, and a flow that takes the full design through synthesis,
-floorplan, scan, placement, clock tree and routing to GDS.
+its check, the bench with its directed runs for every ordering case of the
+review, and a flow that takes the full design from synthesis through scan,
+placement, clock tree, routing and a post-route repair step to GDS, with
+hand-off views (`make handoff`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or in the run records:
 
-- Two bench runs fail (mixed seed 2, ordering seed 9): a push right after a
-  pop of the same wave takes effect before the caller is restored. Region
-  assignment below 32 banks is not written, so the bench at 8 and 20 banks
-  fails.
-- Setup misses by about 230 ps after routing, from stages that the RTL still
-  lacks (see `runs/02_first_placement.rst`). Hold misses by a few ps on scan
-  links.
-- The clock tree exceeds the 60 ps clock slew limit on long gated nets.
-- The synthesized and the routed netlist are proved equal to the RTL.
-- The cell count is 130,322 at BANKS = 32, over the planned 85,000.
-- No whole sign-off run, coverage, mutants, gate-level simulation, IR drop or
-  scan shift simulation has been run.
+- Setup at the slow corner misses by 42.8 ps, about 5% of the period, on
+  paths from the payload request pins into the 64-entry generation select
+  of each port and into the port clock gate enables, and from each port's
+  offer into the others'. An RTL change that moved these paths (run 07) made
+  the routed result worse and was withdrawn.
+- The cell count is 132,604 at BANKS = 32, over the planned 85,000
+  (`runs/01_first_synthesis.rst`).
+- The RTL advances a wave's sequence number on every push, pop and resize,
+  but not on a dropped request, as the specification says it should. No run
+  shows a fault from it.
+- Registering the fill pick in the request unit exposed a lost hit record in
+  ordering seed 9, so a race between a write accepted before a push and the
+  push's spill may exist in the frozen RTL with other timing (run 07).
+- The RTL's own assertions run only in builds with assertions turned on; the
+  sign-off bench builds without them.
+- Five mutants survive (`doc/verification.rst`, Results).
 
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs sign-off's lock, design and bench checks, the kit check, the flow at
-full size through detailed routing with its own checks and equivalence, and
-sign-off's early checks on the placed DEF.
+runs sign-off's lock, design, bench, coverage and mutant checks, the kit
+check, the flow at full size through detailed routing with its own checks
+and equivalence, and sign-off's early checks on the placed DEF. `make
+signoff` rebuilds the layout from a clean checkout and runs the whole
+sign-off command and the own checks of the final layout.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis at BANKS = 32 (`BANKS=N` to change) |
 | `make place`, `make final` | layout to placement, or to GDS |
-| `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, GDS layers |
+| `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
+| `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
 | `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |
 | `make bench`, `make bench-banks` | testbench runs, and the bench at 8, 20 and 40 banks |

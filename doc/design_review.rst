@@ -111,7 +111,7 @@ updated as those runs land.
      - A copy of each wave's top frame beside the ports. ``pl_rd_rsp_valid``
        comes straight from the output register, with the FIFO bypassed.
      - Bench figure read_latency_cycles, 6 against the limit of 6, passed.
-       Routed timing at the slow corner, -64.3 ps (run 06), open.
+       Routed timing at the slow corner, -42.8 ps in sign-off (run 08), open.
    * - 11
      - With one 1RW staging pair, each spilled block needs a write and a
        read of the same pair, so 8 blocks take 16 cycles.

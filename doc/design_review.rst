@@ -125,7 +125,8 @@ updated as those runs land.
        19 mV of mesh drop against 21 mV.
      - high
      - Feed points on a 30 um array for each rail, about 7 mV of mesh drop.
-     - Sign-off static IR with the M7 feed points as sources (run 09).
+     - Sign-off static IR with the M7 feed points as sources (run 09):
+       5.97% on VDD and 8.88% on VSS, worst in the south band, open.
    * - 13
      - The bands added up with no clearance, and two stacked banks in one
        orientation put a VDD pin 48 nm from a VSS pin on M4 (72 nm needed).

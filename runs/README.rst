@@ -26,10 +26,11 @@ CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps  
 70 um tree
 08 sign-off slack     slack, electrical          -42.8      n/a        +11.7 ps  n/a          n/a        n/a
 on 08
+09 sign-off, 243bd24  whole run, DRC unfinished  -57.2      -9.1       pass      n/a          n/a        n/a
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Row 04 and the last row are sign-off's own figures, the
+from the CI row on. Rows 04, 09 and the second 08 row are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
 of commit ``aef704e``.

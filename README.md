@@ -10,8 +10,8 @@ pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
 **It is not signed off.** Setup at the slow corner misses by 42.8 ps on
-438 RTL paths, and the whole sign-off run has not yet passed; see *Closed
-and open* below. The RTL is frozen with the outline (core 258.714 x
+438 RTL paths, static IR drop is over its limit, and the whole sign-off run
+has not passed; see *Closed and open* below. The RTL is frozen with the outline (core 258.714 x
 336.420 um, die 260.874 x 338.580 um).
 
 ![Placed layout, placement density over the floorplan](runs/layout.png)
@@ -39,7 +39,7 @@ before the port buffers and the 70 um tree).
 | Grid share of M6 and M7 tracks | <= 20% | 8.3% and 16.8% | met |
 | Layers in the GDS | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
-| Static IR drop per rail | <= 3% | see run 09 | open |
+| Static IR drop per rail | <= 3% | 5.97% VDD, 8.88% VSS (run 09, same grid) | open |
 | Equivalence with the RTL | equal | synthesized and routed netlists EQUIVALENT | met |
 | Scan shift through every chain | all pass | 32 chains of 728 or 729 flops | met |
 | Control outputs after reset | never unknown | four-state check passes | met |
@@ -51,7 +51,8 @@ before the port buffers and the 70 um tree).
 | Bench runs | all pass | 12 of 12, 9.1 s | met |
 | Coverage, lines and branches | 90% each | 99.86%, 99.28% | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | run 09, not passed | open |
+| Gate-level bench, synthesized and final netlists | all runs pass | 21 of 22 (run 09) | open |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | run 09: fails electrical, slack, IR drop and gatesim; DRC not finished | open |
 
 ## Closed and open
 
@@ -71,6 +72,14 @@ Open, each with its figure in `signoff/pending` or in the run records:
   of each port and into the port clock gate enables, and from each port's
   offer into the others'. An RTL change that moved these paths (run 07) made
   the routed result worse and was withdrawn.
+- Static IR drop is 5.97% on VDD and 8.88% on VSS against 3%, worst in the
+  south band around the link-table macros (run 09). The grid has room left
+  on M6 and has not been changed yet.
+- On the final netlist from one random start, ordering seed 9 returns an
+  older write (run 09). We list it as a possible race between a write
+  accepted before a push and that push's spill.
+- Sign-off's DRC on the whole layout had not finished when this commit was
+  made (run 09).
 - The cell count is 132,604 at BANKS = 32, over the planned 85,000
   (`runs/01_first_synthesis.rst`).
 - The RTL advances a wave's sequence number on every push, pop and resize,

@@ -34,7 +34,7 @@ ir           FAIL      5.97% on VDD and 8.88% on VSS, against 3%
 gatesim      FAIL      21 of 22: ordering seed 9 on the final netlist, from
                        random start 2
 mutants      running
-drc          running   window 51 of 184 at 02:07
+drc          running   window 51 of 184 at 02:07 (see below for the landed layout)
 lock         N/A       run from a second work tree, with no locked copy beside it
 ===========  ========  ======================================================
 
@@ -69,3 +69,11 @@ older write for wave 11 in the pop-then-push part of the run. An RTL change
 tried in run 07 showed a similar lost word in this run, so we list it as a
 possible race in the frozen RTL between a write accepted before a push and
 the push's spill, not as a bench fault. It stays open.
+
+DRC on the landed layout. Since this run's DRC went slowly on two jobs,
+``signoff run signoff/valencia_pfa.toml --only drc -j 6`` was run on the
+layout of commit ``aef704e`` (run 08) at 02:16 and passed in 1,232 s::
+
+    PASS  drc          3 of 3 items passed, 1232 s
+        note: the deck ran on 184 of the die's 918 windows; --seed draws others
+        note: 101160 markers lie in 12 rules that stock blocks break too, and are not judged

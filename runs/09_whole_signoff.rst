@@ -34,7 +34,7 @@ ir           FAIL      5.97% on VDD and 8.88% on VSS, against 3%
 gatesim      FAIL      21 of 22: ordering seed 9 on the final netlist, from
                        random start 2
 mutants      running
-drc          running   window 51 of 184 at 02:07 (see below for the landed layout)
+drc          running   window 51 of 184 at 02:07, see below
 lock         N/A       run from a second work tree, with no locked copy beside it
 ===========  ========  ======================================================
 

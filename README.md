@@ -25,7 +25,9 @@ same layout (an identical DEF). Bench, coverage and mutant figures come from
 `signoff run ... --only lock,design,bench,coverage,mutants` on commit
 `e879c8d`, whose RTL and bench are those of `aef704e`. The whole sign-off run
 is run 09 in `runs/`, on the layout of commit `243bd24` (same RTL, the flow
-before the port buffers and the 70 um tree).
+before the port buffers and the 70 um tree). `make ci` passed 6 of 6 on a clean
+clone of commit `17b5c1e`, which has the same RTL, bench and flow as this
+commit (`runs/ci_17b5c1e.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|

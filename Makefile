@@ -458,18 +458,25 @@ signoff:
 	exit $$status
 
 # The function checks that CI runs, with coverage and mutants since the bench passes
+CI_FUNCTION_JOBS ?= 4
+
 ci-function: $(KIT_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+	  --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
 
-# Each step runs even when an earlier one fails, so one run shows every miss
-CI_STEPS := tools-present ci-function check-kit check-kit-selftest ci-flow ci-early
+# Each step runs even when an earlier one fails, so one run shows every miss. The function checks run beside
+# the flow, whose stages leave most cores idle for long stretches. Their output is printed when they end.
+CI_STEPS := tools-present check-kit check-kit-selftest ci-flow ci-early
 
-ci:
+ci: $(KIT_STAMP)
 	passed=0
 	failed=0
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 &
+	function_pid=$$!
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"
 	  if $(MAKE) --no-print-directory $$step; then
@@ -479,5 +486,13 @@ ci:
 	    echo "ci: $$step FAILED"
 	  fi
 	done
+	echo "ci: ci-function"
+	if wait $$function_pid; then
+	  passed=$$((passed + 1))
+	else
+	  failed=$$((failed + 1))
+	  echo "ci: ci-function FAILED"
+	fi
+	cat $(SIGNOFF_OUT)/ci-function.log
 	echo "$$passed passed, $$failed failed"
 	test $$failed -eq 0

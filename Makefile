@@ -438,7 +438,7 @@ include model/model.mk
 SIGNOFF_CONFIG := signoff/valencia_pfa.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-early signoff
+.PHONY: ci ci-function ci-early signoff release
 
 # Whole sign-off from a clean checkout: the layout to GDS, sign-off itself, then the own checks of the final
 # layout. Every step runs, and the target fails at the end if any of them failed. The committed power sources
@@ -449,13 +449,17 @@ SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gd
 signoff:
 	status=0
 	$(MAKE) --no-print-directory final last-netlist || status=1
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole || status=1
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/whole || status=1
 	for check in $(SIGNOFF_CHECKS); do
 	  if ! $(MAKE) --no-print-directory $$check CLOCK_ODB=$(RESULTS)/6_final.odb; then
 	    echo "signoff: $$check FAILED"; status=1
 	  fi
 	done
 	exit $$status
+
+# The release bars on the layout that make signoff left, with nothing open
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
 
 # The function checks that CI runs, with coverage and mutants since the bench passes
 CI_FUNCTION_JOBS ?= 4

@@ -174,9 +174,9 @@ picture: $(PLACED_DEF)
 	  || (tail $(BUILD)/flow/picture.log; exit 1)
 	echo $(BUILD)/flow/placed.png
 
-# The routed block with its M6 and M7 wires, small enough for the README
+# The routed block with its cells, macros and the M6 and M7 grid, small enough for the README
 final-picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(FINAL_DIR)/valencia_pfa.def SHOW_LAYERS="M6 M7" \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) DEF_FILE=$(FINAL_DIR)/valencia_pfa.def SHOW_LAYERS="M6 M7" GRID_ONLY=1 \
 	  IMAGE_FILE=$(BUILD)/flow/final.png IMAGE_WIDTH=800 openroad -exit -no_init flow/picture.tcl \
 	  > $(BUILD)/flow/final_picture.log 2>&1 || (tail $(BUILD)/flow/final_picture.log; exit 1)
 	echo $(BUILD)/flow/final.png

@@ -1,5 +1,5 @@
 # Picture of a layout from its DEF: cells, macros and pins without the power grid, with the placement density,
-# or with the wires of the layers in SHOW_LAYERS
+# or with the wires of the layers in SHOW_LAYERS (only the grid's with GRID_ONLY set)
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -15,7 +15,14 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
   lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+# The routed picture shows only the grid on its layers, over the cells and macros
+if {[info exists ::env(GRID_ONLY)]} {
+  foreach kind {Signal Clock Reset Analog Scan} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+} else {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 if {![llength $shown]} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }

@@ -84,6 +84,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - The whole run 09 was on the layout before the port buffers and the 70 um
   tree. On the landed layout only slack, electrical and DRC were run by
   sign-off, not the whole command.
+- The bench's mixed run with seed 3 fails in the four-state simulator from
+  every start, though it passes in Verilator. The two simulators draw
+  different random sequences from one seed, so we count it as a failing test
+  until its cause is found (`signoff/pending`).
 - The cell count is 132,604 at BANKS = 32, over the planned 85,000
   (`runs/01_first_synthesis.rst`).
 - The RTL advances a wave's sequence number on every push, pop and resize,

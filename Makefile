@@ -122,22 +122,136 @@ power-sources:
 	cmp -s $(FINAL_DIR)/power_sources.toml $(SOURCES_FILE) || cp $(FINAL_DIR)/power_sources.toml $(SOURCES_FILE)
 	grep -c '"M7"' $(SOURCES_FILE)
 
-# Views for the parent: abstract, netlist, SDC, and Liberty and SPEF at each corner. Each corner has a session
-# of its own, and the SDC has no driving cells.
-HANDOFF_DIR := $(BUILD)/handoff
+# ------------------------------------------------------------------------------
+# Hand-off views for the parent
+# ------------------------------------------------------------------------------
 
-.PHONY: handoff
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := slow typical fast
+FINAL_ODB := $(RESULTS)/6_final.odb
+HANDOFF_PNR = $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-check handoff-check-selftest handoff-compare handoff-clock handoff-scan handoff-figures
+
+# Each corner has a session of its own, and the model's SDC has no driving cells
 handoff:
-	test -f $(RESULTS)/6_final.odb || (echo "handoff: run make final first"; exit 1)
-	mkdir -p $(HANDOFF_DIR)
-	sed '/^\s*set_driving_cell /d' constraints/func.sdc > $(HANDOFF_DIR)/views.sdc
-	for corner in slow typical fast; do
-	  PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(HANDOFF_DIR)/views.sdc CORNER=$$corner \
-	    HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || (tail $(HANDOFF_DIR)/$$corner.log; exit 1)
-	  grep "handoff:" $(HANDOFF_DIR)/$$corner.log
+	for file in $(FINAL_ODB) $(FINAL_DIR)/valencia_pfa.def $(FINAL_DIR)/valencia_pfa.gds; do
+	  test -f $$file || { echo "handoff: no $$file, run make final first"; exit 1; }
 	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/kit
+	sed '/^\s*set_driving_cell /d' constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
+	for corner in $(HANDOFF_CORNERS); do
+	  PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) SDC_FILE=$(HANDOFF_WORK)/model.sdc CORNER=$$corner \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+	    || { tail $(HANDOFF_WORK)/$$corner.log; exit 1; }
+	  grep "handoff:" $(HANDOFF_WORK)/$$corner.log
+	done
+
+	for corner in $(HANDOFF_CORNERS); do
+	  python3 flow/mark_estimates.py $(HANDOFF_DIR)/valencia_pfa_$$corner.lib $(HANDOFF_WORK)/sram_ports_$$corner.txt
+	done
+
+	# Constraints by mode, with the reference pins of this layout
+	for mode in func shift; do
+	  PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(HANDOFF_DIR)/valencia_pfa_slow.spef \
+	    SDC_FILE=constraints/$$mode.sdc MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || { tail $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }
+	  grep "handoff:" $(HANDOFF_WORK)/sdc_$$mode.log
+	done
+
+	# Abstract, pin order and layout
+	python3 flow/abstract_lef.py $(HANDOFF_WORK)/valencia_pfa_raw.lef $(SOURCES_FILE) $(HANDOFF_DIR)/valencia_pfa.lef \
+	  | tee $(HANDOFF_WORK)/abstract.log
+	python3 scripts/pin_order.py $(FINAL_DIR)/valencia_pfa.def $(HANDOFF_DIR)/valencia_pfa_pins.txt \
+	  | tee $(HANDOFF_WORK)/pin_order.log
+	cp $(FINAL_DIR)/valencia_pfa.gds $(HANDOFF_DIR)/
+
+	# Seven-metal set-up, tried once as the parent runs it
+	cp flow/seven_metal_setup.sh flow/make_kit.py scripts/check_kit.py $(HANDOFF_DIR)/kit/
+	$(HANDOFF_DIR)/kit/seven_metal_setup.sh $(KIT_SOURCE) $(HANDOFF_WORK)/kit_trial | tail -1
+	rm -rf $(HANDOFF_WORK)/kit_trial
 	ls $(HANDOFF_DIR)
+
+# Port names and counts agree among the views, nothing lies above M7, and the keep-out is free
+handoff-check:
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(KIT_SOURCE)/KLayout/asap7.lyp
+
+# The views with one pin taken out of the abstract, a DEF with two west pins swapped, and a model made
+# 5 ps optimistic at one port must each fail their check
+handoff-check-selftest:
+	rm -rf $(HANDOFF_WORK)/bad
+	mkdir -p $(HANDOFF_WORK)/bad/views
+	for view in $(HANDOFF_DIR)/valencia_pfa*; do ln -s $$view $(HANDOFF_WORK)/bad/views/; done
+	rm $(HANDOFF_WORK)/bad/views/valencia_pfa.lef
+	python3 tests/cases/lef_drop_pin.py $(HANDOFF_DIR)/valencia_pfa.lef $(HANDOFF_WORK)/bad/views/valencia_pfa.lef 'scan_out[7]'
+	if $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_WORK)/bad/views $(KIT_SOURCE)/KLayout/asap7.lyp \
+	    > $(HANDOFF_WORK)/bad/views.log; then
+	  echo "handoff-check-selftest: the views with a missing pin passed"; exit 1
+	fi
+	grep "FAIL scan_out\[7\] is missing from the LEF" $(HANDOFF_WORK)/bad/views.log
+
+	python3 tests/cases/def_swap_pins.py $(FINAL_DIR)/valencia_pfa.def $(HANDOFF_WORK)/bad/pins.def \
+	  'pl_rd_req_valid[0]' 'pl_rd_req_ready[0]'
+	if python3 scripts/pin_order.py $(HANDOFF_WORK)/bad/pins.def $(HANDOFF_WORK)/bad/pins.txt > $(HANDOFF_WORK)/bad/pins.log; then
+	  echo "handoff-check-selftest: the swapped pins passed"; exit 1
+	fi
+	grep "FAIL west edge, pin 0: pl_rd_req_ready\[0\]" $(HANDOFF_WORK)/bad/pins.log
+
+	test -f $(HANDOFF_DIR)/compare/slack_model_slow.txt || { echo "handoff-check-selftest: run make handoff-compare first"; exit 1; }
+	awk '$$1 == "pl_wr_valid[0]" { $$3 = $$3 + 5 } { print }' $(HANDOFF_DIR)/compare/slack_model_slow.txt \
+	  > $(HANDOFF_WORK)/bad/slack_model_slow.txt
+	if python3 scripts/compare_model.py compare $(HANDOFF_DIR)/compare/slack_flat_slow.txt \
+	    $(HANDOFF_WORK)/bad/slack_model_slow.txt slow > $(HANDOFF_WORK)/bad/compare.log; then
+	  echo "handoff-check-selftest: the optimistic model passed"; exit 1
+	fi
+	grep "FAIL slow: pl_wr_valid\[0\] setup: the model is 5.0 ps optimistic" $(HANDOFF_WORK)/bad/compare.log
+	echo "handoff-check-selftest: each bad view fails its check"
+
+# Each port's slack from the timing model against the flat block's, at the port budgets
+handoff-compare:
+	mkdir -p $(HANDOFF_DIR)/compare
+	python3 scripts/compare_model.py wrapper $(HANDOFF_DIR)/valencia_pfa.v $(HANDOFF_DIR)/compare/wrapper.v
+	status=0
+	for corner in $(HANDOFF_CORNERS); do
+	  for view in flat model; do
+	    VIEW=$$view CORNER=$$corner PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(HANDOFF_PNR) scripts/compare_model.tcl > $(HANDOFF_DIR)/compare/$${view}_$$corner.log 2>&1 \
+	      || { tail -3 $(HANDOFF_DIR)/compare/$${view}_$$corner.log; exit 1; }
+	  done
+	  python3 scripts/compare_model.py compare $(HANDOFF_DIR)/compare/slack_flat_$$corner.txt \
+	    $(HANDOFF_DIR)/compare/slack_model_$$corner.txt $$corner | tee $(HANDOFF_DIR)/compare/$$corner.txt || status=1
+	done
+	exit $$status
+
+# Insertion delay and skew of the final tree in functional mode, by the project's clock tree check
+handoff-clock:
+	mkdir -p $(HANDOFF_DIR)/clock
+	status=0
+	for corner in $(HANDOFF_CORNERS); do
+	  PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) SDC_FILE=constraints/func.sdc MODE=func CORNER=$$corner \
+	    REPORT_DIR=$(HANDOFF_DIR)/clock $(HANDOFF_PNR) scripts/check_clock_tree.tcl \
+	    > $(HANDOFF_DIR)/clock/clock_tree_$$corner.log 2>&1 || status=1
+	  grep "check_clock_tree:" $(HANDOFF_DIR)/clock/clock_tree_$$corner.log
+	done
+	rm -f $(HANDOFF_DIR)/clock/*.spef
+	exit $$status
+
+# Scan chains of the hand-off netlist
+handoff-scan:
+	python3 scripts/scan_chains.py $(HANDOFF_DIR)/valencia_pfa.v $(HANDOFF_WORK)/chains | tail -1
+	grep "^chain " $(HANDOFF_WORK)/chains/chains.txt
+
+# Every figure of the integration notes
+handoff-figures:
+	status=0
+	for target in handoff-check handoff-clock handoff-scan handoff-compare; do
+	  $(MAKE) --no-print-directory $$target || { echo "handoff-figures: $$target FAILED"; status=1; }
+	done
+	grep -h "abstract_lef:\|pin_order:" $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/pin_order.log
+	exit $$status
 
 # Netlist of the last stage reached, and the copy for the equivalence check
 last-netlist:

@@ -1,101 +1,256 @@
 Valencia-PFA integration notes
 ==============================
 
-Valencia-PFA is delivered as one hard block per shader core, routed on
+Valencia-PFA is delivered as one hard block per shader core, routed flat on
 ASAP7's seven-metal stack (M1 to M7) and closed at a ``core_clk`` period of
-0.869 ns. The GPU holds 48 shader cores with one block each. The block has
-no shape, via or pin above M7, and its abstract blocks M1 to M7 over the
-whole outline, so the parent routes around it. The ports and registers are described in the Valencia-PFA
+0.869 ns. The GPU holds 48 shader cores with one block each. The block has no
+shape, via or pin above M7. Its abstract blocks M1 to M7 over the whole
+outline, except M1 to M4 over the south-east keep-out, so the parent routes
+around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
+
+Every figure in these notes comes from the make target named beside it, run
+on the landed layout of commit 48b3269 (the layout of commit aef704e).
+``make handoff`` followed by ``make handoff-figures`` reruns all of them on a
+new final layout.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the last routed database and writes
-them to ``build/handoff/``. None of them is kept in the repository.
+``make handoff`` builds every view from the final layout into
+``build/handoff/``, and ``make handoff-check`` reads them back. None of them is
+kept in the repository.
 
-==========================  ===============================  ==========================================
-View                        File                             Contents
-==========================  ===============================  ==========================================
-layout                      ``valencia_pfa.gds``             merged with the cells and macros, M1 to M7
-abstract                    ``valencia_pfa.lef``             outline, pins, obstructions on M1 to M7
-timing model, slow          ``valencia_pfa_slow.lib``        SS, 0.63 V, 100 C, functional mode
-timing model, fast          ``valencia_pfa_fast.lib``        FF corner, for hold
-netlist                     ``valencia_pfa.v``               routed, with scan chains stitched
-parasitics                  ``valencia_pfa_slow.spef``,      extracted from the routed block
+==========================  ==================================  ==============================================
+View                        File                                Contents
+==========================  ==================================  ==============================================
+layout                      ``valencia_pfa.gds``                the final GDS, cells and macros merged, M1 to M7
+abstract                    ``valencia_pfa.lef``                outline, signal pins, supply pins at the feed
+                                                                points, obstructions
+timing models               ``valencia_pfa_slow.lib``,          one Liberty cell for each corner
+                            ``valencia_pfa_typical.lib``,
+                            ``valencia_pfa_fast.lib``
+pin order                   ``valencia_pfa_pins.txt``           every signal port by edge, in order, with its
+                                                                layer, centre and distance from its planned slot
+netlist                     ``valencia_pfa.v``                  routed, scan chains stitched, without fill,
+                                                                tap and decap cells
+netlist, physical           ``valencia_pfa_physical.v``         the same with every physical-only cell
+parasitics                  ``valencia_pfa_slow.spef``,         extracted from the final layout at each corner
+                            ``valencia_pfa_typical.spef``,
                             ``valencia_pfa_fast.spef``
-constraints                 ``valencia_pfa_func.sdc``,       the block's own constraints by mode
-                            ``valencia_pfa_shift.sdc``
-==========================  ===============================  ==========================================
+constraints                 ``valencia_pfa_func.sdc``,          the block's constraints for each mode, with the
+                            ``valencia_pfa_shift.sdc``          reference pins of this layout written out
+seven-metal set-up          ``kit/seven_metal_setup.sh``        builds and checks the seven-metal platform copy
+==========================  ==================================  ==============================================
 
-The timing models are made from the routed block with its own parasitics at
-each corner. They rest on the SRAMs' typical-only views, with the SRAMs
-derated by 10%, so their figures are estimates.
+The timing models, the parasitics and the abstract are written by the router
+from the final database, one corner to a session (``flow/handoff.tcl``).
+With several corners loaded in one session, the fast model took the slow
+corner's clock-to-output. The models are written from the functional
+constraints without their ``set_driving_cell`` lines, because the router
+would otherwise count the driver of ``core_clk`` into every arc.
 
-Pins
-----
+The abstract starts from the router's abstract, and ``flow/abstract_lef.py``
+then redraws two parts of it. The obstructions cover M1 to M7 over the
+whole block, leaving M1 to M4 open over the keep-out. The supply pins are
+placed at the parent's M7 feed points (see Power below), as squares of the
+M7 strap width (0.288 um), and each point is checked to lie on a strap of its
+own net.
 
-Each interface has one edge, and the pins of an edge are spread evenly along
-it in the order below. Bit 0 of a bus comes first, and multi-port buses are
-packed as in the interface (port ``p`` in bits ``p*W +: W``).
+``make handoff-check`` compares the port names and counts of the abstract,
+the three models, both netlists and the pin order, and checks that neither
+the abstract nor the GDS holds a layer above M7 and that the GDS has no M1 to
+M4 shape inside the keep-out. ``make handoff-check-selftest`` shows that it
+fails on the abstract with ``scan_out[7]`` taken out, and that the pin order
+and model comparisons below fail on a swapped pin pair and on a model made
+5 ps optimistic at one port.
 
-=====  =====  ============================  ==================================================
-Edge   Layer  Span                          Order
-=====  =====  ============================  ==================================================
-West   M4     whole edge, 2 um margins      from the north end, port 0 to port 7, each port as
-                                            ``pl_rd_req_valid``, ``_ready``, ``_wave``,
-                                            ``_offset``, ``_tag``, ``pl_rd_rsp_valid``,
-                                            ``_ready``, ``_error``, ``_tag``, ``_data``, then
-                                            ``pl_wr_valid``, ``_ready``, ``_wave``,
-                                            ``_offset``, ``_tag``, ``_data``
-North  M5     whole edge, 2 um margins      from the west end, ``l1_req_valid``, ``_ready``,
-                                            ``_write``, ``l1_rsp_valid``, ``_ready``,
-                                            ``_error``, ``l1_req_addr``, then each bit of
-                                            ``l1_req_data`` beside the same bit of
-                                            ``l1_rsp_data``
-South  M5     west end to 42 um from the    from the west end, ``req_valid``, ``req_ready``,
-              east corner                   ``req_data``, ``core_rst_n``, ``hit_valid``,
-                                            ``hit_ready``, ``hit_wave``, ``hit_lane``,
-                                            ``hit_data``
-East   M4     42 um above the south-east    from the north end, the AXI4-Lite channels in the
-              corner to the north end       order AW, W, B, AR, R, then ``axi_clk_en``,
-                                            ``axi_rst_n``, ``core_clk``, ``scan_en``, then
-                                            each ``scan_in`` bit beside its ``scan_out`` bit
-=====  =====  ============================  ==================================================
+=========================================  ==========================================================
+Check (``make handoff-check``)             Result
+=========================================  ==========================================================
+ports in each view                         2,948 in the abstract, the three models, both netlists and
+                                           the pin order
+supply pins                                VDD at 99 and VSS at 88 feed points, on M7
+layers above M7                            none in the abstract or the GDS
+keep-out, M1 to M4                         no obstruction and no GDS shape
+=========================================  ==========================================================
 
-The 40 x 40 um corner at the south-east is kept free for the core's process
-monitor and thermal sensor. The block has no cell, macro or wire on M1 to M4
-there, and no pin within 40 um of that corner.
+Outline and pins
+----------------
 
-The port budgets below are the delays outside the block, measured from the
-clock at the block's registers. The parent's logic and wires outside the block must fit in them.
+The die of the landed layout is 260.604 x 338.310 um (the ``SIZE`` of the
+abstract, ``make handoff``). That is 0.270 um narrower and lower than the
+frozen outline in the Valencia-PFA specification (260.874 x 338.580 um), and
+the parent must plan with the size in the abstract until the block is rebuilt
+on the frozen outline.
 
-=============================================  ===============  ========================
+Each interface has one edge. The pins of an edge are spread evenly along it
+in the order below, with bit 0 of a bus first. Multi-port buses are packed as
+in the interface, port ``p`` in bits ``p*W +: W``. The pin order file lists
+the west and east edges from the north end and the north and south edges from
+the west end. ``scripts/pin_order.py`` writes it from the final DEF during
+``make handoff`` and fails if any pin leaves the plan of
+``flow/floorplan.tcl``. On the landed layout every pin is in its planned order
+and layer, at most 0.024 um from its planned slot.
+
+=====  =====  =====  ===========================  ===============================================
+Edge   Layer  Pins   Span                         Order
+=====  =====  =====  ===========================  ===============================================
+West   M4     1,496  2 um from each corner,       from the north end, port 0 to port 7, each port
+                     0.223 um apart               as ``pl_rd_req_valid``, ``_ready``, ``_wave``,
+                                                  ``_offset``, ``_tag``, ``pl_rd_rsp_valid``,
+                                                  ``_ready``, ``_error``, ``_tag``, ``_data``,
+                                                  then ``pl_wr_valid``, ``_ready``, ``_wave``,
+                                                  ``_offset``, ``_tag``, ``_data``
+North  M5     1,070  2 um from each corner,       from the west end, ``l1_req_valid``,
+                     0.240 um apart               ``l1_req_ready``, ``l1_req_write``,
+                                                  ``l1_rsp_valid``, ``l1_rsp_ready``,
+                                                  ``l1_rsp_error``, ``l1_req_addr``, then each bit
+                                                  of ``l1_req_data`` beside the same bit of
+                                                  ``l1_rsp_data``
+East   M4     174    42 um from the south-east    from the north end, the AXI4-Lite channels AW,
+                     corner to 2 um from the      W, B, AR, R, then ``axi_clk_en``,
+                     north-east one, 1.691 um     ``axi_rst_n``, ``core_clk``, ``scan_en``, then
+                     apart                        each ``scan_in`` bit beside its ``scan_out`` bit
+South  M5     208    2 um from the south-west     from the west end, ``req_valid``,
+                     corner to 42 um from the     ``req_ready``, ``req_data``, ``core_rst_n``,
+                     south-east one, 1.041 um     ``hit_valid``, ``hit_ready``, ``hit_wave``,
+                     apart                        ``hit_lane``, ``hit_data``
+=====  =====  =====  ===========================  ===============================================
+
+For example, ``pl_rd_req_valid[0]`` is the northmost west pin (y =
+336.204 um) and ``scan_out[31]`` the southmost east pin (y = 42.828 um).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets below are the delays outside the block, counted from the mean
+clock arrival at the block's registers. The parent's logic and wires outside
+the block must fit in them.
+
+=============================================  ===============  ==============================
 Ports                                          Delay outside    Reason
-=============================================  ===============  ========================
-``pl_*`` (West)                                350 ps           the register file abuts
-``l1_*`` (North)                               470 ps           the L1 across a channel
-``req_*``, ``hit_*``, ``core_rst_n`` (South)   390 ps
-``s_axi_*``, ``axi_rst_n`` (East)              869 ps           50% of ``axi_clk``
-``axi_clk_en``, ``scan_*`` (East)              434 ps           50% of ``core_clk``
-=============================================  ===============  ========================
+=============================================  ===============  ==============================
+``pl_*`` (west)                                350 ps           the register file abuts
+``l1_*`` (north)                               470 ps           the L1 across a channel
+``req_*``, ``hit_*``, ``core_rst_n`` (south)   390 ps
+``s_axi_*``, ``axi_rst_n`` (east)              869 ps           half a period of ``axi_clk``
+``axi_clk_en``, ``scan_*`` (east)              434.5 ps         half a period of ``core_clk``
+=============================================  ===============  ==============================
+
+Keep-out
+~~~~~~~~
+
+The 40 x 40 um corner at the south-east holds the core's process monitor and
+thermal sensor. The block has no cell, macro or wire on M1 to M4 there, and
+no pin within 40 um of that corner (``make handoff-check`` reads the GDS for
+it). The block's M5 to M7 wires and straps do cross it, so the sensor must be
+reached on M4 or below.
 
 Clocks
 ------
 
-``core_clk`` is the only clock pin. The parent's clock tree drives it at a
-period of 0.869 ns in functional mode and 10 ns in scan shift.
+``core_clk`` is the only clock pin. The parent's tree drives it at 0.869 ns
+in functional mode and 10 ns in scan shift. Inside, the block's own tree
+reaches 22,737 sinks through 49 clock gates.
+
+The insertion delay and skew below come from ``make handoff-clock``, which runs
+the project's clock tree check on the final layout in functional mode at each
+corner. They are the late rising arrivals, with the block's 5% derates and a
+BUFx2 driving ``core_clk``. The parent should balance its tree to the register
+mean. The models carry the tree's latency as clock tree path arcs, looked up
+at the input slew of ``core_clk``, and a timer that reads them takes the
+latency for its own clock driver with none set by hand. At 0 ps slew these
+arcs lie below the arrivals in the table, which include the BUFx2 driver.
+
+=======  ==========================  ========  ========================  ============  ====================
+Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
+                                                                                       path, at 0 ps slew
+=======  ==========================  ========  ========================  ============  ====================
+slow     431.6 to 492.7 ps           449.9 ps  61.1 ps                   299.5 to      269.9 to 462.1 ps
+                                                                         440.9 ps
+typical  329.4 to 372.3 ps           342.8 ps  42.9 ps                   231.3 to      209.6 to 349.6 ps
+                                                                         339.7 ps
+fast     269.2 to 307.1 ps           284.3 ps  37.9 ps                   194.0 to      176.7 to 288.8 ps
+                                                                         284.5 ps
+=======  ==========================  ========  ========================  ============  ====================
+
+The macros are clocked ahead of the registers on purpose, to give the SRAM
+reads time. The check fails at the slow corner on the landed layout, with six
+tree pins over the 60 ps clock slew limit (66.9 ps at
+``clkbuf_leaf_3__026064_/A``). Typical and fast pass.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
-``core_clk`` cycle before each rising edge of the AXI master's clock, and
-low in the others. At 575 MHz ``axi_clk_en`` therefore alternates, and
+``core_clk`` cycle before each rising edge of the AXI master's clock, and low
+in the others. At 575 MHz ``axi_clk_en`` therefore alternates, and
 ``axi_clk`` rises on every second ``core_clk`` edge together with the
-master's clock. ``axi_clk_en`` is sampled like any other input on the rising
-edge of ``core_clk``, with half the period as its budget. An enable that is
-high in the same cycle as the master's rising edge puts ``axi_clk`` one
-``core_clk`` period late, so the master and the slave no longer share an
-edge.
+master's clock. ``axi_clk_en`` is sampled on the rising edge of ``core_clk``
+with half the period as its budget. An enable that is high in the same cycle
+as the master's rising edge puts ``axi_clk`` one ``core_clk`` period late, so
+the master and the slave no longer share an edge.
+
+Timing models
+-------------
+
+Each model is one Liberty cell with setup and hold checks on every input,
+clock-to-output arcs on every output, all against ``core_clk``, and the clock
+tree path arcs of ``core_clk``. The parent must propagate its clock into the
+model and apply its own 5% cell derate to the model instance, because the
+clock-to-output arcs are written without the block's derates while the checks
+on the inputs include them. The AXI ports are checked against ``core_clk``
+too, so the parent times them with a clock of ``axi_clk``'s period and duty
+cycle (1.738 ns, high for 0.4345 ns) defined on the ``core_clk`` pin, with
+false paths to and from ``core_clk``. ``scan_en`` has no arc, because the
+functional constraints hold it at 0.
+
+``make handoff-compare`` times each port of the flat block, with its
+extracted wires, and each port of the model in a wrapper, at the port budgets
+above and at each corner, and compares the worst setup and hold slack port
+by port (``scripts/compare_model.tcl`` and ``scripts/compare_model.py``).
+The check fails where a model is more than 2 ps more optimistic than the flat
+block, a margin kept for the interpolation of the model's tables, and lists
+every port where it is more than 10 ps more pessimistic.
+
+=======  ============  ========================  =========================================  ======
+Corner   Ports timed   Model minus flat slack    More than 10 ps pessimistic                Result
+=======  ============  ========================  =========================================  ======
+slow     2,946         +1.9 to -182.5 ps         ``pl_rd_rsp_data[429]`` setup 182.5 ps     pass
+                                                 and hold 11.5 ps, ``s_axi_bvalid`` setup
+                                                 77.5 ps
+typical  2,946         +1.7 to -112.2 ps         ``pl_rd_rsp_data[429]`` setup 112.2 ps,    pass
+                                                 ``s_axi_bvalid`` setup 36.6 ps
+fast     2,946         +1.2 to -74.8 ps          ``pl_rd_rsp_data[429]`` setup 74.8 ps,     pass
+                                                 ``s_axi_bvalid`` setup 22.4 ps
+=======  ============  ========================  =========================================  ======
+
+A positive difference is optimism. Every input agrees within 0.1 ps, except a
+few of the south and AXI inputs at up to 3.7 ps on the pessimistic side. Every
+output agrees within 2 ps except the two listed, where the model is safe but
+may show the parent a miss that the block does not have (at the slow corner
+``pl_rd_rsp_data[429]`` reads -108.1 ps in the model and +74.4 ps flat). The
+``core_clk`` and ``scan_en`` ports have no slack of their own and are left
+out.
+
+Note that at the slow corner the flat block itself misses some budgets, worst
+at ``pl_rd_req_offset[0]`` (-133.4 ps), ``l1_req_ready`` (-89.6 ps) and
+``pl_rd_rsp_data[296]`` (-69.2 ps), and the models show the same misses. This
+is part of the open slow-corner setup.
+
+The models also carry a minimum period for ``core_clk`` of 1,090.2 ps at the
+slow corner, 904.6 ps at typical and 829.1 ps at fast (``make
+handoff-check``). We have not traced which paths set them. The typical figure
+lies above the period although the block's setup at the typical corner is met
+at sign-off, so the parent should not read them as the block's limit and
+should leave the model's minimum-period check out of its own sign-off. The
+block's setup at the slow corner is open (see Closed and open in the README).
+
+The arcs of 513 ports have a path into or out of an SRAM, all of them at the
+north edge: ``l1_rsp_data`` (512 bits, written into the staging macros
+straight from the pins) and ``l1_rsp_valid``. The SRAMs have typical-only
+Liberty views, so these arcs are estimates at every corner. Each such pin
+carries the comment ``estimate: arcs through the SRAM macros`` in all three
+models, and the library header gives their count.
 
 Resets
 ------
@@ -113,21 +268,25 @@ Reset           Minimum length
 ==============  ==============================================================================
 
 During ``core_rst_n`` every ready of the block is low, ``l1_req_valid`` falls
-even if the L1 has not taken the request, and the AXI slave holds its
-address and write channels. ``axi_rst_n`` alone leaves the core, its
-configuration and its counters running.
+even if the L1 has not taken the request, and the AXI slave holds its address
+and write channels. ``axi_rst_n`` alone leaves the core, its configuration
+and its counters running.
+
+The L1 must discard every read that it has accepted and not answered before
+``core_rst_n`` is released. The link carries no tag, and the block keeps no
+record of reads from before the reset, so it would take a late answer as the
+answer to its next read. The parent's reset sequence must therefore hold
+``core_rst_n`` low until the L1 has dropped those reads, and for at least four
+cycles.
 
 The L1
 ------
 
-The spill/fill link assumes an L1 that:
+Besides discarding reads at reset, the spill/fill link assumes an L1 that:
 
 * returns read data on ``l1_rsp_*`` in the order of the reads,
 * returns, for each read, the data of the last write to that line that it
   accepted before the read,
-* discards every read that it has accepted and not answered before
-  ``core_rst_n`` is released, since the link carries no tag and the block
-  would take a late answer as the answer to its next read,
 * is not offered data while ``l1_rsp_ready`` is low, which is the case
   whenever the block has no read outstanding.
 
@@ -137,40 +296,54 @@ Software must give each wave an L1 area of at least 0x84000 bytes
 Power
 -----
 
-The parent feeds VDD and VSS at M7 feed points, one array for each rail on a
-30 um pitch, the VSS array offset by 15 um in both directions from the VDD
-array, and connects to the block's M7 straps there. Inside the block the grid
-runs on M6 (horizontal) and M7 (vertical) and takes at most 20% of each
-layer's tracks. The block's static IR drop is at most 3% of the supply per
-rail from the feed points inward, measured at the typical corner. The
-parent's own drop to the feed points is separate and adds to it.
+Inside the block the grid runs on M6 (horizontal) and M7 (vertical) and takes
+at most 20% of each layer's tracks. The block's static IR drop limit is 3% of
+the supply per rail (21 mV at the typical corner's 0.70 V) from the feed
+points inward. The parent's own drop to the feed points is separate and adds
+to it. The landed grid does not meet that limit yet (see the README).
 
-The power figures behind that limit assume 1.5 mW per ``fakeram_256x64`` and
-2.5 mW per ``fakeram7_128x64`` and ``fakeram7_64x256`` at the workload's
-access rate, 68 mW for the 40 macros. They are estimates, as is the
-block's estimate of about 7 mV of mesh drop.
+Feed points
+~~~~~~~~~~~
+
+The parent feeds each rail on an array of M7 feed points, and the abstract
+carries a supply pin at each of the 99 VDD and 88 VSS points.
 
 Seven-metal set-up
 ------------------
 
-The high-volume SKU drops M8 and M9. A set-up script builds a run-time copy
-of the kit's ASAP7 platform in ``build/kit/asap7`` with M8, M9, V7, V8 and the
-layers above them (V9, Pad) removed from the technology LEF, the routing
-track definitions, the RC settings and the platform's grid files. It changes
-nothing else. ``make kit`` runs it, and every flow step and the sign-off read
-that copy. The parent builds its own copy the same way, so that both agree
-on the layers. Own checks prove that the copies differ from the kit only by
-removals and that the GDS holds no shape, via or pin above M7.
+The high-volume SKU drops M8 and M9. The hand-off's ``kit/`` folder holds the
+set-up script that builds a run-time copy of the installed ASAP7 platform
+without M8, M9, V7, V8 and the layers above them (V9, Pad), and the check that
+the copy differs from the platform only by removed lines. The parent runs it
+once, with the installed platform and the folder for the copy:
+
+.. code-block:: sh
+
+   kit/seven_metal_setup.sh $FLOW_HOME/platforms/asap7 build/kit/asap7
+
+It stops with an error if the copy fails the check. ``make handoff`` runs it
+the same way on a scratch copy, and the block's own flow and sign-off read a
+copy made by the same scripts, so both sides agree on the layers.
 
 Scan
 ----
 
-The block has 32 scan chains of about 700 flip-flops each, from
-``scan_in[c]`` to ``scan_out[c]``. With ``scan_en`` high every register
-shifts on ``core_clk``, at up to 100 MHz. Each chain inverts, because the
-scan flip-flop has only an inverted output, so a pattern comes out inverted
-when the chain has an odd length. The chain lengths are reported with each
-routed run. The SRAMs are not scanned.
+The block has 32 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. With
+``scan_en`` high every register shifts on ``core_clk``, at up to 100 MHz.
+The scan flip-flop has only an inverted output, so a chain can invert a
+pattern. ``make handoff-scan`` traces the chains of the hand-off netlist and
+writes each chain's length and inversion to ``work/chains/chains.txt``.
+
+=================================  ======  =======
+Chains                             Flops   Inverts
+=================================  ======  =======
+0, 3, 7, 10, 14, 17, 21, 24, 28    710     no
+the other 23                       709     yes
+=================================  ======  =======
+
+All 22,697 scan flip-flops of the hand-off netlist lie on a chain.
+
+The SRAMs are not scanned. In functional mode ``scan_en`` must be held low.
 
 Estimates
 ---------
@@ -178,9 +351,10 @@ Estimates
 These figures rest on models that are not final and must be read as
 estimates until a measured figure replaces them:
 
-* SRAM timing, from typical-only Liberty views, in every timing figure that
-  involves a macro,
-* SRAM power (the per-macro figures above) and the static IR drop built on
-  it,
-* the outline, which is set at the first synthesis and frozen at RTL
-  freeze, and every area given before then.
+* every arc of the timing models on the ports listed as resting on the SRAMs
+  (``l1_rsp_data`` and ``l1_rsp_valid``), and every other timing figure that
+  involves a macro, because the SRAMs have typical-only Liberty views,
+* the macro insertion delays in the clock table, for the same reason,
+* the SRAM power (1.5 mW per ``fakeram_256x64`` and 2.5 mW per
+  ``fakeram7_128x64`` and ``fakeram7_64x256``, 68 mW for the 40 macros) and
+  every IR drop figure built on it.

@@ -115,7 +115,8 @@ sign-off command and the own checks of the final layout.
 | `make place`, `make final` | layout to placement, or to GDS |
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
 | `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |
+| `make handoff-check`, `make handoff-figures` | the hand-off views read back, and every figure of the integration notes |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
 | `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |

@@ -203,3 +203,32 @@ updated as those runs land.
      - Bench at BANKS 8 (make bench-banks, run banks: a wave idle long enough
        loses its region and then reads back its own words), passed. Not in
        the Murphi models.
+   * - 20
+     - A dropped request advanced the wave's generation but not the sequence
+       number that tags record reads, so after a drop the two counts of one
+       wave differed. No port showed it, because every request, a dropped one
+       too, waits for a pending restore.
+     - low
+     - Every applied request advances the sequence number, as Order rule 5
+       and row 17 give. The request unit asserts that each apply writes the
+       same sequence number and generation.
+     - Bench run test=directed (four kinds of drop between a push and a pop,
+       three rounds, reads behind each drop and hit records after the pop),
+       passed, and fails at the assertion on the RTL before the change
+       (run 11). Runs test=errors seed 7 and test=mixed seed 3 fail there
+       too.
+   * - 21
+     - Ordering seed 9 from one random start, and on the final netlist (run
+       09). Writes accepted right behind a pop and a push wait for the
+       caller's fill and the push's room spill. A hit record of the same
+       words, accepted 130 cycles later, waits for the same push, reaches the
+       bank one cycle before the writes and is overwritten. The bench had
+       taken the writes as landed.
+     - low
+     - No RTL change, since the interface leaves the order of a write and a
+       hit record of one word free. The bench's model now holds a write while
+       any request ahead of it still has to pass a busy state.
+     - Bench run test=directed (writes behind a fill and a room spill, hit
+       records on the same words 139 cycles later), passed, and fails with
+       the model before the change (run 11). Every run from 20 random starts,
+       passed.

@@ -161,7 +161,9 @@ only if the tag still equals the wave's sequence number. No request of the
 wave applies while its restore is pending, so a restore never meets an
 applying request of its wave and needs no decision from the apply stage.
 The sequence number changes on every push, pop and resize, and on every
-dropped request. A record read from the link table returns within four
+dropped request. The stack table keeps it twice, as the generation that the
+frame copy and the hit writer compare and as the tag of record reads, and
+the two are equal after every apply. A record read from the link table returns within four
 cycles, and at most one request of a wave applies per cycle, so a 3-bit
 number cannot come round again while a read is outstanding. A record read
 from the L1 holds the whole wave until it returns.
@@ -248,6 +250,12 @@ offsets ``h + 2 x lane`` and ``h + 2 x lane + 1`` of the top frame, which
 always lie in two different banks, in the same cycle. A record counts for
 the probe from acceptance until its words are granted, including the cycle
 between lookup and address whatever its generation.
+
+The stack table shows a new frame two edges before the frame copy does. So
+when a hit record and a port write of the same word both wait for one
+request, the record reaches the bank first and the write lands last, however
+long before the record it was accepted. The interface leaves the order of the
+two free.
 
 Order of accesses and requests
 ------------------------------

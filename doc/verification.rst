@@ -99,7 +99,11 @@ are free while both are in flight. We take a write as landed after 128 cycles
 in which the ports moved (some access was taken, or none was offered), counted
 from when it could move, or at a pop or shrinking resize of its wave, which
 waits for every earlier access. A write can move at once unless its wave is
-busy, or the access ahead of it on the same port waits for a busy wave. Read
+busy, or a request accepted ahead of it still has to pass a busy state, or the
+access ahead of it on the same port waits for such a wave. A pop whose caller
+has blocks in the L1, with a push right behind it, is the usual case: the
+writes into the pushed frame wait for the fill and for the push's room spill,
+although the state after both requests looks free. Read
 port ``p`` and write port ``p`` count as one port here, since they share their
 frame lookup. A pushed frame, words that join a frame through a resize, and the
 words past a frame's size in its last block are undefined and accept any value
@@ -143,6 +147,15 @@ across a pop and a push                words after 80 cycles in which a new fram
 pop, pop, push with records read       the pushed frame keeps its own size and hit-attribute offset
 from the L1 (100 to 140 cycles)        (hit records at offset 29), no fill lands on it, and every
                                        caller underneath comes back as written
+writes behind a fill and a room        writes into a frame pushed right behind a pop wait for the
+spill, with hit records on the same    caller's fill and the push's spill, hit records of four of
+words                                  their words come 139 cycles later and before the fill ends,
+                                       the other words hold their writes and the caller comes back
+                                       whole after being spilled twice
+dropped requests between a push and    reads accepted right behind each of four kinds of drop are
+a pop                                  released and return the callee's words, and the restored
+                                       caller holds its words and the hit record given after the
+                                       pop, three times over
 fill reads outstanding at a core       the L1 answers in the first three cycles of the reset and
 reset                                  drops the rest, and the first fills after the reset get
                                        their own lines
@@ -181,6 +194,16 @@ within the cycle (inputs are inverted between edges in the mixed runs), that
 against the model whenever the block is quiet. A watchdog ends a run after
 200,000 cycles, or after 20,000 cycles in which nothing was accepted while work
 was waiting.
+
+RTL assertions
+~~~~~~~~~~~~~~
+
+The RTL's own assertions, in its ``ifndef SYNTHESIS`` blocks, are part of every
+bench build, including the one that sign-off makes, since Verilator checks
+assertions unless it is told not to and nothing defines ``SYNTHESIS`` there.
+A failed assertion ends the run with an error and fails it. For example, the
+request unit asserts that every apply writes equal sequence number and
+generation, which the directed run's dropped requests exercise.
 
 Runs
 ----
@@ -327,7 +350,7 @@ coverage`` and ``--only mutants``):
 ==========================  ===================  ===================================
 Check                       Limit                Result
 ==========================  ===================  ===================================
-bench runs                  12 runs, 40 s        12 pass, 9.1 s of simulation
+bench runs                  12 runs, 40 s        12 pass, 9.8 s of simulation
 line coverage               90%                  99.86% (1,412 of 1,414)
 branch coverage             90%                  99.28% (551 of 555)
 mutants, all modules        26 of 30             27 of 30

@@ -646,11 +646,10 @@ module pfa_request #(
     apply_depth = entry_depth;
     apply_ready = entry_ready;
     apply_generation = stage_generation[2];
-    apply_sequence = entry_sequence;
+    apply_sequence = entry_sequence + 3'd1;
     apply_restore = entry_restore;
     apply_from_l1 = entry_from_l1;
     if (acts) begin
-      apply_sequence = entry_sequence + 3'd1;
       case (operation)
         OP_PUSH: begin
           apply_base = entry_top[12:0];
@@ -1273,6 +1272,7 @@ module pfa_request #(
   assert property (@(posedge clk) disable iff (reset || !checked) !(apply_valid && !entry_fresh));
   assert property (@(posedge clk) disable iff (reset || !checked) !(spill_start && spill_active));
   assert property (@(posedge clk) disable iff (reset || !checked) !(launch_room_spill && scan_launch && (spill_wave != wave)));
+  assert property (@(posedge clk) disable iff (reset || !checked) apply_valid |-> (apply_sequence == apply_generation));
 `endif
 
 endmodule

@@ -534,13 +534,20 @@ package pfa_ref_pkg;
       return -1;
     endfunction
 
+    // Every state on the way counts, not only the last one. A pop whose
+    // caller has blocks in the L1 holds the push behind it, and the accesses
+    // behind that push, until the caller is filled back, although the state
+    // after both requests shows no block of the top frame in the L1.
     function bit wave_waits(int wave);
       pfa_stack state;
       if (fills_in_flight[wave] != 0 || link[wave].records_in_flight != 0)
         return 1;
       state = link[wave].copy();
-      foreach (pending[wave][i])
+      foreach (pending[wave][i]) begin
+        if (wave_busy(state, wave, shrinks(pending[wave][i].data)) != "")
+          return 1;
         state.apply(pending[wave][i].data);
+      end
       return wave_busy(state, wave) != "";
     endfunction
 

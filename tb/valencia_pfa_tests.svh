@@ -1827,7 +1827,109 @@
     pop_frame(wave);
   endtask
 
+  // A pop whose caller has blocks in the L1, and a push right behind it that
+  // needs room. Writes into the pushed frame wait for the fill and for the
+  // spill, and a hit record on the same words comes long after them but before
+  // the push applies. The push releases both, so either may land last.
+  task automatic directed_writes_behind_fill(int wave);
+    longint checked = directed_checked;
+    longint number;
+    longint last_write;
+    longint hit_cycle;
+    longint fill_end;
+    configure_l1(100, 3, 10, 0);
+    push_frame(wave, 128, 0);
+    write_top_marked(wave);
+    wait_drained();
+    push_frame(wave, 64, 0);
+    write_top_marked(wave);
+    wait_quiet();
+    if (model.link[wave].spill_mark == 0)
+      fail("directed fill and hit: the callee spilled no block of its caller");
+
+    // The fill takes longer than a write needs to settle
+    configure_l1(100, 300, 300, 0);
+    void'(issue_request(pop_request(wave)));
+    number = issue_request(push_request(wave, 32, 6));
+    wait_accepted(number);
+    for (int offset = 0; offset < 32; offset++)
+      if (offset >= 6 && offset < 10)
+        queue_write(offset % PORTS, wave, offset, random64());
+      else
+        queue_write(offset % PORTS, wave, offset, random64(), new_mark());
+    wait_drained();
+    last_write = mark_cycle(next_mark - 1);
+    wait_cycles(SETTLE_CYCLES + 8);
+    queue_hit(wave, 0, random128());
+    queue_hit(wave, 1, random128());
+    wait_drained();
+    hit_cycle = last_hit_accept;
+    wait_quiet();
+    fill_end = last_block_return.exists(wave) ? last_block_return[wave] : -1;
+    if (last_write < 0 || hit_cycle < last_write + SETTLE_CYCLES || hit_cycle >= fill_end)
+      fail($sformatf("directed fill and hit: writes at %0d and hit records at %0d, the caller filled back by %0d",
+                     last_write, hit_cycle, fill_end));
+    note($sformatf("directed fill and hit: writes at %0d, hit records at %0d, caller filled back by %0d", last_write,
+                   hit_cycle, fill_end));
+
+    // Words 6 to 9 may hold the write or the hit record, the others their write
+    configure_l1(100, 3, 10, 0);
+    wait_cycles(SETTLE_CYCLES);
+    for (int offset = 0; offset < 32; offset++)
+      if (offset >= 6 && offset < 10)
+        queue_read(offset % PORTS, wave, offset);
+      else
+        queue_read(offset % PORTS, wave, offset, 0, new_mark());
+    wait_drained();
+    expect_checked(checked, 28, "directed fill and hit");
+
+    // The caller, spilled twice over the same region positions, comes back whole
+    pop_frame(wave);
+    read_top_marked(wave);
+    wait_drained();
+    expect_checked(checked, 28 + 128, "directed fill and hit caller");
+    pop_frame(wave);
+  endtask
+
+  // Dropped requests between a push and a pop of one wave. Each takes a
+  // sequence number, so a read accepted right behind each drop is released,
+  // and the caller's record comes back under the tag that the pop gave it.
+  task automatic directed_drop_sequence(int wave);
+    longint checked = directed_checked;
+    bit [63:0] dropped[$];
+    longint number;
+    dropped.push_back(push_request(wave, 200, 0));
+    dropped.push_back(resize_request(wave, 120));
+    dropped.push_back((64'(wave) << 2) | 64'h3);
+    dropped.push_back(pop_request(wave) | (64'h1 << 40));
+    configure_l1(100, 3, 10, 0);
+    push_frame(wave, 40, 3);
+    write_top_marked(wave);
+    wait_drained();
+    for (int round = 0; round < 3; round++) begin
+      push_frame(wave, 16 + 8 * round, 0);
+      write_top_marked(wave);
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
+      foreach (dropped[i]) begin
+        number = issue_request(dropped[i]);
+        wait_accepted(number);
+        queue_read(i % PORTS, wave, i, 0, new_mark());
+      end
+      pop_frame(wave);
+      queue_hit(wave, round, random128(), new_mark());
+      wait_drained();
+      wait_cycles(SETTLE_CYCLES);
+      read_top_marked(wave);
+      wait_drained();
+    end
+    expect_checked(checked, 3 * (4 + 40), "directed drop sequence");
+    pop_frame(wave);
+  endtask
+
   task automatic test_directed();
+    directed_drop_sequence(24);
+    directed_writes_behind_fill(23);
     directed_spilled_top(21);
     directed_younger_accesses(22);
     directed_access_order(5);

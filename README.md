@@ -78,9 +78,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Static IR drop is 5.97% on VDD and 8.88% on VSS against 3%, worst in the
   south band around the link-table macros (run 09). The grid has room left
   on M6 and has not been changed yet.
-- On the final netlist from one random start, ordering seed 9 returns an
-  older write (run 09). We list it as a possible race between a write
-  accepted before a push and that push's spill.
+- On the final netlist from one random start, ordering seed 9 returned an
+  older write (run 09). The same run failed on the RTL from one random start,
+  and the fault was in the bench's model, not in the RTL (run 11). The
+  gate-level bench has not been rerun on a final netlist since.
 - The whole run 09 was on the layout before the port buffers and the 70 um
   tree. On the landed layout only slack, electrical and DRC were run by
   sign-off, not the whole command.
@@ -90,14 +91,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
   until its cause is found (`signoff/pending`).
 - The cell count is 132,604 at BANKS = 32, over the planned 85,000
   (`runs/01_first_synthesis.rst`).
-- The RTL advances a wave's sequence number on every push, pop and resize,
-  but not on a dropped request, as the specification says it should. No run
-  shows a fault from it.
-- Registering the fill pick in the request unit exposed a lost hit record in
-  ordering seed 9, so a race between a write accepted before a push and the
-  push's spill may exist in the frozen RTL with other timing (run 07).
-- The RTL's own assertions run only in builds with assertions turned on; the
-  sign-off bench builds without them.
+- Registering the fill pick in the request unit lost a hit record in
+  ordering seed 9 (run 07). This fits the bench fault of run 11, but that
+  RTL variant was not rebuilt.
 - Five mutants survive (`doc/verification.rst`, Results).
 
 ## Using it

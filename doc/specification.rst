@@ -463,6 +463,21 @@ func   0        ``core_clk`` and ``axi_clk``
 shift  1        ``scan_clk``, with every clock gate passing the clock
 =====  =======  ====================================================
 
+The clock tree starts at ``core_clk`` on the east edge, level with the
+spine, and is built by the tree builder from ``BUFx4f`` and larger buffers
+at most 70 um apart. The arena and staging SRAMs are clocked 120 ps ahead of
+the registers, because their read data is late while their inputs have
+setup slack to spare. Each port and bank clock gate drives registers spread
+over much of the die, so it sits several levels above them, and its enable
+is timed against a clock pin about 250 ps earlier than the registers at the
+slow corner. The run record "Clock tree structure" gives these figures.
+
+The flow can instead copy each port and bank gate for every group of 24 of
+its registers, and build a trunk from the clock pin to a tap in the middle
+of each half of the core, with the tree builder working below each tap.
+Both are switched off, because at global route they left setup 17 to 31 ps
+worse than the tree above (run record "Clock tree structure").
+
 Resets
 ------
 

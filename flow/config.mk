@@ -48,6 +48,20 @@ export PLACE_DENSITY = 0.60
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SRAM_CLOCK_PINS = u_arena.g_bank*.u_bank.u_sram.u_ram/clk u_spill_fill.g_stage*.u_sram.u_ram/clk
+# Gate copies beside their registers (clock_gates.tcl), and a trunk to two taps with a tree built below each
+# (clock_tree.tcl). Both are off, because at global route they left setup 17 to 31 ps worse than the
+# stock tree (run record "Clock tree structure"). The copies are ICGx4, which drives a group of 24
+# registers within 30 um at the slow corner with no buffer behind it.
+export CLOCK_GATE_COPIES ?= 0
+export CLOCK_TRUNK ?= 0
+export CLOCK_PORT = core_clk
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_SRAM_CELL = BUFx16f_ASAP7_75t_SL
+export COPIED_CLOCK_GATES = g_read_port[*].u_port.u_clock_gate.u_icg g_write_port[*].u_port.u_clock_gate.u_icg \
+  u_arena.g_bank[*].u_bank.u_clock_gate.u_icg
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_SPAN = 30
 # Tree buffers stand at most 70 um apart. At 45 um the tree was 17 to 27 cells deep, with about 500 ps of
 # insertion at the slow corner, and the 5% derates on that latency cost the port and clock-gate paths more
 # than the longer nets cost the tree. At 80 um a routed net reached 59.8 ps at the slow corner, set by its
@@ -82,6 +96,7 @@ export GND_NETS_VOLTAGES =
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
+  $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl

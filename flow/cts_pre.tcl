@@ -10,3 +10,11 @@ if {[llength $sram_clocks] != 36} {
   error "cts_pre: expected 36 SRAM clock pins, found [llength $sram_clocks]"
 }
 set_clock_latency -120 $sram_clocks
+
+# Tree structure
+if {$::env(CLOCK_GATE_COPIES)} {
+  source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+}
+if {$::env(CLOCK_TRUNK)} {
+  source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+}

@@ -124,9 +124,11 @@ updated as those runs land.
      - 48 mW of arena SRAMs with M7 feed points on a 50 um array gave about
        19 mV of mesh drop against 21 mV.
      - high
-     - Feed points on a 30 um array for each rail, about 7 mV of mesh drop.
-     - Sign-off static IR with the M7 feed points as sources (run 09):
-       5.97% on VDD and 8.88% on VSS, worst in the south band, open.
+     - Feed points on a 30 um array for each rail, each on a crossing of two
+       0.544 um straps of its own net, with M6 and M7 straps every 6 um. The
+       specification's budget counts every layer down to the rails and pins.
+     - Sign-off static IR with the M7 feed points as sources (run 13):
+       2.80% on VDD and 2.82% on VSS, met. Setup on that layout is open.
    * - 13
      - The bands added up with no clearance, and two stacked banks in one
        orientation put a VDD pin 48 nm from a VSS pin on M4 (72 nm needed).

@@ -296,17 +296,50 @@ Software must give each wave an L1 area of at least 0x84000 bytes
 Power
 -----
 
-Inside the block the grid runs on M6 (horizontal) and M7 (vertical) and takes
-at most 20% of each layer's tracks. The block's static IR drop limit is 3% of
-the supply per rail (21 mV at the typical corner's 0.70 V) from the feed
-points inward. The parent's own drop to the feed points is separate and adds
-to it. The landed grid does not meet that limit yet (see the README).
+The parent feeds VDD and VSS at M7 feed points, one array for each rail on a
+30 um pitch, and connects to the block's M7 straps there. Inside the block
+the grid runs on M6 (horizontal) and M7 (vertical) and takes at most 20% of
+each layer's tracks. The block's static IR drop is at most 3% of the supply
+per rail from the feed points inward, measured at the typical corner. The
+parent's own drop to the feed points is separate and adds to it.
 
-Feed points
-~~~~~~~~~~~
+Feed-point array
+~~~~~~~~~~~~~~~~
 
-The parent feeds each rail on an array of M7 feed points, and the abstract
-carries a supply pin at each of the 99 VDD and 88 VSS points.
+Coordinates are in um from the lower-left corner of the block's outline,
+with the core's corner at (1.08, 1.08):
+
+=====  ========================  ===========  ======  =========================
+Rail   Points                    Pitch        Count   Current per point
+=====  ========================  ===========  ======  =========================
+VSS    (4.08 + 30 i, 4.08 + 30   30 um in x   9 x 12  3.3 mA on average, up to
+       j), i = 0 to 8, j = 0     and y                 7.2 mA
+       to 11
+VDD    (19.08 + 30 i, 19.08 +    30 um in x   9 x 11  3.6 mA on average, up to
+       30 j), i = 0 to 8, j = 0  and y                 8.6 mA
+       to 10
+=====  ========================  ===========  ======  =========================
+
+The VSS array starts 3 um inside the core, so its first row and column lie in
+the south and west bands, and the VDD array sits 15 um further in both
+directions. Every edge of the core is then within 18.4 um of a point of each
+rail (VDD at the north edge), and the south band, which holds the four
+link-table macros and the stack table, has a row of each rail. Each point
+lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
+own net, and the parent's connection must land on that M7 strap.
+
+The currents come from sign-off's power on its workload with the SRAM
+allowance below, 359 mA per rail, and from the drop check's current report
+of run 13. The points over the link-table macros and the arena carry the
+most. The array is part of the block's abstract, so a parent whose bumps or
+straps cannot reach these places must agree a new array, and the block's
+grid is then rebuilt to put its wide straps through the new points.
+
+The power figures behind the limit assume 1.5 mW per ``fakeram_256x64`` and
+2.5 mW per ``fakeram7_128x64`` and ``fakeram7_64x256`` at the workload's
+access rate, 68 mW for the 40 macros, added to each macro's own power in the
+drop check. They are estimates, as is the drop that the specification
+derives from them.
 
 Seven-metal set-up
 ------------------

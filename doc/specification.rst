@@ -578,10 +578,12 @@ RTL freeze
 
 Power grid
   Rails on M1 and M2 follow the rows. Straps run horizontally on M6 and
-  vertically on M7 and take at most 20% of each layer's tracks, 10% for each
-  net. Over each macro, M5 straps join its M4 supply pins to M6. The parent
-  feeds VDD and VSS at M7 feed points on a 30 um array for each rail, offset
-  by 15 um between the two nets.
+  vertically on M7, one of each net every 6 um, and take at most 20% of each
+  layer's tracks. The parent feeds VDD and VSS at M7 feed points on a 30 um
+  array for each rail, offset by 15 um between the two nets, and every feed
+  point lies on a crossing of two 0.544 um straps of its own net. Thin M5
+  straps join the rails to M6, and over each macro M5 straps join its M4
+  supply pins to M6. The sizes are derived in Static IR drop below.
 
 Seven-metal set-up
   A set-up script writes a run-time copy of the kit's technology LEF and
@@ -686,26 +688,89 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 Static drop is measured at the typical corner (0.70 V), where 3% is 21 mV per
-rail. With the assumed SRAM power (1.5 mW per ``fakeram_256x64``, 2.5 mW per
-other macro) the arena draws 48 mW, or 68.6 mA, over about 36,000 um2, a
-current density J of 1.9 uA/um2. Each net has 10% of the M6 and M7 tracks,
-and the sheet resistance of a minimum-width strap is about 0.38 ohm per
-square on M6 and 0.40 on M7, so the mesh of one net has an effective sheet
-resistance Rs of about 3.9 ohm per square. For feed points on a square array
-of pitch P we take the mesh drop as J x Rs x P x P, which is on the safe side
-of the usual point-fed estimate:
+rail. The limit is this block's share, from the feed points inward, and the
+parent's drop to the feed points is its own.
 
-==========  ==================  ===================
-Feed pitch  Mesh drop (arena)   Left for vias, rails
-==========  ==================  ===================
-50 um       19 mV               2 mV
-30 um       7 mV                14 mV
-==========  ==================  ===================
+The currents come from sign-off's power check on the workload, run on the
+routed layout of commit ``aef704e`` (run 13, before the grid change). The
+cells draw 53 mW and the 40 macros 130 mW, about 3.25 mW each, and the
+layout with the new grid draws 3 mW more. The drop check adds the SRAM allowance of the integration notes (1.5 mW
+per ``fakeram_256x64``, 2.5 mW per other macro) to each macro, so it feeds
+252 mW, or 359 mA on each rail:
 
-These figures are estimates, because the SRAM power is an assumption and
-rests on typical-only views. The sign-off static IR run on the routed block,
-with the M7 feed points as sources, gives the real figure. The limit is this
-block's share, and the parent's drop to the feed points is its own.
+=======  =========  ==================  =======  ============
+Band     Cells      Macros              Total    Mean density
+=======  =========  ==================  =======  ============
+South    19.0 mA    4 x 8.2 mA          51.7 mA  3.3 uA/um2
+West     22.1 mA                        22.1 mA  1.5 uA/um2
+Centre   18.1 mA    32 x 6.8 mA         236 mA   6.3 uA/um2
+North    15.6 mA    4 x 8.2 mA          48.5 mA  2.9 uA/um2
+East     1.1 mA                         1.1 mA   0.4 uA/um2
+=======  =========  ==================  =======  ============
+
+A link-table macro draws 8.2 mA on 361 um2 (23 uA/um2), the densest load in
+the block, and an arena bank 6.8 mA on 702 um2. Each feed point serves 900
+um2 of its rail, so a point in the arena carries about 5.7 mA and one in the
+south band about 3 mA.
+
+The drop check takes the kit's sheet resistances (M1 1.27, M2 0.83, M4 0.49,
+M5 0.46, M6 0.38 and M7 0.40 ohm per square) and 17.2 ohm per cut on V1 to
+V3, 11.8 on V4 and V5 and 8.2 on V6. The current of a cell or macro passes,
+in turn, the M7 and M6 mesh around its feed point, V6, M6, V5, then either
+the M5 straps of a macro, V4 and the macro's M4 pins, or the thin M5 straps,
+the stack from M5 down to M2 and the M1 and M2 rails of a row. One net's
+mesh has a 0.544 um strap through each feed point and four 0.288 um straps
+every 30 um on each of M6 and M7, so its sheet resistance is 6.7 ohm per
+square on M6 and 7.1 on M7, 6.9 taken together. For a point that feeds a
+cell of pitch P with current I, the mesh drop from a radius r0 out to the
+cell's edge is about I x Rs / (2 pi) x (ln(P / (1.77 r0)) - 1/2). We take r0
+as 3 um, half the strap pitch, and count the four wide arms inside it
+separately:
+
+==========================  ===============================  ==================  ========
+Part                        Built as                         Current             Drop
+==========================  ===============================  ==================  ========
+M6 and M7 mesh              6.9 ohm per square for one net   5.7 mA a point      7.7 mV
+feed crossing, first 3 um   0.544 um arms on M6 and M7       a quarter of the    2.5 mV
+                                                             point's each
+V6 at a feed point          14 square cuts (0.59 ohm)        about 60% of the    2.0 mV
+                                                             point's
+V6 elsewhere                4 bar cuts (2.1 ohm)             up to 1.1 mA        in the
+                                                                                 mesh
+V5 over a macro             2 cuts (5.9 ohm) at each M5      0.6 mA a via over   3.5 mV
+                            and M6 crossing, 14 over a       a link-table macro
+                            link-table macro, 28 over a
+                            bank
+M5 over a macro             0.12 um every 4.32 um, fed       95 uA/um in a       1.6 mV
+                            every 6 um                       link-table macro
+V4 into the M4 pins         2 cuts at each M4 rail and M5    75 uA               0.4 mV
+                            strap
+cell rows                   0.12 um M5 every 5.4 um, stack   5 uA a stack, up    0.3 mV,
+                            of 3, 2 and 2 cuts (20 ohm),     to 76 uA under      1.5 mV
+                            M1 and M2 rails (28 ohm/um)      clock buffers
+==========================  ===============================  ==================  ========
+
+A bank in the arena adds up to about 14.5 mV (mesh 7.7, arms 2.5, V6 2.0,
+V5 1.4, M5 0.7, V4 0.2), a link-table macro to about 12 mV at the south
+band's mean current of 3 mA a point, and the rows of the arena to 12.5 mV,
+so about 6.5 mV of the 21 mV are left for what the estimate leaves out. The mesh
+and the feed crossing take most of it, which is why every feed point sits on
+the crossing of two wide straps of its own net. M6 was raised from one strap
+every 10.8 um to one every 6 um for each net (16.5% of the tracks, against
+20%), since the first grid's mesh had twice this sheet resistance. M7 stays
+at 16.7%, because the next width in the kit's table would take it past 20%.
+
+The drop check on the routed block (run 13) gives 19.6 mV on VDD and 19.7 mV
+on VSS, within the limit, and both worst points lie in the south band. The
+feed points there carry up to 8.6 mA, because the four link-table macros and
+the stack table sit within 15 um of one row of points, and the V6 cuts under
+the busiest point carry 5.2 mA (3 mV). The estimate from the band's mean
+current misses that. The cut pitch across the M7 straps is 0.34 um, which
+the bar cuts need for V6 spacing, so a feed crossing gets two columns of
+seven square cuts. A bar never fits twice across a 0.544 um strap, so a
+pitch of 78 nm in both directions would give 49 square cuts there with the
+same spacing, and is the next change to judge with the drop check and the
+DRC deck.
 
 Model checking
 --------------

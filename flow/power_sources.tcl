@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Each rail is fed on a 30 um array, and the VSS array sits 15 um off the VDD array in both directions. A
-# point goes to the nearest M7 strap of its own net, and stays at its height on that strap.
+# Each rail is fed on a 30 um array. The VSS array starts 3 um from the core's corner, so that its first
+# row and column lie in the south and west bands, and the VDD array sits 15 um further in both directions.
+# A point goes to the nearest M7 strap of its own net, and stays at its height on that strap.
 set pitch 30.0
-set offsets {VDD 15.0 VSS 30.0}
+set offsets {VDD 18.0 VSS 3.0}
 
 set out [open $::env(SOURCES_FILE) w]
 puts $out "# Generated from the final layout by flow/power_sources.tcl (make power-sources). Do not edit."

@@ -27,6 +27,7 @@ CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps  
 08 sign-off slack     slack, electrical          -42.8      n/a        +11.7 ps  n/a          n/a        n/a
 on 08
 09 sign-off, 243bd24  whole run, DRC unfinished  -57.2      -9.1       pass      n/a          n/a        n/a
+13 power grid         GDS, sign-off drop check   -161.6     n/a        +12.2 ps  n/a          0          n/a
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;

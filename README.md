@@ -38,10 +38,10 @@ commit (`runs/ci_17b5c1e.txt`).
 | Router DRC on M1 to M7 | 0 | 0 | met |
 | Clock slew, slow corner | <= 60 ps | 52.8 ps | met |
 | SLVT share of cells | <= 25% | 13.7% of 172,264 cells | met |
-| Grid share of M6 and M7 tracks | <= 20% | 8.3% and 16.8% | met |
+| Grid share of M6 and M7 tracks | <= 20% | 16.5% and 16.7% (run 13) | met |
 | Layers in the GDS | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
-| Static IR drop per rail | <= 3% | 5.97% VDD, 8.88% VSS (run 09, same grid) | open |
+| Static IR drop per rail | <= 3% | 2.80% VDD, 2.82% VSS (S, run 13, new grid) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists EQUIVALENT | met |
 | Scan shift through every chain | all pass | 32 chains of 728 or 729 flops | met |
 | Control outputs after reset | never unknown | four-state check passes | met |

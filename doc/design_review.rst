@@ -7,7 +7,9 @@ through ordinary operation, limits, errors and mode changes, and the budgets
 (rows 1 to 13). A second review worked concrete cases through the ordering of
 accesses, requests, spills and resets (rows 14 to 19). Every fix is now part
 of the Valencia-PFA specification, whose Order of accesses and requests
-section gives the rules that rows 14 to 19 refer to.
+section gives the rules that rows 14 to 19 refer to. Row 20 was added with
+the port pipeline of run 12, which moved the generation select behind a
+register.
 
 The last column names the test or run that covers each row. "Passed" marks a
 run that has been done, "planned" one that has not run yet. The table is
@@ -234,3 +236,17 @@ updated as those runs land.
        records on the same words 139 cycles later), passed, and fails with
        the model before the change (run 11). Every run from 20 random starts,
        passed.
+   * - 22
+     - A payload port takes its generation one edge after acceptance, from
+       its registered wave. A write of wave 3 accepted at the same edge as a
+       push of wave 3 then reads a count that may already hold the push, and
+       lands in the pushed frame. In the same cycle its queue slot does not
+       yet hold the generation, so a lookup or probe there reads a stale one.
+     - high
+     - The count takes a request at the edge after its announcement, so in
+       the cycle after an access's acceptance it holds exactly the requests
+       accepted at earlier edges. The lookup and the probe read that cycle's
+       generation straight from the frame copy (Order, rule 1).
+     - Bench runs test=ordering, test=directed and test=mixed, passed. Each
+       fails with the count one request ahead, and test=workload fails too
+       with the slot read before it is written (run 12).

@@ -206,16 +206,54 @@ size, and its region position, bank and row are computed. It then competes
 for its bank. The port offers it from an offer register that each edge loads
 with the access of the next cycle: the same one, or the next one when the
 bank grants this one, taken from the lookup of the cycle where that lookup
-writes it. The request reaches the banks straight from registers, and the
-grant passes only a two-way select on its way back. Each bank has its own
-arbiter beside it, which gives the bank to the spill/fill engine, then to
-hit records, then to the 16 ports in round-robin order, so spill and fill
-always progress. The word of a granted read comes back on the gather a fixed
-time after the grant, into a response FIFO of five entries whose credit is
-taken at the grant, so the gather never has to wait for ``pl_rd_rsp_ready``.
+writes it. The request reaches the banks straight from registers. Each bank
+has its own arbiter beside it, which gives the bank to the spill/fill
+engine, then to hit records, then to the 16 ports in round-robin order, so
+spill and fill always progress. The ports take their grants from a copy of
+the bank arbiters in the west band. The copy sees the same registered
+requests and keeps the same round-robin state, so it makes the same choice
+as the banks, and a grant does not travel east along the spine and back in
+the cycle of the decision. The grant then passes only a two-way select on
+its way into the next offer. The word of a granted read comes back on the
+gather a fixed time after the grant, into a response FIFO of five entries
+whose credit is taken at the grant, so the gather never has to wait for
+``pl_rd_rsp_ready``.
 Five entries and the output register cover the six cycles from a grant to
 the return of its credit, so a port with its response ready reads one word
 every cycle.
+
+The payload pins of a port reach only registers on the free-running clock.
+A port's clock gate sits upstream in the tree, so its clock arrives well
+before the registers' mean, from which the port budget counts, and a pin
+must not reach its enable. The 64-entry generation select in the frame copy
+is kept behind a register too.
+
+=======================================  ============  ============================================
+Register                                 Clock         Written
+=======================================  ============  ============================================
+queue slot: wave, offset, tag            free-running  at the accepting edge
+acceptance register: wave, slot number,  free-running  at every edge, valid after an acceptance
+and the data in a write port
+queue slot: generation                   free-running  one edge after acceptance
+queue slot: data (write port)            gated         one edge after acceptance, from the
+                                                       acceptance register
+response FIFO slot (read port)           gated         at every arriving word
+output register (read port)              free-running  when ``pl_rd_rsp_ready`` is high or the
+                                                       output holds no word
+=======================================  ============  ============================================
+
+In the cycle after acceptance the frame copy selects the generation with the
+registered wave. A lookup or probe of the new slot in that cycle reads it
+straight from the copy, so the slot behaves as if it had been written at
+acceptance. A write's data is first read in the cycle after the earliest
+grant, two edges after acceptance, so it can reach its gated slot one edge
+late. The gates are enabled from registers only: a read port's by a waiting
+lookup or an arriving word, and a write port's by a waiting lookup, which
+also covers the write accepted at the last edge. An arriving word is
+written into the next free FIFO slot whether or not the output register
+takes it, because the credits keep it out of a full FIFO. The output
+register loads a word chosen from registers, so ``pl_rd_rsp_ready`` only
+enables that load and moves the FIFO pointers.
 
 A payload read without a bank conflict, with its response ready, presents
 ``pl_rd_rsp_valid`` at edge 6 after the edge that accepted it:
@@ -223,10 +261,13 @@ A payload read without a bank conflict, with its response ready, presents
 ====  ===========================  ==========================================================
 Edge  Register                     Work in the cycle before it
 ====  ===========================  ==========================================================
-0     port register (West)         request accepted, its generation taken from the frame copy
-1     address register (West)      look up the frame copy, check generation, base valid and
-                                   offset, add the offset, bank and row
-2     bank register (channel)      scatter east along the spine, bank arbitration
+0     port register (West)         request accepted into its queue slot and the acceptance
+                                   register
+1     address register (West)      generation selected by the registered wave, look up the
+                                   frame copy, check generation, base valid and offset, add
+                                   the offset, bank and row
+2     bank register (channel)      scatter east along the spine, bank arbitration and its
+                                   copy beside the ports
 3     SRAM input register          bank register drives the SRAM pins
 4     SRAM clock edge (macro)      SRAM read
 5     gather register (West)       the column pair's OR of its selected word, chained gather
@@ -267,10 +308,15 @@ review.
 1. **Order by acceptance.** An access or hit record belongs to the frame that
    was on top of its wave at the edge that accepted it, counting requests of
    the wave accepted at earlier edges only. Each access takes as its
-   generation, in the cycle in which it is accepted, the wave's count of
-   announced requests in the frame copy plus the requests announced one and
-   two edges earlier that have not reached the count yet. That is exactly
-   the number of requests accepted at earlier edges, modulo 8.
+   generation the wave's count of announced requests in the frame copy in
+   the cycle after its acceptance, selected by its registered wave. A
+   request is announced in the cycle after its acceptance and counted at the
+   edge that ends that cycle, so in that cycle the count holds the requests
+   accepted at earlier edges than the access, modulo 8, and not one accepted
+   at the same edge. For example, take a write and a push of wave 3, both
+   accepted at edge 10. The push is announced in the cycle after edge 10
+   and counted at edge 11. The write reads the count in that same cycle,
+   before edge 11, so it takes the old frame's generation.
 
 2. **An access takes its address from its own frame.** An access waits at
    its port until the frame copy shows base valid and a sequence number

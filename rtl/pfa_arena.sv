@@ -1,4 +1,5 @@
-// Arena banks with the write scatter lanes and the chained read gather
+// Arena banks with the write scatter lanes, the chained read gather and the copy of the
+// bank arbiters that answers the ports
 module pfa_arena #(
   parameter int BANKS = 32
 ) (
@@ -100,14 +101,49 @@ module pfa_arena #(
     );
   end
 
-  // Grants back to the requesters
+  // Grants back to the ports come from a copy of the bank arbiters that sits beside
+  // them. The copy sees the same registered requests and keeps the same round-robin
+  // state, so it makes the same choice without a round trip along the spine.
+  logic [BANKS*pfa_pkg::PORTS-1:0] copy_read_grant;
+  logic [BANKS*pfa_pkg::PORTS-1:0] copy_write_grant;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_copy
+    logic [2*pfa_pkg::PORTS-1:0] port_request;
+    logic [2*pfa_pkg::PORTS-1:0] port_grant;
+    logic [2*pfa_pkg::PORTS-1:0] above_last;
+    logic                        engine_request;
+    logic                        hit_request;
+    logic                        port_won;
+
+    for (genvar p = 0; p < pfa_pkg::PORTS; p++) begin : g_port
+      assign port_request[p] = read_open[p] && (read_bank[p*6 +: 6] == 6'(b));
+      assign port_request[pfa_pkg::PORTS + p] = write_open[p] && (write_bank[p*6 +: 6] == 6'(b));
+    end
+    assign engine_request = engine_valid && pfa_pkg::engine_covers(engine_bank, b, BANKS);
+    assign hit_request = hit_now && ((hit_valid[0] && (hit_bank[5:0] == 6'(b)))
+                                  || (hit_valid[1] && (hit_bank[11:6] == 6'(b))));
+    assign port_won = (port_request != '0) && !engine_request && !hit_request;
+    assign port_grant = port_won ? pfa_pkg::port_pick(port_request, above_last) : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        above_last <= '0;
+      end else if (port_won) begin
+        above_last <= pfa_pkg::ports_above(port_grant);
+      end
+    end
+
+    assign copy_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS] = port_grant[pfa_pkg::PORTS-1:0];
+    assign copy_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS] = port_grant[2*pfa_pkg::PORTS-1:pfa_pkg::PORTS];
+  end
+
   always_comb begin
     read_grant = '0;
     write_grant = '0;
     hit_grant = '0;
     for (int b = 0; b < BANKS; b++) begin
-      read_grant = read_grant | bank_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
-      write_grant = write_grant | bank_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+      read_grant = read_grant | copy_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+      write_grant = write_grant | copy_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
       hit_grant = hit_grant | bank_hit_grant[b*2 +: 2];
     end
   end
@@ -169,6 +205,21 @@ module pfa_arena #(
     end
     checked <= reset_seen;
   end
+
+  // The copy agrees with the banks
+  logic [pfa_pkg::PORTS-1:0] bank_read_any;
+  logic [pfa_pkg::PORTS-1:0] bank_write_any;
+
+  always_comb begin
+    bank_read_any = '0;
+    bank_write_any = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read_any = bank_read_any | bank_read_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+      bank_write_any = bank_write_any | bank_write_grant[b*pfa_pkg::PORTS +: pfa_pkg::PORTS];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checked) (read_grant == bank_read_any) && (write_grant == bank_write_any));
 
   // Invariants
   assert property (@(posedge clk) disable iff (reset || !checked) !(spill_now && (read_grant != '0)));

@@ -54,39 +54,23 @@ module pfa_bank #(
     engine_request = engine_valid && (engine_offset < 7'd8);
   end
 
-  // Round-robin among ports: requests above the last winner first, else the lowest
+  // Round-robin among ports. The arena keeps a copy of this arbiter beside the ports.
   logic [REQUESTERS-1:0] port_request;
   logic [REQUESTERS-1:0] port_grant;
   logic [REQUESTERS-1:0] above_last;
-  logic [REQUESTERS-1:0] upper;
-  logic [REQUESTERS-1:0] upper_first;
-  logic [REQUESTERS-1:0] lowest_first;
-  logic [REQUESTERS-1:0] above_grant;
   logic                  port_won;
   logic                  hit_wins;
 
   assign port_request = {write_request, read_request};
   assign hit_wins = !engine_request && (hit_request != 2'b00);
-  assign upper = port_request & above_last;
-  assign upper_first = upper & (~upper + 1'b1);
-  assign lowest_first = port_request & (~port_request + 1'b1);
   assign port_won = (port_request != '0) && !engine_request && !hit_wins;
-  assign port_grant = !port_won ? '0 : ((upper != '0) ? upper_first : lowest_first);
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int k = 0; k < REQUESTERS; k++) begin
-      above_grant[k] = seen;
-      seen = seen || port_grant[k];
-    end
-  end
+  assign port_grant = port_won ? pfa_pkg::port_pick(port_request, above_last) : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       above_last <= '0;
     end else if (port_won) begin
-      above_last <= above_grant;
+      above_last <= pfa_pkg::ports_above(port_grant);
     end
   end
 

@@ -1,6 +1,6 @@
 // Port-side copy of each wave's top frame. The request unit announces every accepted
-// request of a wave at once, and each port access takes the count of announcements for
-// its wave in its cycle of acceptance as its generation. The copy also keeps the
+// request of a wave at once, and each port access takes as its generation the count of
+// announcements for its wave in the cycle after its acceptance. The copy also keeps the
 // generation of the frame it holds, and an access looks up its frame only when the two
 // generations match. The read and write port of a lane share one lookup and take turns.
 module pfa_frame_copy #(
@@ -56,8 +56,6 @@ module pfa_frame_copy #(
   localparam int WAVES = pfa_pkg::WAVES;
   localparam bit SHARED = pfa_pkg::region_count(BANKS) < WAVES;
 
-  logic                    freeze_valid_q;
-  logic [5:0]              freeze_wave_q;
   logic                    update_valid_q;
   logic [5:0]              update_wave_q;
   logic [2:0]              update_generation_q;
@@ -68,16 +66,13 @@ module pfa_frame_copy #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      freeze_valid_q <= 1'b0;
       update_valid_q <= 1'b0;
     end else begin
-      freeze_valid_q <= freeze_valid;
       update_valid_q <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    freeze_wave_q <= freeze_wave;
     update_wave_q <= update_wave;
     update_generation_q <= update_generation;
     update_ready_q <= update_ready;
@@ -101,8 +96,8 @@ module pfa_frame_copy #(
       held_ready <= '1;
       held_size <= '0;
     end else begin
-      if (freeze_valid_q) begin
-        announced[freeze_wave_q] <= announced[freeze_wave_q] + 3'd1;
+      if (freeze_valid) begin
+        announced[freeze_wave] <= announced[freeze_wave] + 3'd1;
       end
       if (update_valid_q) begin
         held_generation[update_wave_q] <= update_generation_q;
@@ -182,15 +177,12 @@ module pfa_frame_copy #(
     wanted_wave <= port_wave[wanted_port*6 +: 6];
   end
 
-  // Generation of an access in its cycle of acceptance: the requests counted so far,
-  // and those announced one and two edges ago that are still on their way into the count
+  // Generation of an access, read in the cycle after its acceptance with its registered
+  // wave. A request is announced one edge after its acceptance and counted at the next,
+  // so the count then holds every request accepted at an earlier edge than the access
+  // and none accepted at the same edge.
   for (genvar f = 0; f < 2 * LANES; f++) begin : g_fresh
-    logic [5:0] fresh;
-
-    assign fresh = fresh_wave[f*6 +: 6];
-    assign fresh_generation[f*3 +: 3] = announced[fresh]
-                                      + {2'b00, freeze_valid_q && (freeze_wave_q == fresh)}
-                                      + {2'b00, freeze_valid && (freeze_wave == fresh)};
+    assign fresh_generation[f*3 +: 3] = announced[fresh_wave[f*6 +: 6]];
   end
 
   // In-flight probe

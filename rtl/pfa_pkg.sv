@@ -89,4 +89,38 @@ package pfa_pkg;
     return 5'((size + 8'd7) >> 3);
   endfunction
 
+  // Round-robin pick among the 16 ports of a bank: requests above the last winner
+  // first, else the lowest
+  function automatic logic [2*PORTS-1:0] port_pick(input logic [2*PORTS-1:0] request,
+                                                   input logic [2*PORTS-1:0] above_last);
+    logic [2*PORTS-1:0] upper;
+    upper = request & above_last;
+    if (upper != '0) begin
+      return upper & (~upper + 1'b1);
+    end
+    return request & (~request + 1'b1);
+  endfunction
+
+  // Ports above a one-hot winner
+  function automatic logic [2*PORTS-1:0] ports_above(input logic [2*PORTS-1:0] grant);
+    logic [2*PORTS-1:0] above;
+    logic               seen;
+    seen = 1'b0;
+    for (int k = 0; k < 2 * PORTS; k++) begin
+      above[k] = seen;
+      seen = seen || grant[k];
+    end
+    return above;
+  endfunction
+
+  // Whether the engine's block, eight banks from its first bank, covers a bank
+  function automatic logic engine_covers(input logic [5:0] first_bank, input int bank, input int banks);
+    logic [6:0] offset;
+    offset = 7'(bank) - {1'b0, first_bank};
+    if (offset[6]) begin
+      offset = offset + 7'(banks);
+    end
+    return offset < 7'd8;
+  endfunction
+
 endpackage

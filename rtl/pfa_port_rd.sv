@@ -1,9 +1,9 @@
-// One payload read port. Requests wait in a four-entry queue with the generation they
-// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
-// the port-side copy once the copy holds that generation. Looked-up entries are offered
-// to their banks in order from an offer register, and the word returns from the gather
-// register a fixed time after the grant into a response queue whose credits are taken
-// at the grant.
+// One payload read port. Requests wait in a four-entry queue, and each takes its
+// generation one edge after acceptance from its registered wave. The oldest one not yet
+// looked up takes its bank and row from the port-side copy once the copy holds that
+// generation. Looked-up entries are offered to their banks in order from an offer
+// register, and the word returns from the gather register a fixed time after the grant
+// into a response queue whose credits are taken at the grant.
 module pfa_port_rd #(
   parameter int BANKS = 32
 ) (
@@ -81,7 +81,7 @@ module pfa_port_rd #(
   logic [3:0]             entry_error;
   logic                   accept;
   logic                   look_valid;
-  logic [2:0]             look_generation;
+  logic                   generation_match;
   logic                   lookup;
   logic                   granted;
   logic                   grant_held;
@@ -89,6 +89,31 @@ module pfa_port_rd #(
   logic [2:0]             looked_next;
 
   logic [2:0] count_next;
+
+  // Acceptance register. The generation of the access accepted at the last edge is
+  // selected now by its registered wave and written into its slot at the next edge.
+  logic            fresh_valid;
+  logic [1:0]      fresh_pointer;
+  logic [3:0][2:0] slot_generation;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh_valid <= 1'b0;
+    end else begin
+      fresh_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_pointer <= write_pointer;
+    fresh_wave <= request_wave;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_generation[i] = (fresh_valid && (fresh_pointer == 2'(i))) ? fresh_generation : entry_generation[i];
+    end
+  end
 
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
@@ -106,8 +131,6 @@ module pfa_port_rd #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
-  assign fresh_wave = request_wave;
-  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
@@ -116,7 +139,10 @@ module pfa_port_rd #(
   // An entry holds its offset until the lookup, and its bank and row after it
   assign in_range = entry_place[look_pointer][7:0] < frame_size;
   assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
-  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
+  // Both compares run side by side, so the fresh generation skips the queue select
+  assign generation_match = (fresh_valid && (fresh_pointer == look_pointer)) ? (frame_generation == fresh_generation)
+                                                                           : (frame_generation == entry_generation[look_pointer]);
+  assign lookup = look_valid && lookup_turn && frame_ready && generation_match;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -142,16 +168,25 @@ module pfa_port_rd #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Entries written at acceptance stay on the free-running clock, so that no request pin
+  // reaches the clock gate's enable, whose clock arrives well ahead of the registers'.
+  always_ff @(posedge clk) begin
     if (accept) begin
       entry_wave[write_pointer] <= request_wave;
       entry_place[write_pointer] <= {6'd0, request_offset};
       entry_tag[write_pointer] <= request_tag;
-      entry_generation[write_pointer] <= fresh_generation;
+    end
+    if (fresh_valid) begin
+      entry_generation[fresh_pointer] <= fresh_generation;
     end
     if (lookup) begin
-      entry_error[look_pointer] <= !in_range;
       entry_place[look_pointer] <= {pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lookup) begin
+      entry_error[look_pointer] <= !in_range;
     end
   end
 
@@ -270,6 +305,7 @@ module pfa_port_rd #(
   logic [DEPTH-2:0][7:0]  stored_tag;
   logic [DEPTH-2:0]       stored_error;
   logic [63:0]            arrive_data;
+  logic                   output_free;
   logic                   to_output;
   logic                   from_store;
 
@@ -284,8 +320,9 @@ module pfa_port_rd #(
   assign stored_head_error = stored_error[stored_read];
 
   assign take = response_valid && response_ready;
-  assign from_store = (take || !response_valid) && (stored_count != 3'd0);
-  assign to_output = arrive && (take || !response_valid) && (stored_count == 3'd0);
+  assign output_free = take || !response_valid;
+  assign from_store = output_free && (stored_count != 3'd0);
+  assign to_output = arrive && output_free && (stored_count == 3'd0);
   assign stored_read_next = (stored_read == 3'(DEPTH - 2)) ? 3'd0 : stored_read + 3'd1;
   assign stored_write_next = (stored_write == 3'(DEPTH - 2)) ? 3'd0 : stored_write + 3'd1;
 
@@ -319,22 +356,34 @@ module pfa_port_rd #(
     end
   end
 
+  // An arriving word is written into the free slot even when the output register takes
+  // it, so pl_rd_rsp_ready reaches only the output register and the pointers. The slot
+  // is free because credits keep an arrival out of a full queue.
   always_ff @(posedge gated_clk) begin
-    if (arrive && !to_output) begin
+    if (arrive) begin
       stored_data[stored_write] <= arrive_data;
       stored_tag[stored_write] <= arrive_tag;
       stored_error[stored_write] <= arrive_error;
     end
-    if (from_store) begin
-      response_data <= stored_head_data;
-      response_tag <= stored_head_tag;
-    end else if (to_output) begin
-      response_data <= arrive_data;
-      response_tag <= arrive_tag;
+  end
+
+  // The output register is on the free-running clock, and its word is chosen from
+  // registers alone, so the ready pin only enables the load
+  logic [63:0] next_data;
+  logic [7:0]  next_tag;
+
+  assign next_data = (stored_count != 3'd0) ? stored_head_data : (arrive ? arrive_data : response_data);
+  assign next_tag = (stored_count != 3'd0) ? stored_head_tag : (arrive ? arrive_tag : response_tag);
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      response_data <= next_data;
+      response_tag <= next_tag;
     end
   end
 
-  assign clock_enable = accept || look_valid || grant_held || granted_valid || read_valid || arrive || from_store;
+  // Registered conditions only
+  assign clock_enable = look_valid || arrive;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older
@@ -354,7 +403,7 @@ module pfa_port_rd #(
       looked = 3'(i) < looked_count;
       waiting = (3'(i) >= looked_count) && (3'(i) < count);
       if ((entry_wave[index] == probe_wave)
-          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
+          && ((looked && !entry_error[index]) || (waiting && older(slot_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
       end
     end
@@ -382,6 +431,7 @@ module pfa_port_rd #(
   assert property (@(posedge clk) disable iff (reset || !checked) !(grant_held && (looked_count == '0)));
 
   assert property (@(posedge clk) disable iff (reset || !checked) outstanding <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(fresh_valid && offer_valid && (offer == fresh_pointer)));
   assert property (@(posedge clk) disable iff (reset || !checked) !(arrive && !to_output && (stored_count == 3'(DEPTH - 1))));
 `endif
 

@@ -1,8 +1,9 @@
-// One payload write port. Writes wait in a four-entry queue with the generation they
-// saw at acceptance, and the oldest one not yet looked up takes its bank and row from
-// the port-side copy once the copy holds that generation, or is dropped there if it
-// lies past the frame. Looked-up entries are offered to their banks in order from an
-// offer register, and the data follows on the scatter lane a cycle after the grant.
+// One payload write port. Writes wait in a four-entry queue, and each takes its
+// generation and moves its data into the queue one edge after acceptance. The oldest
+// one not yet looked up takes its bank and row from the port-side copy once the copy
+// holds that generation, or is dropped there if it lies past the frame. Looked-up
+// entries are offered to their banks in order from an offer register, and the data
+// follows on the scatter lane a cycle after the grant.
 module pfa_port_wr #(
   parameter int BANKS = 32
 ) (
@@ -72,7 +73,7 @@ module pfa_port_wr #(
   logic [3:0]       entry_error;
   logic             accept;
   logic             look_valid;
-  logic [2:0]       look_generation;
+  logic             generation_match;
   logic             lookup;
   logic             granted;
   logic             grant_held;
@@ -80,6 +81,33 @@ module pfa_port_wr #(
   logic [2:0]       looked_next;
 
   logic [2:0] count_next;
+
+  // Acceptance register. The write accepted at the last edge takes its generation now,
+  // selected by its registered wave, and moves its data into its slot at the next edge.
+  logic            fresh_valid;
+  logic [1:0]      fresh_pointer;
+  logic [63:0]     fresh_data;
+  logic [3:0][2:0] slot_generation;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh_valid <= 1'b0;
+    end else begin
+      fresh_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_pointer <= write_pointer;
+    fresh_wave <= request_wave;
+    fresh_data <= request_data;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_generation[i] = (fresh_valid && (fresh_pointer == 2'(i))) ? fresh_generation : entry_generation[i];
+    end
+  end
 
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
@@ -97,8 +125,6 @@ module pfa_port_wr #(
   assign head_waiting = look_valid;
   assign next_waiting = count_next != looked_next;
   assign head_wave = look_wave;
-  assign fresh_wave = request_wave;
-  assign look_generation = entry_generation[look_pointer];
 
   // Lookup and address
   logic [7:0] pos;
@@ -107,7 +133,10 @@ module pfa_port_wr #(
   // An entry holds its tag and offset until the lookup, and its bank and row after it
   assign in_range = entry_place[look_pointer][7:0] < frame_size;
   assign pos = pfa_pkg::pos_add(frame_pos, {1'b0, entry_place[look_pointer][7:0]}, BANKS);
-  assign lookup = look_valid && lookup_turn && frame_ready && (frame_generation == look_generation);
+  // Both compares run side by side, so the fresh generation skips the queue select
+  assign generation_match = (fresh_valid && (fresh_pointer == look_pointer)) ? (frame_generation == fresh_generation)
+                                                                           : (frame_generation == entry_generation[look_pointer]);
+  assign lookup = look_valid && lookup_turn && frame_ready && generation_match;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,16 +162,29 @@ module pfa_port_wr #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Entries written at acceptance stay on the free-running clock, so that no request pin
+  // reaches the clock gate's enable, whose clock arrives well ahead of the registers'.
+  always_ff @(posedge clk) begin
     if (accept) begin
       entry_wave[write_pointer] <= request_wave;
       entry_place[write_pointer] <= {request_tag, request_offset};
-      entry_generation[write_pointer] <= fresh_generation;
-      entry_data[write_pointer] <= request_data;
+    end
+    if (fresh_valid) begin
+      entry_generation[fresh_pointer] <= fresh_generation;
+    end
+    if (lookup) begin
+      entry_place[look_pointer] <= {2'b00, pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
+    end
+  end
+
+  // The data is first read two edges after acceptance, at the earliest grant, so it can
+  // enter the gated queue a cycle late
+  always_ff @(posedge gated_clk) begin
+    if (fresh_valid) begin
+      entry_data[fresh_pointer] <= fresh_data;
     end
     if (lookup) begin
       entry_error[look_pointer] <= !in_range;
-      entry_place[look_pointer] <= {2'b00, pfa_pkg::pos_bank(pos, BANKS), pfa_pkg::arena_row(frame_region, pos, BANKS)};
     end
   end
 
@@ -209,7 +251,9 @@ module pfa_port_wr #(
     drop_tag <= entry_place[look_pointer][15:8];
   end
 
-  assign clock_enable = accept || look_valid;
+  // A write accepted at the last edge still waits for its lookup, so look_valid also
+  // opens the gate for its data
+  assign clock_enable = look_valid;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
   // follows their grant, when they leave the queue; the others count if older
@@ -229,7 +273,7 @@ module pfa_port_wr #(
       looked = 3'(i) < looked_count;
       waiting = (3'(i) >= looked_count) && (3'(i) < count);
       if ((entry_wave[index] == probe_wave)
-          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
+          && ((looked && !entry_error[index]) || (waiting && older(slot_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
       end
     end
@@ -255,6 +299,9 @@ module pfa_port_wr #(
   // Invariants
   assert property (@(posedge clk) disable iff (reset || !checked) (count <= 3'd4) && (looked_count <= count));
   assert property (@(posedge clk) disable iff (reset || !checked) !(grant_held && (looked_count == '0)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(fresh_valid && offer_valid && (offer == fresh_pointer)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(grant_held && fresh_valid && (head == fresh_pointer)));
+  assert property (@(posedge clk) disable iff (reset || !checked) !(fresh_valid && !look_valid));
 `endif
 
 endmodule

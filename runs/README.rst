@@ -27,11 +27,17 @@ CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps  
 08 sign-off slack     slack, electrical          -42.8      n/a        +11.7 ps  n/a          n/a        n/a
 on 08
 09 sign-off, 243bd24  whole run, DRC unfinished  -57.2      -9.1       pass      n/a          n/a        n/a
+12 port pipeline,     GDS                        -57.0      -8.9       +12.2 ps  n/a          0          n/a
+A to C
+12 sign-off slack     slack, unfinished          -53.0      -3.0       +11.9 ps  n/a          n/a        n/a
+on A to C
+12 port pipeline,     GDS                        -34.5      -2.2       +11.9 ps  n/a          0          n/a
+A to D
 13 power grid         GDS, sign-off drop check   -161.6     n/a        +12.2 ps  n/a          0          n/a
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Rows 04, 09 and the second 08 row are sign-off's own figures, the
+from the CI row on. Rows 04, 09 and the second 08 and 12 rows are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
 of commit ``aef704e``.

@@ -558,7 +558,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # layout. Every step runs, and the target fails at the end if any of them failed. The committed power sources
 # are not refreshed here, so sign-off's rebuilt check sees a stale copy.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck
+SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck xcheck-netlist
 
 signoff:
 	status=0

@@ -21,10 +21,11 @@ File                           Contents
 ``tb/pfa_ref_model.sv``        package ``pfa_ref_pkg``: the reference model
 ``tb/valencia_pfa_tb.sv``      top ``valencia_pfa_tb``: engine, L1 model, AXI master, checks
 ``tb/valencia_pfa_tests.svh``  one task per run
+``tb/valencia_pfa_cases.svh``  cases that the resets and ordering runs add after their main task
 ``tb/kit_cells.v``             clock-gate model for runs outside sign-off
 ``tb/xcheck_tb.sv``            top ``xcheck_tb``: the four-state check after reset
 ``tb/run_bench.sh``            runs the binary and judges each run
-``tb/bench.mk``                make targets ``bench``, ``bench-banks``, ``xcheck`` and ``xcheck-selftest``
+``tb/bench.mk``                make targets ``bench``, ``bench-banks`` and the four-state checks
 ``scripts/banks_bench.sh``     the bench with the DUT at 8, 20 and 40 banks
 =============================  ==========================================================
 
@@ -290,6 +291,87 @@ regions (16, 36 and 64) may be fewer than the waves, and runs ``banks``,
 region was taken back may have its top frame spilled, and it must read back its
 own data. Rows 4, 12 and 13 concern the layout and are not bench items.
 
+The resets and ordering runs go on after their main task with the cases of
+``tb/valencia_pfa_cases.svh``, which the next two sections describe. No run was
+added, so sign-off still runs the twelve above.
+
+Resets
+------
+
+The requirements ask for a set of reset cases. Each is a part of the resets run
+(``+test=resets +seed=8``), and the table names the task that makes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - How the resets run makes it
+   * - Core reset alone in traffic
+     - ``core_reset_in_traffic``: four waves six frames deep with slow fills, the
+       reset while the L1 holds fill reads (the run fails if none was dropped)
+   * - AXI reset alone in traffic
+     - ``axi_reset_in_spill``: the AXI reset in mid-spill with a register read cut
+       short, then every frame filled back under the configuration written before
+   * - Both resets in traffic
+     - ``core_reset_in_traffic`` again, with ``core_rst_n`` and ``axi_rst_n`` low
+       together for four ``axi_clk`` edges
+   * - An access in the first cycle after each reset
+     - a push, a read and a write on every port and a hit record offered as the
+       core reset ends, all taken within three cycles (``first_cycle_offers``),
+       and an AXI read offered as the AXI reset ends, taken within three
+       ``axi_clk`` cycles (``axi_master_wait_after_reset``)
+   * - Both resets at their minimum length from a random start
+     - the first reset of the run, after 40 to 200 cycles of unchecked traffic
+       from random register contents
+   * - Each reset alone and both together at their minimum length from a random
+       state
+     - ``reset_from_random_traffic``: 100 to 400 cycles of random requests,
+       accesses and hit records on twelve waves with L1 back-pressure and read
+       errors, then the core reset (four cycles), the AXI reset (four edges) or
+       both, the first-cycle offers, registers and every stack checked
+   * - A reset in each cycle of a transfer between the clocks
+     - ``resets_across_transfers``: the core reset starting in each of 12
+       ``core_clk`` cycles of a register write and of a register read, and the
+       AXI reset at each of the six ``axi_clk`` edges of the same span (it is
+       sampled only there). ``both_resets_across_transfers`` starts both
+       resets together in each of the 12 cycles. A write crosses to
+       ``core_clk`` through the toggle, a read takes core registers on
+       ``axi_clk``, and each outcome is checked against the edges at which the
+       core was in reset.
+
+``axi_clk_en`` is high every other cycle in all of these, as in the integration.
+Every case passed in the resets run of sign-off's bench check on the RTL of
+commit ``48b3269`` with this bench (see Results).
+
+The sustained workload is the workload run. It measures
+``bench_wave_payload_cycles`` and ``bench_read_latency_cycles``, and sign-off
+takes the activity for power from it (``[power]`` in the sign-off
+configuration).
+
+Added cases
+-----------
+
+The ordering run adds ``pops_behind_waiting_accesses`` on waves 44 and 60. A
+callee of each is popped while its caller is in the L1 (fill reads answer after
+60 to 80 cycles, and wave 44 is filled first). One read or write of wave 44's
+caller then waits in a port queue, at one of the four places among three
+accesses of wave 60 that wait for the second fill, and a pop of wave 44's
+caller follows while its fill is still under way (checked). The pop must wait
+until that access has its address. If it applied as soon as the fill ends, the
+frame copy would skip the generation that the access waits for. We make it at
+every place of every read and write port, twice. Each round takes four requests
+of wave 44, so the pop's generation modulo 8 differs by four between the two
+rounds of a place.
+
+After its main task the resets run makes ``corrupted_record_base`` on wave 33,
+ahead of its added reset cases. Nine frames put the deepest frame's record in
+the L1, and the L1 answers its read with
+``l1_rsp_error`` and base bits 1 to 12 set, which the interface says is taken
+as it came. A resize of that frame to 128 words must then be dropped as an
+overflow, with no spill. Our model does not follow a stack restored from a
+corrupted record, so a core reset ends the case before any other check.
+
 Figures
 -------
 
@@ -321,6 +403,14 @@ outputs may be unknown. ``make xcheck`` runs it with the simulator named by
 xcheck-selftest`` runs it with a clock-gate model whose output is always unknown
 and passes only if the check then reports the AXI ready outputs.
 
+``make xcheck-netlist`` runs the same bench on a netlist with the kit's cell
+models and the SRAM models, from unknown flip-flops. It takes the final netlist,
+or another one with ``XCHECK_NETLIST=FILE``, and ``make signoff`` runs it on the
+final netlist after ``make xcheck``. ``make xcheck-netlist-selftest`` gives
+every clock gate of the netlist an unknown output and passes only if the check
+then reports the AXI ready outputs. Both need the top-level Makefile, which
+makes the list of cell models.
+
 Readings of the interface
 -------------------------
 
@@ -343,13 +433,19 @@ A few rules leave room, and the bench reads them as follows:
 Results
 -------
 
-Measured with sign-off on the RTL of this tree (the bench run with ``signoff
-run signoff/valencia_pfa.toml --only bench``, the others with ``--only
-coverage`` and ``--only mutants``):
+Measured on the RTL of commit ``48b3269`` with this bench. The bench, coverage
+and mutant figures come from ``signoff run signoff/valencia_pfa.toml --only
+lock,design,bench,coverage,mutants -j 2``. In that run the mutant check itself
+stopped with a full disk while it was proving survivors, after every mutant had
+been simulated, so the mutant counts below are taken from its logs of each
+mutant's runs. The run before it, with the probe case at one queue place only,
+finished and gave 28 of 30 and 18 of 20. The four-state checks come from ``make
+xcheck``, ``make xcheck-selftest``, and ``make xcheck-netlist`` and ``make
+xcheck-netlist-selftest`` on the synthesized and final netlists of the whole
+sign-off build of commit ``48b3269``.
 
-==========================  ===================  ===================================
+==========================  ===================  ============================================
 Check                       Limit                Result
-==========================  ===================  ===================================
 bench runs                  12 runs, 40 s        12 pass, 9.8 s of simulation
 line coverage               90%                  99.86% (1,412 of 1,414)
 branch coverage             90%                  99.28% (551 of 555)
@@ -357,42 +453,67 @@ mutants, all modules        26 of 30             27 of 30
 mutants, control logic      14 of 20             18 of 20
 four-state check            no unknown control   pass, selftest reports the readies
 ==========================  ===================  ===================================
+=======
+==========================  ===================  ============================================
+bench runs                  12 runs, 40 s        12 pass, 15.8 s of simulation (8.4 s before)
+line coverage               90%                  100% (1,414 of 1,414)
+branch coverage             90%                  99.46% (552 of 555)
+mutants, all modules        26 of 30             29 of 30 (27 before)
+mutants, control logic      14 of 20             18 of 20 (18 before)
+four-state check, RTL       no unknown control   pass, selftest reports the readies
+four-state, synthesized     no unknown control   pass
+four-state, final netlist   no unknown control   pass, selftest reports the readies
+==========================  ===================  ============================================
 
-The lines and branches left are the drop of a resize to a top past 65,535
-words, which cannot be reached, and the record engine waiting for the link
-table or for the request unit to take a fetched record. Neither wait came up,
-because record traffic never met the request unit's own use of the link table.
-No exclusion is used.
+The branches left are the record engine waiting for the link table or for the
+request unit to take a fetched record. Neither wait came up, because record
+traffic never met the request unit's own use of the link table. The drop of a
+resize to a top past 65,535 words is now reached through a corrupted record. No
+exclusion is used.
 
-Five mutants survive, and we found no run that shows them:
+The added cases catch two mutants that survived before. The one that holds bit
+12 of wave 33's frame base at 0 falls to ``corrupted_record_base``. A frame
+base never reaches 4,096 blocks in normal traffic (255 frames of 128 words end
+at 4,064 blocks), so only a record that comes back corrupted from the L1 shows
+it. The one that holds bit 2 of the probe generation at 1 in one of the four
+queue places of read port 1 falls to ``pops_behind_waiting_accesses``, whose
+access at that place is left waiting for good. Three mutants survive:
 
-* ``won_valid`` of bank 16 reset to 1. The bank then makes one SRAM access in
-  the cycle after the reset, with the row and slot of its last access before
-  it. The directed core reset has reads in flight on every bank, and no stray
-  response or word came out.
-* Bit 12 of wave 33's frame base stuck at 0. Only a frame based at 4,096 words
-  or above shows it, which takes 32 pushes of 128 words and about 500 spilled
-  blocks on that wave. The runs reach such depths on no wave.
-* Bit 2 of the probe generation stuck at 1 at read port 1. Only an access that
-  waits for an earlier request of its wave, while a later request probes, is
-  judged by generation. The directed run makes that case on every port (a push
-  that waits for its spills, an access and a pop right behind it), but the
-  access still found its frame.
-* The start of the search for the next owed frame-copy update moved by 32
-  waves. Every owed update is still sent, only in another order.
-* AXI write data taken on the edges without a write handshake. The slave raises
-  ``wready`` only after it has seen ``wvalid``, and the data is stable while
-  ``wvalid`` is high, so the register still gets the written value.
+* ``won_valid`` of bank 16 reset to 1. The bank then makes one SRAM access two
+  edges after the core reset ends, with the row, direction and lane of the last
+  access granted before the reset. The core reset empties every stack, and no
+  access accepted after the reset reaches a bank that early. A stray read goes
+  to a gather slot that no port waits on, and a stray write changes one word
+  that the interface leaves undefined until it is written after the reset,
+  which any later write then overwrites. Only a read of a word never written
+  since the reset could show the change, and the interface allows any value
+  there, so no check that the interface supports can catch it.
+* One of the 64 checks of the search for the next owed frame-copy update reads
+  the dirty flag of the wave 16 numbers away. The search can then pick a wave
+  that owes nothing, which sends that wave's current entry again, and the owed
+  wave goes one pick later. Every owed update is still sent with current
+  values, so the only change at the ports is the cycle in which an access
+  waiting for such an update is released. The interface sets no bound on that
+  wait and the bench has no cycle-exact model, so no test catches it yet.
+* AXI write data taken on every ``axi_clk`` edge except the one that accepts the
+  write. The slave raises ``awready`` and ``wready`` one edge after it has seen
+  both ``awvalid`` and ``wvalid``, so the edge before an accepting edge always
+  sees the same address, data and strobes, which an AXI master must hold stable
+  from valid to handshake. The core applies the write at its next edge, before
+  another ``axi_clk`` edge can load anything else. Only a master that breaks
+  the protocol can tell the two apart.
 
-The four-state check passes. After reset ``pl_rd_rsp_data``,
-``pl_rd_rsp_tag``, ``l1_req_addr``, ``l1_req_data`` and ``s_axi_rdata`` are
-still unknown until their first transfer, which the interface allows.
+The four-state checks pass on the RTL and on both netlists. After reset
+``pl_rd_rsp_data``, ``pl_rd_rsp_tag``, ``l1_req_addr``, ``l1_req_data`` and
+``s_axi_rdata`` are still unknown until their first transfer, which the
+interface allows.
 
 Not covered
 -----------
 
-A push or resize to a top past 65,535 cannot be reached, since 255 frames of
-128 words end at 32,640. ``CONFLICT_COUNT`` is only checked to stay at zero in
+A push or resize to a top past 65,535 words is reached only through a frame
+record corrupted in the L1, since 255 frames of 128 words end at 32,640, and
+only the resize is tested that way. ``CONFLICT_COUNT`` is only checked to stay at zero in
 conflict-free traffic and to move under conflicts. A write of ``ERROR_STATUS``
 in exactly the cycle of a new error is covered only by errors that keep arriving
 after the write. The half rate of a read and a write port that share a lookup,

@@ -28,11 +28,11 @@ BENCH_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique
 
 BENCH_BINARY = $(BENCH_DIR)/obj/Vvalencia_pfa_tb
 
-.PHONY: bench bench-build bench-banks xcheck xcheck-selftest
+.PHONY: bench bench-build bench-banks xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/valencia_pfa_tests.svh
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/valencia_pfa_tests.svh tb/valencia_pfa_cases.svh
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep %Error $(BENCH_DIR)/build.log; exit 1; }
@@ -71,3 +71,31 @@ xcheck-selftest:
 	@if [ "$$(cat $(XCHECK_DIR)/selftest.status)" = 0 ] || ! grep -q 'awready/wready/arready is' $(XCHECK_DIR)/selftest.log; then \
 	  echo "xcheck-selftest: the unknown clock gate went unnoticed"; exit 1; fi
 	@echo "xcheck-selftest: the unknown clock gate is reported"
+
+# The same check on a netlist, from unknown flops with the kit's cell models. The cell list and GATE_SIM
+# come from the top-level Makefile, so this target runs from there only.
+XCHECK_NETLIST ?= $(FINAL_DIR)/valencia_pfa.v
+XCHECK_NETLIST_NAME ?= $(notdir $(patsubst %/,%,$(dir $(XCHECK_NETLIST))))
+
+xcheck-netlist: $(SCAN_DIR)/cells.f
+	@test -f "$(XCHECK_NETLIST)" || { echo "xcheck-netlist: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	mkdir -p $(XCHECK_DIR)
+	{ cat $(SCAN_DIR)/cells.f; realpath models/*.v $(XCHECK_NETLIST) tb/xcheck_tb.sv; } > $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).f
+	status=0; $(GATE_SIM) -f $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).f --top xcheck_tb +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).log 2>&1 || status=$$?; echo $$status > $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).status
+	@grep -h 'xcheck_tb.sv.*is\|XCHECK' $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).log || true
+	@test "$$(cat $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).status)" = 0 && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/$(XCHECK_NETLIST_NAME).log
+
+# A copy of the netlist whose clock gates give unknown clocks must be reported
+xcheck-netlist-selftest: $(SCAN_DIR)/cells.f
+	@test -f "$(XCHECK_NETLIST)" || { echo "xcheck-netlist-selftest: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	mkdir -p $(XCHECK_DIR)/bad
+	sed 's/^\( *\)ICGx[0-9p]*_ASAP7_75t_[A-Z]* /\1unknown_clock_gate /' $(XCHECK_NETLIST) > $(XCHECK_DIR)/bad/valencia_pfa.v
+	! cmp -s $(XCHECK_NETLIST) $(XCHECK_DIR)/bad/valencia_pfa.v
+	{ cat $(SCAN_DIR)/cells.f; realpath models/*.v $(XCHECK_DIR)/bad/valencia_pfa.v tests/cases/xcheck_unknown_clock_gate.v \
+	  tb/xcheck_tb.sv; } > $(XCHECK_DIR)/bad/netlist.f
+	status=0; $(GATE_SIM) -f $(XCHECK_DIR)/bad/netlist.f --top xcheck_tb +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(XCHECK_DIR)/bad/netlist.log 2>&1 || status=$$?; echo $$status > $(XCHECK_DIR)/bad/netlist.status
+	@if [ "$$(cat $(XCHECK_DIR)/bad/netlist.status)" = 0 ] || ! grep -q 'awready/wready/arready is' $(XCHECK_DIR)/bad/netlist.log; then \
+	  echo "xcheck-netlist-selftest: the unknown clock gates went unnoticed"; exit 1; fi
+	@echo "xcheck-netlist-selftest: the unknown clock gates are reported"

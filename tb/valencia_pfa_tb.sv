@@ -214,6 +214,8 @@ module valencia_pfa_tb;
   longint l1_reads_dropped = 0;
   longint spill_accept_cycles[$];
   bit top_may_spill = 0;
+  int corrupt_record_wave = -1;
+  bit [15:0] corrupt_record_bits = '0;
 
   // AXI clock enable pattern: 0 alternate, 1 one edge in three, 2 random gaps
   int axi_clock_mode = 0;
@@ -566,6 +568,11 @@ module valencia_pfa_tb;
           if (!read.line.record)
             read.data = read.data ^ {random64(), random64(), random64(), random64(), random64(), random64(),
                                      random64(), random64()};
+        end
+        if (read.line.valid && read.line.record && read.line.wave == corrupt_record_wave) begin
+          read.error = 1;
+          read.data[15:0] = read.data[15:0] | corrupt_record_bits;
+          corrupt_record_wave = -1;
         end
         read.accepted = cycle;
         read.due = cycle + latency;
@@ -1283,6 +1290,7 @@ module valencia_pfa_tb;
   endtask
 
   `include "valencia_pfa_tests.svh"
+  `include "valencia_pfa_cases.svh"
 
   //--------------------------------------------------------------------------
   // Run
@@ -1354,6 +1362,7 @@ module valencia_pfa_tb;
       "directed": test_directed();
       default: fail({"unknown test ", test_name});
     endcase
+    added_cases();
 
     wait_quiet();
     check_registers("end of run");

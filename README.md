@@ -22,12 +22,14 @@ Layout figures come from `make final THREADS=8` on commit `aef704e` (25 Dec,
 01:15) and the own checks on that layout. Sign-off figures marked (S) come
 from `signoff run signoff/valencia_pfa.toml --only electrical,slack` on the
 same layout (an identical DEF). Bench, coverage and mutant figures come from
-`signoff run ... --only lock,design,bench,coverage,mutants` on commit
-`e879c8d`, whose RTL and bench are those of `aef704e`. The whole sign-off run
+`signoff run ... --only lock,design,bench,coverage,mutants` on this commit's
+bench with the RTL of `aef704e`, and the four-state checks of the netlists on
+the whole sign-off build of commit `48b3269`. The whole sign-off run
 is run 09 in `runs/`, on the layout of commit `243bd24` (same RTL, the flow
 before the port buffers and the 70 um tree). `make ci` passed 6 of 6 on a clean
-clone of commit `17b5c1e`, which has the same RTL, bench and flow as this
-commit (`runs/ci_17b5c1e.txt`).
+clone of commit `17b5c1e`, which has the same RTL and flow as this commit and
+the bench before the added reset, ordering and corrupted-record cases
+(`runs/ci_17b5c1e.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -50,9 +52,9 @@ commit (`runs/ci_17b5c1e.txt`).
 | Outline | H = 1.3 W | core 258.714 x 336.420 um | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 | met |
 | `bench_read_latency_cycles` | <= 6 | 6 | met |
-| Bench runs | all pass | 12 of 12, 9.1 s | met |
-| Coverage, lines and branches | 90% each | 99.86%, 99.28% | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
+| Bench runs | all pass | 12 of 12, 15.8 s | met |
+| Coverage, lines and branches | 90% each | 100%, 99.46% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (from the run logs, see `doc/verification.rst`) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | 21 of 22 (run 09) | open |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows of the `aef704e` layout | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | run 09: fails electrical, slack, IR drop and gatesim | open |
@@ -114,6 +116,7 @@ sign-off command and the own checks of the final layout.
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |
 | `make handoff-check`, `make handoff-figures` | the hand-off views read back, and every figure of the integration notes |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make xcheck-netlist` | the same on the final netlist (`XCHECK_NETLIST=FILE` for another) |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
 | `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |
 | `make bench`, `make bench-banks` | testbench runs, and the bench at 8, 20 and 40 banks |

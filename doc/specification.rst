@@ -40,6 +40,7 @@ Unit                   Band        Job
 ``pfa_frame_copy``     West        copy of each wave's top frame, generations of each wave
 ``pfa_port_rd`` (8)    West        port queue, lookup, address, response FIFO with credits
 ``pfa_port_wr`` (8)    West        port queue, lookup, address
+arbiter copy           West        copy of every bank's arbiter, grants to the ports
 ``pfa_xbar_wr``        Spine       write and address scatter, registered at each end
 ``pfa_bank`` (BANKS)   Centre      arbiter, bank register, ``fakeram_256x64``, local gather,
                                    clock gate

@@ -94,7 +94,6 @@ module pfa_port_rd #(
   // selected now by its registered wave and written into its slot at the next edge.
   logic            fresh_valid;
   logic [1:0]      fresh_pointer;
-  logic [3:0][2:0] slot_generation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,11 +108,6 @@ module pfa_port_rd #(
     fresh_wave <= request_wave;
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      slot_generation[i] = (fresh_valid && (fresh_pointer == 2'(i))) ? fresh_generation : entry_generation[i];
-    end
-  end
 
   assign accept = request_valid && request_ready;
   assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
@@ -386,7 +380,9 @@ module pfa_port_rd #(
   assign clock_enable = look_valid || arrive;
 
   // In-flight probe: looked-up entries are on their way until the SRAM edge that
-  // follows their grant, when they leave the queue; the others count if older
+  // follows their grant, when they leave the queue; the others count if older. The
+  // slot written at the last edge is left out. A probed request was accepted at least
+  // two edges earlier, so that access is younger, and its generation is not written yet.
   function automatic logic older(input logic [2:0] generation, input logic [2:0] reference);
     logic [2:0] distance;
     distance = reference - generation;
@@ -401,9 +397,9 @@ module pfa_port_rd #(
       logic       waiting;
       index = head + 2'(i);
       looked = 3'(i) < looked_count;
-      waiting = (3'(i) >= looked_count) && (3'(i) < count);
+      waiting = (3'(i) >= looked_count) && (3'(i) < count) && !(fresh_valid && (fresh_pointer == index));
       if ((entry_wave[index] == probe_wave)
-          && ((looked && !entry_error[index]) || (waiting && older(slot_generation[index], probe_generation)))) begin
+          && ((looked && !entry_error[index]) || (waiting && older(entry_generation[index], probe_generation)))) begin
         probe_hit = 1'b1;
       end
     end

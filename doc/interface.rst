@@ -412,3 +412,9 @@ passes the clock, and every register shifts on ``core_clk`` along one of 32
 chains from ``scan_in[c]`` to ``scan_out[c]``. The chains invert, since the
 scan flip-flop has only an inverted output. In the RTL ``scan_out`` is 0,
 because the chains are stitched after placement.
+
+Shift mode leaves every register with the value shifted into it, and some
+pairs of registers must agree for the block to work (the bank arbiters and
+their copies beside the ports, for example). After shift mode, both resets
+must therefore be asserted for their minimum lengths before functional
+traffic starts.

@@ -105,6 +105,17 @@ cts grt route: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 # Fill, final report and the merged GDS of the flow, then the views that sign-off reads
 final: $(OUTLINE_FILE) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) finish
+	$(MAKE) --no-print-directory final-views
+
+# The routed layout repaired again by flow/route_eco.tcl from the saved 5_2_route.odb, then fill, the final
+# report, the GDS and the views. Placement, the clock tree and the first routing are not run again.
+.PHONY: route-eco final-views
+route-eco:
+	test -f $(RESULTS)/5_2_route.odb || (echo "route-eco: no routed layout, run make route first"; exit 1)
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) --no-print-directory final-views
+
+final-views:
 	mkdir -p $(FINAL_DIR)
 	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$(FINAL_DIR)/valencia_pfa.def $(PNR_EXE) -exit -no_init flow/write_def.tcl \
 	  > $(FINAL_DIR)/def.log 2>&1 || (tail $(FINAL_DIR)/def.log; exit 1)

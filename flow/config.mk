@@ -85,7 +85,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
 # Repair of the routed layout on extracted wires, ahead of the fill cells
+# Setup repair there aims 5 ps past zero, because the changed nets are routed again after it. On the
+# layout of commit c0d32ea it stopped at -25.6 ps whatever the aim, on paths that are SLVT throughout.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
+export ROUTE_SETUP_MARGIN ?= 5
 
 # Final report
 # Static drop is judged at sign-off from the parent's M7 feed points, which the flow's own analysis lacks.
@@ -99,4 +102,4 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
   $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl $(PROJECT_DIR)/flow/limit_slvt.tcl

@@ -50,12 +50,36 @@ define_process_corner -ext_model_index 0 X
 extract_both_corners $::env(RESULTS_DIR)/5_2_route.spef
 worst_slacks "routed"
 
-# Where each cell stands, to find the nets that need new wires afterwards
+# Where each cell stands and what each net joins, to find the nets that need new wires afterwards
+# The Vt flavours of a cell share one layout, so a Vt swap alone moves nothing and needs no new wires.
+proc placed_as {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set joined {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend joined [list [$inst getName] [[$iterm getMTerm] getName] {*}[placed_as $inst]]
+    }
+    dict set pins [$net getName] [lsort $joined]
+  }
+  return $pins
+}
+
 set block [ord::get_db_block]
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [placed_as $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set pins_before [net_pins $block]
 global_route -start_incremental
 
 # Clock slew
@@ -85,6 +109,29 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Setup at the slow corner
+# Cells are sized and swapped to faster Vt in place, but no buffer is added or removed, so the routed
+# wires mostly stay. SLVT is barred from global routing on (grt_pre.tcl) and is let back for this repair
+# alone, apart from the cells that the flow never uses. limit_slvt.tcl then holds the share to 24%.
+set fast_cells {}
+foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+  set barred 0
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [get_name $cell]]} {
+      set barred 1
+    }
+  }
+  if {!$barred} {
+    lappend fast_cells $cell
+  }
+}
+unset_dont_use $fast_cells
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -verbose
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+worst_slacks "setup repaired"
+source $::env(PROJECT_DIR)/flow/limit_slvt.tcl
+
 # Hold at the fast corner
 # The flow drops HOLD_SLACK_MARGIN after the tree, so the margin is set here. Sign-off read the worst scan
 # hold path 3 ps worse than this extraction, and the new buffers' wires add a little once routed.
@@ -99,7 +146,7 @@ set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      && [dict get $before $name] eq [placed_as $inst]} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }
@@ -111,19 +158,28 @@ foreach inst $unchanged {
 check_placement
 global_connect
 
-# New wires for every net of a cell that moved, changed or is new
-set nets {}
+# Cells changed
+set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+  if {[dict get $before $name] eq [placed_as $inst]} {
+    incr swapped
+  } else {
+    incr resized
+  }
+}
+puts "route_eco: $resized cells resized, $swapped on another Vt only,\
+  [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+
+# New wires for every net whose pins changed, moved or are new
+set nets {}
+dict for {name joined} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $joined} {
+    dict set nets $name [$block findNet $name]
   }
 }
 foreach net [dict values $nets] {

@@ -34,10 +34,14 @@ on A to C
 12 port pipeline,     GDS                        -34.5      -2.2       +11.9 ps  n/a          0          n/a
 A to D
 13 power grid         GDS, sign-off drop check   -161.6     n/a        +12.2 ps  n/a          0          n/a
+15 setup repair       GDS, repair after routing  -28.6      -7.2       +12.0 ps  n/a          0          54,303
+after routing
+15 sign-off slack     slack, stopped on a full   -18.8      n/a        n/a       n/a          n/a        n/a
+on 15                 disk before FF
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Rows 04, 09 and the second 08 and 12 rows are sign-off's own figures, the
+from the CI row on. Rows 04, 09 and the second rows of 08, 12 and 15 are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
 of commit ``aef704e``.

@@ -111,6 +111,7 @@ sign-off command and the own checks of the final layout.
 |---|---|
 | `make synth` | synthesis at BANKS = 32 (`BANKS=N` to change) |
 | `make place`, `make final` | layout to placement, or to GDS |
+| `make route-eco` | the repair after routing again, from the saved routed layout, then fill, GDS and the views |
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
 | `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |

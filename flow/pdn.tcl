@@ -8,9 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The parent's feed points lie on a 30 um array for each rail, VSS at 3 um from the core's corner and VDD
-# 15 um further in both directions. The M6 and M7 straps repeat every 6 um for each net, so every feed
-# point lands on a crossing of its own net, and the straps through the feed points are the widest that
-# the kit allows. The wide straps must come first, because the generator drops a later strap that
+# 15 um further in both directions. M7 straps repeat every 6 um and M6 straps every 10 um for each net, so
+# every feed point lands on a crossing of its own net, and the straps through the feed points are the
+# widest that the kit allows. M6 at 6 um took 16.5% of its tracks, and the signals that cross the arena
+# over the macros, which have only M6, then lost about 60 ps of setup. The wide straps must come first, because the generator drops a later strap that
 # overlaps one already drawn.
 define_pdn_grid -name core -voltage_domains CORE -pins {M7} -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -21,7 +22,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 30.0 -offset 18.0 -nets 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 30.0 -offset 3.0 -nets VSS
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 30.0 -offset 18.0 -nets VDD
 
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 3.0
 
 # Thin M5 straps carry the rails up to M6. A via stack from M2 straight to M7 would pass the M6 straps of

@@ -27,6 +27,7 @@ CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps  
 08 sign-off slack     slack, electrical          -42.8      n/a        +11.7 ps  n/a          n/a        n/a
 on 08
 09 sign-off, 243bd24  whole run, DRC unfinished  -57.2      -9.1       pass      n/a          n/a        n/a
+10 sign-off, 48b3269  whole run, disk full       n/a        n/a        n/a       n/a          n/a        n/a
 12 port pipeline,     GDS                        -57.0      -8.9       +12.2 ps  n/a          0          n/a
 A to C
 12 sign-off slack     slack, unfinished          -53.0      -3.0       +11.9 ps  n/a          n/a        n/a

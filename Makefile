@@ -569,7 +569,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # layout. Every step runs, and the target fails at the end if any of them failed. The committed power sources
 # are not refreshed here, so sign-off's rebuilt check sees a stale copy.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck xcheck-netlist
+SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck \
+  bench-four-state xcheck-netlist
 
 signoff:
 	status=0
@@ -598,7 +599,7 @@ ci-early: $(PLACED_DEF)
 
 # Each step runs even when an earlier one fails, so one run shows every miss. The function checks run beside
 # the flow, whose stages leave most cores idle for long stretches. Their output is printed when they end.
-CI_STEPS := tools-present check-kit check-kit-selftest ci-flow ci-early
+CI_STEPS := tools-present check-kit check-kit-selftest bench-four-state bench-four-state-selftest ci-flow ci-early
 
 ci: $(KIT_STAMP)
 	passed=0

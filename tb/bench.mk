@@ -28,7 +28,8 @@ BENCH_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique
 
 BENCH_BINARY = $(BENCH_DIR)/obj/Vvalencia_pfa_tb
 
-.PHONY: bench bench-build bench-banks xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
+.PHONY: bench bench-build bench-banks bench-four-state bench-four-state-selftest xcheck xcheck-selftest xcheck-netlist \
+  xcheck-netlist-selftest
 
 bench-build: $(BENCH_BINARY)
 
@@ -42,6 +43,45 @@ bench: $(BENCH_BINARY)
 
 bench-banks:
 	scripts/banks_bench.sh
+
+# Every bench run in the four-state simulator, which draws its own random sequence from each seed
+FOUR_STATE_DIR ?= build/tb/four
+
+define run_four_state
+	@test -n "$(SIM_FOUR_STATE)" || { echo "bench-four-state: SIM_FOUR_STATE names no four-state simulator"; exit 1; }
+	mkdir -p $(FOUR_STATE_DIR)/$(2)
+	printf '%s\n' +incdir+tb $(1) > $(FOUR_STATE_DIR)/$(2)/bench.f
+	failed=0
+	for run in $(3); do
+	  name=$$(echo $$run | sed 's/+test=\([a-z]*\) +seed=\([0-9]*\)/\1_\2/')
+	  if $(SIM_FOUR_STATE) -f $(FOUR_STATE_DIR)/$(2)/bench.f --top valencia_pfa_tb $$run +period_ns=$(BENCH_PERIOD_NS) \
+	      > $(FOUR_STATE_DIR)/$(2)/$$name.log 2>&1 && grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/$(2)/$$name.log; then
+	    echo "$(2): $$name pass"
+	  else
+	    echo "$(2): $$name FAIL"; failed=$$((failed + 1))
+	  fi
+	done
+	echo "$(2): $$failed failed"
+	test $$failed -eq 0
+endef
+
+bench-four-state:
+	$(call run_four_state,$(BENCH_RTL) $(BENCH_SOURCES),bench-four-state,$(BENCH_RUNS))
+
+# The register run with a clock gate whose output is always unknown must fail
+bench-four-state-selftest:
+	mkdir -p $(FOUR_STATE_DIR)
+	sed "s/assign GCLK = CLK & enable_latch;/assign GCLK = 1'bx;/" tb/kit_cells.v > $(FOUR_STATE_DIR)/kit_cells_unknown.v
+	! cmp -s tb/kit_cells.v $(FOUR_STATE_DIR)/kit_cells_unknown.v
+	if $(MAKE) --no-print-directory four-state-bad > $(FOUR_STATE_DIR)/selftest.log 2>&1; then
+	  echo "bench-four-state-selftest: the unknown clock gate passed"; exit 1
+	fi
+	grep "registers_6 FAIL" $(FOUR_STATE_DIR)/selftest.log
+	echo "bench-four-state-selftest: the unknown clock gate fails the register run"
+
+.PHONY: four-state-bad
+four-state-bad:
+	$(call run_four_state,$(BENCH_RTL) $(FOUR_STATE_DIR)/kit_cells_unknown.v tb/pfa_ref_model.sv tb/valencia_pfa_tb.sv,four-state-bad,"+test=registers +seed=6")
 
 # Four-state run: no control output unknown after reset. SIM_FOUR_STATE is the
 # four-state simulator's command, taking -f FILES, --top and plusargs.

@@ -254,3 +254,18 @@ went only to global route, and each column is a single placement. Sign-off
 ran its slack check on A+B+C only, which stopped before shift mode's fast
 corner, and its electrical check has no result. A+B+C+D, the RTL as it
 stands, has no sign-off figure.
+
+Follow-up
+---------
+
+A reader who had no part in this change went through it against the
+specification and found no case where an access is ordered against a
+request of its wave other than by acceptance. The review found the probe's
+read of the new slot's generation through the frame copy needless, because
+a probed request was accepted at least two edges before that access. On the
+final grid that read led the worst path (``fresh_wave`` of write port 0
+through the frame copy's 64-way select into ``probe_busy``, -118.1 ps), so
+the probe now leaves the new slot out. The review also asked for both resets
+after shift mode, since a shifted arbiter and its copy need not agree, and
+the interface now says so. The whole RTL, with this change, passes the bench
+(12 of 12) and the four-state check, and is judged in run 16.

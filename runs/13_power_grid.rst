@@ -106,3 +106,19 @@ Not checked
   check was.
 * The current report gives each via's current. Current density is not
   judged, as the kit gives no limit.
+
+Follow-up
+---------
+
+The build folder copied for this run held an older layout than that of
+``aef704e``: its outline was 260.604 x 338.310 um, made from the netlist
+before the RTL freeze. The before column and both layouts above are of that
+netlist. On the frozen outline with the port changes of run 12, the grid of
+this run gave -108.4 ps and a total of -59.2 ns in our own check at the slow
+corner, against -34.5 ps and -2.2 ns with the old grid (run 12). The worst
+paths there run from the spill/fill engine across the arena to the banks,
+through chains of small inverters, because signals that cross the macros
+have only M6. The final grid keeps the M7 straps, the wide straps through the
+feed points and the feed array of this run, and puts one M6 strap of each
+net every 10 um instead of 6 (``flow/pdn.tcl``), so that every feed point
+still lies on a crossing of its own net. Its drop is judged in run 16.

@@ -245,8 +245,11 @@ updated as those runs land.
      - high
      - The count takes a request at the edge after its announcement, so in
        the cycle after an access's acceptance it holds exactly the requests
-       accepted at earlier edges. The lookup and the probe read that cycle's
-       generation straight from the frame copy (Order, rule 1).
+       accepted at earlier edges. The lookup reads that cycle's generation
+       straight from the frame copy (Order, rule 1). The probe leaves the new
+       slot out, since a probed request was accepted at least two edges
+       before it. Read against the specification by a reader outside the
+       change, who found no ordering fault.
      - Bench runs test=ordering, test=directed and test=mixed, passed. Each
        fails with the count one request ahead, and test=workload fails too
        with the slot read before it is written (run 12).

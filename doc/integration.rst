@@ -10,7 +10,8 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the landed layout of commit 48b3269 (the layout of commit aef704e).
+on the final layout of release 1.0 (commit daf96d3, whose DEF the whole
+sign-off run 16 rebuilt identically).
 ``make handoff`` followed by ``make handoff-figures`` reruns all of them on a
 new final layout.
 
@@ -70,7 +71,7 @@ Check (``make handoff-check``)             Result
 =========================================  ==========================================================
 ports in each view                         2,948 in the abstract, the three models, both netlists and
                                            the pin order
-supply pins                                VDD at 99 and VSS at 88 feed points, on M7
+supply pins                                VDD at 99 and VSS at 108 feed points, on M7
 layers above M7                            none in the abstract or the GDS
 keep-out, M1 to M4                         no obstruction and no GDS shape
 =========================================  ==========================================================
@@ -152,7 +153,7 @@ Clocks
 
 ``core_clk`` is the only clock pin. The parent's tree drives it at 0.869 ns
 in functional mode and 10 ns in scan shift. Inside, the block's own tree
-reaches 22,737 sinks through 49 clock gates.
+reaches 24,522 sinks through 49 clock gates.
 
 The insertion delay and skew below come from ``make handoff-clock``, which runs
 the project's clock tree check on the final layout in functional mode at each
@@ -167,18 +168,18 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     431.6 to 492.7 ps           449.9 ps  61.1 ps                   299.5 to      269.9 to 462.1 ps
-                                                                         440.9 ps
-typical  329.4 to 372.3 ps           342.8 ps  42.9 ps                   231.3 to      209.6 to 349.6 ps
-                                                                         339.7 ps
-fast     269.2 to 307.1 ps           284.3 ps  37.9 ps                   194.0 to      176.7 to 288.8 ps
-                                                                         284.5 ps
+slow     409.0 to 453.6 ps           421.3 ps  44.6 ps                   291.6 to      263.4 to 424.8 ps
+                                                                         418.4 ps
+typical  314.3 to 341.4 ps           322.8 ps  27.1 ps                   221.4 to      201.0 to 320.1 ps
+                                                                         319.7 ps
+fast     254.3 to 286.1 ps           269.4 ps  31.8 ps                   182.9 to      166.7 to 268.7 ps
+                                                                         265.4 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
-reads time. The check fails at the slow corner on the landed layout, with six
-tree pins over the 60 ps clock slew limit (66.9 ps at
-``clkbuf_leaf_3__026064_/A``). Typical and fast pass.
+reads time. The check passes at every corner. The worst clock slew is
+59.8 ps at the slow corner (``clkbuf_5_1__f__027857_/A``), against the 60 ps
+limit, 49.3 ps at typical and 45.5 ps at fast.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -215,39 +216,30 @@ every port where it is more than 10 ps more pessimistic.
 =======  ============  ========================  =========================================  ======
 Corner   Ports timed   Model minus flat slack    More than 10 ps pessimistic                Result
 =======  ============  ========================  =========================================  ======
-slow     2,946         +1.9 to -182.5 ps         ``pl_rd_rsp_data[429]`` setup 182.5 ps     pass
-                                                 and hold 11.5 ps, ``s_axi_bvalid`` setup
-                                                 77.5 ps
-typical  2,946         +1.7 to -112.2 ps         ``pl_rd_rsp_data[429]`` setup 112.2 ps,    pass
-                                                 ``s_axi_bvalid`` setup 36.6 ps
-fast     2,946         +1.2 to -74.8 ps          ``pl_rd_rsp_data[429]`` setup 74.8 ps,     pass
-                                                 ``s_axi_bvalid`` setup 22.4 ps
+slow     2,946         +0.7 to -1.3 ps           none                                       pass
+typical  2,946         +0.2 to -1.0 ps           none                                       pass
+fast     2,946         +0.1 to -1.0 ps           none                                       pass
 =======  ============  ========================  =========================================  ======
 
-A positive difference is optimism. Every input agrees within 0.1 ps, except a
-few of the south and AXI inputs at up to 3.7 ps on the pessimistic side. Every
-output agrees within 2 ps except the two listed, where the model is safe but
-may show the parent a miss that the block does not have (at the slow corner
-``pl_rd_rsp_data[429]`` reads -108.1 ps in the model and +74.4 ps flat). The
-``core_clk`` and ``scan_en`` ports have no slack of their own and are left
-out.
+A positive difference is optimism. Every port agrees within 1.3 ps at every
+corner, inputs within 0.9 ps. The ``core_clk`` and ``scan_en`` ports have no
+slack of their own and are left out.
 
-Note that at the slow corner the flat block itself misses some budgets, worst
-at ``pl_rd_req_offset[0]`` (-133.4 ps), ``l1_req_ready`` (-89.6 ps) and
-``pl_rd_rsp_data[296]`` (-69.2 ps), and the models show the same misses. This
-is part of the open slow-corner setup.
+Note that at the slow corner the flat block itself misses the budget of a
+few outputs, worst at ``l1_req_addr[18]`` (-19.6 ps) and
+``pl_rd_rsp_data[384]`` (-2.9 ps), and the models show the same misses. Every
+input meets its budget. This is part of the open slow-corner setup.
 
-The models also carry a minimum period for ``core_clk`` of 1,090.2 ps at the
-slow corner, 904.6 ps at typical and 829.1 ps at fast (``make
-handoff-check``). We have not traced which paths set them. The typical figure
-lies above the period although the block's setup at the typical corner is met
-at sign-off, so the parent should not read them as the block's limit and
-should leave the model's minimum-period check out of its own sign-off. The
+The models also carry a minimum period for ``core_clk`` of 902.7 ps at the
+slow corner, 714.2 ps at typical and 670.3 ps at fast (``make
+handoff-check``). We have not traced which paths set them, so the parent
+should not read them as the block's limit and should leave the model's
+minimum-period check out of its own sign-off. The
 block's setup at the slow corner is open (see Closed and open in the README).
 
-The arcs of 513 ports have a path into or out of an SRAM, all of them at the
+The arcs of 512 ports have a path into or out of an SRAM, all of them at the
 north edge: ``l1_rsp_data`` (512 bits, written into the staging macros
-straight from the pins) and ``l1_rsp_valid``. The SRAMs have typical-only
+straight from the pins). The SRAMs have typical-only
 Liberty views, so these arcs are estimates at every corner. Each such pin
 carries the comment ``estimate: arcs through the SRAM macros`` in all three
 models, and the library header gives their count.
@@ -370,11 +362,11 @@ writes each chain's length and inversion to ``work/chains/chains.txt``.
 =================================  ======  =======
 Chains                             Flops   Inverts
 =================================  ======  =======
-0, 3, 7, 10, 14, 17, 21, 24, 28    710     no
-the other 23                       709     yes
+0 and 16                           766     no
+the other 30                       765     yes
 =================================  ======  =======
 
-All 22,697 scan flip-flops of the hand-off netlist lie on a chain.
+All 24,482 scan flip-flops of the hand-off netlist lie on a chain.
 
 The SRAMs are not scanned. In functional mode ``scan_en`` must be held low.
 

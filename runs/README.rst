@@ -28,6 +28,7 @@ CI, commit a65d749    detailed route             -229.5     n/a        -0.7 ps  
 on 08
 09 sign-off, 243bd24  whole run, DRC unfinished  -57.2      -9.1       pass      n/a          n/a        n/a
 10 sign-off, 48b3269  whole run, disk full       n/a        n/a        n/a       n/a          n/a        n/a
+11 functional fixes   bench, 240 runs            n/a        n/a        n/a       n/a          n/a        n/a
 12 port pipeline,     GDS                        -57.0      -8.9       +12.2 ps  n/a          0          n/a
 A to C
 12 sign-off slack     slack, unfinished          -53.0      -3.0       +11.9 ps  n/a          n/a        n/a
@@ -35,6 +36,8 @@ on A to C
 12 port pipeline,     GDS                        -34.5      -2.2       +11.9 ps  n/a          0          n/a
 A to D
 13 power grid         GDS, sign-off drop check   -161.6     n/a        +12.2 ps  n/a          0          n/a
+14 clock tree,        global route               -95.0 to   n/a        +3.1 to   n/a          n/a        n/a
+trunk, gate copies                               -108.7                +5.8 ps
 15 setup repair       GDS, repair after routing  -28.6      -7.2       +12.0 ps  n/a          0          54,303
 after routing
 15 sign-off slack     slack, stopped on a full   -18.8      n/a        n/a       n/a          n/a        n/a

@@ -446,14 +446,6 @@ sign-off build of commit ``48b3269``.
 
 ==========================  ===================  ============================================
 Check                       Limit                Result
-bench runs                  12 runs, 40 s        12 pass, 9.8 s of simulation
-line coverage               90%                  99.86% (1,412 of 1,414)
-branch coverage             90%                  99.28% (551 of 555)
-mutants, all modules        26 of 30             27 of 30
-mutants, control logic      14 of 20             18 of 20
-four-state check            no unknown control   pass, selftest reports the readies
-==========================  ===================  ===================================
-=======
 ==========================  ===================  ============================================
 bench runs                  12 runs, 40 s        12 pass, 15.8 s of simulation (8.4 s before)
 line coverage               90%                  100% (1,414 of 1,414)

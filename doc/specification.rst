@@ -624,9 +624,9 @@ RTL freeze
   core stays at 258.714 x 336.420 um and only the utilization moves.
 
 Power grid
-  Rails on M1 and M2 follow the rows. Straps run horizontally on M6 and
-  vertically on M7, one of each net every 6 um, and take at most 20% of each
-  layer's tracks. The parent feeds VDD and VSS at M7 feed points on a 30 um
+  Rails on M1 and M2 follow the rows. Straps run horizontally on M6, one of
+  each net every 10 um, and vertically on M7, one of each net every 6 um, and
+  take at most 20% of each layer's tracks. The parent feeds VDD and VSS at M7 feed points on a 30 um
   array for each rail, offset by 15 um between the two nets, and every feed
   point lies on a crossing of two 0.544 um straps of its own net. Thin M5
   straps join the rails to M6, and over each macro M5 straps join its M4
@@ -800,15 +800,26 @@ cell rows                   0.12 um M5 every 5.4 um, stack   5 uA a stack, up   
 A bank in the arena adds up to about 14.5 mV (mesh 7.7, arms 2.5, V6 2.0,
 V5 1.4, M5 0.7, V4 0.2), a link-table macro to about 12 mV at the south
 band's mean current of 3 mA a point, and the rows of the arena to 12.5 mV,
-so about 6.5 mV of the 21 mV are left for what the estimate leaves out. The mesh
+so about 6.5 mV of the 21 mV are left for what the estimate leaves out.
+These figures are for M6 every 6 um. With the final M6, one 0.544 um and two
+0.288 um straps every 30 um, M6 has 10.2 ohm per square, the mesh 8.5, and
+the mesh's share of a bank's drop grows to about 9.5 mV. The mesh
 and the feed crossing take most of it, which is why every feed point sits on
-the crossing of two wide straps of its own net. M6 was raised from one strap
-every 10.8 um to one every 6 um for each net (16.5% of the tracks, against
-20%), since the first grid's mesh had twice this sheet resistance. M7 stays
-at 16.7%, because the next width in the kit's table would take it past 20%.
+the crossing of two wide straps of its own net. M6 was first raised from one
+strap every 10.8 um to one every 6 um for each net (16.5% of the tracks,
+against 20%), since the first grid's mesh had twice this sheet resistance.
+That grid met the limit (run 13), but the signals that cross the arena have
+only M6 over the macros, and with the port changes of the freeze they lost
+about 60 ps of setup. M6 therefore carries one strap of each net every 10 um
+(10.7% of its tracks), which keeps a strap of each net through every feed
+point. M7 stays at 16.7%, because the next width in the kit's table would
+take it past 20%.
 
-The drop check on the routed block (run 13) gives 19.6 mV on VDD and 19.7 mV
-on VSS, within the limit, and both worst points lie in the south band. The
+With M6 every 6 um the drop check on the routed block (run 13) gave 19.6 mV
+on VDD and 19.7 mV on VSS, within the limit. With M6 every 10 um, the final
+grid, it gives 25.5 mV (3.64%) on VDD and 27.3 mV (3.89%) on VSS (run 16), over
+the limit, and both worst points lie in the south band at the link-table
+macros. The
 feed points there carry up to 8.6 mA, because the four link-table macros and
 the stack table sit within 15 um of one row of points, and the V6 cuts under
 the busiest point carry 5.2 mA (3 mV). The estimate from the band's mean

@@ -341,8 +341,8 @@ The requirements ask for a set of reset cases. Each is a part of the resets run
        core was in reset.
 
 ``axi_clk_en`` is high every other cycle in all of these, as in the integration.
-Every case passed in the resets run of sign-off's bench check on the RTL of
-commit ``48b3269`` with this bench (see Results).
+Every case passed in the resets run of sign-off's bench check in the whole
+sign-off run 16, on the RTL and bench of release 1.0 (see Results).
 
 The sustained workload is the workload run. It measures
 ``bench_wave_payload_cycles`` and ``bench_read_latency_cycles``, and sign-off
@@ -410,6 +410,17 @@ final netlist after ``make xcheck``. ``make xcheck-netlist-selftest`` gives
 every clock gate of the netlist an unknown output and passes only if the check
 then reports the AXI ready outputs. Both need the top-level Makefile, which
 makes the list of cell models.
+
+Every bench run in the four-state simulator
+-------------------------------------------
+
+``make bench-four-state`` runs the twelve bench runs in the four-state
+simulator as well, which draws its own random sequence from each seed, so the
+same seeds give other traffic. Mixed seed 3 once failed there on an earlier
+RTL and bench. On the RTL and bench of release 1.0 every run passes (20 s),
+and the target runs in CI and in ``make signoff``. ``make
+bench-four-state-selftest`` runs the register run with a clock-gate model whose
+output is always unknown and passes only if that run fails.
 
 Readings of the interface
 -------------------------

@@ -1,5 +1,5 @@
 # Picture of a layout from its DEF: cells, macros and pins without the power grid, with the placement density,
-# or with the wires of the layers in SHOW_LAYERS (only the grid's with GRID_ONLY set)
+# or with the wires of the layers in SHOW_LAYERS (only the grid's, over the density, with GRID_ONLY set)
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -23,7 +23,7 @@ if {[info exists ::env(GRID_ONLY)]} {
 } else {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-if {![llength $shown]} {
+if {![llength $shown] || [info exists ::env(GRID_ONLY)]} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
 save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

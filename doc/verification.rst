@@ -480,7 +480,8 @@ base never reaches 4,096 blocks in normal traffic (255 frames of 128 words end
 at 4,064 blocks), so only a record that comes back corrupted from the L1 shows
 it. The one that holds bit 2 of the probe generation at 1 in one of the four
 queue places of read port 1 falls to ``pops_behind_waiting_accesses``, whose
-access at that place is left waiting for good. Three mutants survive:
+access at that place is left waiting for good. The RTL of release 1.0 changes
+the draw, and in run 16 five mutants survive:
 
 * ``won_valid`` of bank 16 reset to 1. The bank then makes one SRAM access two
   edges after the core reset ends, with the row, direction and lane of the last
@@ -498,6 +499,15 @@ access at that place is left waiting for good. Three mutants survive:
   values, so the only change at the ports is the cycle in which an access
   waiting for such an update is released. The interface sets no bound on that
   wait and the bench has no cycle-exact model, so no test catches it yet.
+* The round-robin state of two bank arbiters: ``port_grant[1]`` stuck at 1
+  where it feeds ``above_last`` of bank 20, and ``'seen || grant[k]'`` in
+  ``pfa_pkg.sv`` stuck at 1 for bank 3 (mutants 26 and 31). The bank's
+  round-robin order can then differ from that of its copy beside the ports,
+  which keeps its own state, so the two may grant different ports when two or
+  more ports meet at that bank. The RTL's assertion that the copy's grants
+  equal the banks' would catch it, but the mutants run on the netlist without
+  assertions, and no bench run shows a wrong word from it. They need a better
+  test and are listed as a miss.
 * AXI write data taken on every ``axi_clk`` edge except the one that accepts the
   write. The slave raises ``awready`` and ``wready`` one edge after it has seen
   both ``awvalid`` and ``wvalid``, so the edge before an accepting edge always

@@ -2,6 +2,10 @@
 include = ["signoff/valencia_pfa.limits.toml", "signoff/valencia_pfa.sources.toml"]
 design = "design.json"
 
+# The timing audit of the routed block (138,000 cells, 2,948 ports) was still writing its report when it
+# reached the 60-minute limit of patience 3 in run 16, so every time-out is raised eightfold
+patience = 8
+
 [files]
 synth = "build/flow/synth/valencia_pfa.v"
 def = "build/flow/final/valencia_pfa.def"

@@ -9,95 +9,91 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-**It is not signed off.** Setup at the slow corner misses by 42.8 ps on
-438 RTL paths, static IR drop is over its limit, and the whole sign-off run
-has not passed; see *Closed and open* below. The RTL is frozen with the outline (core 258.714 x
-336.420 um, die 260.874 x 338.580 um).
+This is release 1.0. **The block is not signed off.** Setup at the slow
+corner misses by 30.2 ps on 325 endpoints and one output by 8.3 ps, and the
+static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. Every other check
+of the whole sign-off run passes. The hand-off views are built from this
+layout (`make handoff`), and the integration notes (`doc/integration.rst`)
+give what the parent needs. The RTL is frozen with the outline (core
+258.714 x 336.420 um, die 260.874 x 338.580 um).
 
-![Placed layout, placement density over the floorplan](runs/layout.png)
+![Routed layout: placement density, the 40 macros and the M6 and M7 grid (make final-picture)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Layout figures come from `make final THREADS=8` on commit `aef704e` (25 Dec,
-01:15) and the own checks on that layout. Sign-off figures marked (S) come
-from `signoff run signoff/valencia_pfa.toml --only electrical,slack` on the
-same layout (an identical DEF). Bench, coverage and mutant figures come from
-`signoff run ... --only lock,design,bench,coverage,mutants` on this commit's
-bench with the RTL of `aef704e`, and the four-state checks of the netlists on
-the whole sign-off build of commit `48b3269`. The whole sign-off run
-is run 09 in `runs/`, on the layout of commit `243bd24` (same RTL, the flow
-before the port buffers and the 70 um tree). `make ci` passed 6 of 6 on a clean
-clone of commit `17b5c1e`, which has the same RTL and flow as this commit and
-the bench before the added reset, ordering and corrupted-record cases
-(`runs/ci_17b5c1e.txt`).
+Every figure comes from run 16, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
+clean clone of commit `daf96d3` (25 Dec, 06:07 to @@END), whose RTL, flow,
+constraints and bench are those of this commit. Figures marked (S) are
+sign-off's own, the rest come from the project's checks that `make signoff`
+runs on the same layout, or from `make handoff-figures` where noted. `make
+ci` passed 8 of 8 in 24 minutes on a clean clone of commit `10c6ef3`,
+beside the locked limits (`runs/ci_10c6ef3.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | -42.8 ps, 438 endpoints (S) | open |
-| Setup, func, typical and fast; shift, all corners | slack >= 0 | +74.1, +123.1; +4,310 ps or more (S) | met |
-| Hold, every mode and corner | slack >= 0 | +11.7 ps, func and shift, fast corner (S) | met |
+| Setup, func, slow corner | slack >= 0 | -30.2 ps, 325 of 52,728 endpoints, -3.0 ns in all (S) | open |
+| Output budgets, func, slow corner | slack >= 0 | -8.3 ps, 1 of 1,238 (`l1_req_addr[18]`) (S) | open |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +71.5 and +117.4 ps; +4,293.7 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +10.0 ps, func and shift, fast corner (S) | met |
 | Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items (S) | met |
 | Router DRC on M1 to M7 | 0 | 0 | met |
-| Clock slew, slow corner | <= 60 ps | 52.8 ps | met |
-| SLVT share of cells | <= 25% | 13.7% of 172,264 cells | met |
-| Grid share of M6 and M7 tracks | <= 20% | 16.5% and 16.7% (run 13) | met |
-| Layers in the GDS | none above M7 | M1 to M7 only | met |
+| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S) | met |
+| Clock slew, every pin, mode and corner | <= 60 ps | 59.8 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | @@SLVT | met |
+| Grid share of M6 and M7 tracks | <= 20% | 10.7% and 16.7% | met |
+| Static IR drop per rail | <= 3% | 3.64% VDD, 3.89% VSS, at the link-table macros (S) | open |
+| Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
-| Static IR drop per rail | <= 3% | 2.80% VDD, 2.82% VSS (S, run 13, new grid) | met |
-| Equivalence with the RTL | equal | synthesized and routed netlists EQUIVALENT | met |
-| Scan shift through every chain | all pass | 32 chains of 728 or 729 flops | met |
-| Control outputs after reset | never unknown | four-state check passes | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 132,604 (23,321 registers) | met |
-| Utilization | 56% at the floorplan | 56.0% (61.1% placed) | met |
-| Outline | H = 1.3 W | core 258.714 x 336.420 um | met |
-| `bench_wave_payload_cycles` | <= 8 | 8 | met |
-| `bench_read_latency_cycles` | <= 6 | 6 | met |
-| Bench runs | all pass | 12 of 12, 15.8 s | met |
-| Coverage, lines and branches | 90% each | 100%, 99.46% | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (from the run logs, see `doc/verification.rst`) | met |
-| Gate-level bench, synthesized and final netlists | all runs pass | 21 of 22 (run 09) | open |
-| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows of the `aef704e` layout | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | run 09: fails electrical, slack, IR drop and gatesim | open |
+| Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
+| Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
+| Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
+| Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 138,008 (24,482 registers) | met |
+| Utilization | 56% at the floorplan | 56.8% (61.9% placed) | met |
+| `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
+| `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
+| Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
+| Coverage, lines and branches | 90% each | @@COVERAGE (S) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | @@MUTANTS (S) | met |
+| Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
+| Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order; models within 1.3 ps of the flat block (`make handoff-figures`) | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | @@VERDICT | open |
+
+The synthesized cell count grew from 132,604 to 138,008 with the port
+changes of run 12 (the arbiter copy and the acceptance registers), which
+were made for setup.
 
 ## Closed and open
 
 Closed: the interface specification (`doc/interface.rst`), the
-specification with its floorplan, clocking and RTL freeze, the review table,
-two Murphi models of the spill/fill ordering and the request pipeline, the
-constraints for the `func` and `shift` modes, the seven-metal kit set-up and
-its check, the bench with its directed runs for every ordering case of the
-review, and a flow that takes the full design from synthesis through scan,
-placement, clock tree, routing and a post-route repair step to GDS, with
-hand-off views (`make handoff`).
+specification with its floorplan, clocking, grid budget and RTL freeze, the
+review table, two Murphi models of the spill/fill ordering and the request
+pipeline, the constraints for the `func` and `shift` modes, the seven-metal
+kit set-up and its check, the bench with its directed runs for every
+ordering case of the review and every reset case of the requirements, and a
+flow that takes the full design from synthesis through scan, placement,
+clock tree, routing and a setup, slew and hold repair after routing to GDS,
+with hand-off views (`make handoff`) and their read-back check.
 
-Open, each with its figure in `signoff/pending` or in the run records:
+Open, each with its figure in `signoff/pending` and the run records:
 
-- Setup at the slow corner misses by 42.8 ps, about 5% of the period, on
-  paths from the payload request pins into the 64-entry generation select
-  of each port and into the port clock gate enables, and from each port's
-  offer into the others'. An RTL change that moved these paths (run 07) made
-  the routed result worse and was withdrawn.
-- Static IR drop is 5.97% on VDD and 8.88% on VSS against 3%, worst in the
-  south band around the link-table macros (run 09). The grid has room left
-  on M6 and has not been changed yet.
-- On the final netlist from one random start, ordering seed 9 returned an
-  older write (run 09). The same run failed on the RTL from one random start,
-  and the fault was in the bench's model, not in the RTL (run 11). The
-  gate-level bench has not been rerun on a final netlist since.
-- The whole run 09 was on the layout before the port buffers and the 70 um
-  tree. On the landed layout only slack, electrical and DRC were run by
-  sign-off, not the whole command.
-- The bench's mixed run with seed 3 fails in the four-state simulator from
-  every start, though it passes in Verilator. The two simulators draw
-  different random sequences from one seed, so we count it as a failing test
-  until its cause is found (`signoff/pending`).
-- The cell count is 132,604 at BANKS = 32, over the planned 85,000
-  (`runs/01_first_synthesis.rst`).
-- Registering the fill pick in the request unit lost a hit record in
-  ordering seed 9 (run 07). This fits the bench fault of run 11, but that
-  RTL variant was not rebuilt.
-- Five mutants survive (`doc/verification.rst`, Results).
-
+- Setup at the slow corner misses by 30.2 ps on 325 paths, spread over the
+  north input `l1_req_ready` into the spill/fill engine, the request unit's
+  scan, write data from the pins and fill data into the banks. Three
+  attempts each gained part of it: the port pipeline (run 12), a designed
+  clock tree (run 14, worse at global route and left off) and the setup
+  repair after routing (run 15). One output, `l1_req_addr[18]`, misses its
+  budget by 8.3 ps.
+- Static IR drop is 3.64% on VDD and 3.89% on VSS, worst at the link-table
+  macros in the south band. M6 straps every 6 um met the limit (run 13) but
+  cost about 60 ps of setup on the signals that cross the arena over the
+  macros, so M6 has a strap of each net every 10 um (run 16). The landed
+  grid before gave 5.97% and 8.88% (run 09).
+- Two mutants survive, argued in `doc/verification.rst`: a stray SRAM
+  access after reset to words the interface leaves undefined, and the
+  order of owed frame-copy updates, which changes only when a waiting access
+  is released.
+@@MOREOPEN
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It

@@ -113,7 +113,9 @@ removed. The timing audit (sdc, exceptions, constrained, clocks) ran past its
 Its report was still growing when it was stopped, and on the placed layout
 in CI the same audit finishes in seven minutes. The configuration now sets
 ``patience = 8``, and the audit alone was run again on this layout
-(@@AUDITRUN).
+(``signoff run signoff/valencia_pfa.toml --only
+sdc,exceptions,constrained,clocks -j 2``, from 07:58). It had not finished
+when the release landed, so the audit of the routed block has no verdict yet.
 
 Five mutants of the new draw survive (``doc/verification.rst``, Results),
 two of them in the bank arbiters' round-robin state, where the arbiter copy

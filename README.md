@@ -22,7 +22,7 @@ give what the parent needs. The RTL is frozen with the outline (core
 ## Targets and measured results
 
 Every figure comes from run 16, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit `daf96d3` (25 Dec, 06:07 to @@END), whose RTL, flow,
+clean clone of commit `daf96d3` (25 Dec, 06:07 to 08:05, then the own checks), whose RTL, flow,
 constraints and bench are those of this commit. Figures marked (S) are
 sign-off's own, the rest come from the project's checks that `make signoff`
 runs on the same layout, or from `make handoff-figures` where noted. `make
@@ -39,7 +39,7 @@ beside the locked limits (`runs/ci_10c6ef3.txt`).
 | Router DRC on M1 to M7 | 0 | 0 | met |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S) | met |
 | Clock slew, every pin, mode and corner | <= 60 ps | 59.8 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | @@SLVT | met |
+| SLVT share of cells | <= 25% | 12.77% of 177,743 cells | met |
 | Grid share of M6 and M7 tracks | <= 20% | 10.7% and 16.7% | met |
 | Static IR drop per rail | <= 3% | 3.64% VDD, 3.89% VSS, at the link-table macros (S) | open |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
@@ -48,18 +48,18 @@ beside the locked limits (`runs/ci_10c6ef3.txt`).
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 138,008 (24,482 registers) | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 137,968 (S), 24,482 registers | met |
 | Utilization | 56% at the floorplan | 56.8% (61.9% placed) | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
 | `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
-| Coverage, lines and branches | 90% each | @@COVERAGE (S) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | @@MUTANTS (S) | met |
+| Coverage, lines and branches | 90% each | 100% (1,444 of 1,444), 99.49% (580 of 583) (S) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order; models within 1.3 ps of the flat block (`make handoff-figures`) | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | @@VERDICT | open |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: IR drop, slack, the timing audit (time-out) and a stale pending row (S) | open |
 
-The synthesized cell count grew from 132,604 to 138,008 with the port
+The synthesized cell count grew from 132,604 to 137,968 with the port
 changes of run 12 (the arbiter copy and the acceptance registers), which
 were made for setup.
 
@@ -89,17 +89,32 @@ Open, each with its figure in `signoff/pending` and the run records:
   cost about 60 ps of setup on the signals that cross the arena over the
   macros, so M6 has a strap of each net every 10 um (run 16). The landed
   grid before gave 5.97% and 8.88% (run 09).
-- Two mutants survive, argued in `doc/verification.rst`: a stray SRAM
-  access after reset to words the interface leaves undefined, and the
-  order of owed frame-copy updates, which changes only when a waiting access
-  is released.
-@@MOREOPEN
+- The whole run ends in SIGNOFF FAIL. Besides the two items above, the
+  timing audit of the routed block (the sdc, exceptions, constrained and
+  clocks checks) had not finished after 60 minutes and counts as failed.
+  The configuration now gives it eight times the time (`patience = 8`), and
+  a rerun of the audit alone on this layout, started at 07:58, had not
+  finished when this release landed. The gate-level check passed every
+  run and failed only because `signoff/pending` still held its row, which
+  is now removed.
+- Five mutants survive the release draw (27 of 30 and 18 of 20 are caught,
+  above the limits). Two in the bank arbiters' round-robin state need a
+  better test; the other three are argued in `doc/verification.rst`.
+- The release run (`make release`) was started beside the whole run, stopped
+  when memory ran short, and was not run to its end before this release
+  landed, since a whole run takes about two hours on this machine. With the
+  items above open, its verdict cannot be a pass.
+- The frame-copy and arena figures of the integration notes' feed-point
+  currents come from run 13's layout, and the SRAM power is an allowance,
+  so the drop figures rest on estimates.
+
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs sign-off's lock, design, bench, coverage and mutant checks, the kit
-check, the flow at full size through detailed routing with its own checks
-and equivalence, and sign-off's early checks on the placed DEF. `make
+runs sign-off's lock, design, bench, coverage and mutant checks beside the
+flow, the kit check, every bench run in the four-state simulator, the flow at
+full size through detailed routing and its repair with its own checks and
+equivalence, and sign-off's early checks on the placed DEF. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole
 sign-off command and the own checks of the final layout.
 
@@ -110,6 +125,8 @@ sign-off command and the own checks of the final layout.
 | `make route-eco` | the repair after routing again, from the saved routed layout, then fill, GDS and the views |
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
 | `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
+| `make release` | sign-off's release bars on the layout that `make signoff` left |
+| `make final-picture` | the routed picture in `runs/` (`runs/routed_layout.png`) |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |
 | `make handoff-check`, `make handoff-figures` | the hand-off views read back, and every figure of the integration notes |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
@@ -117,6 +134,7 @@ sign-off command and the own checks of the final layout.
 | `make equiv` | equivalence of the last layout netlist with the RTL |
 | `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |
 | `make bench`, `make bench-banks` | testbench runs, and the bench at 8, 20 and 40 banks |
+| `make bench-four-state` | every bench run in the four-state simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make ci` | everything that CI runs |
 

@@ -22,8 +22,8 @@ give what the parent needs. The RTL is frozen with the outline (core
 ## Targets and measured results
 
 Every figure comes from run 16, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit `daf96d3` (25 Dec, 06:07 to 08:05, then the own checks), whose RTL, flow,
-constraints and bench are those of this commit. Figures marked (S) are
+clean clone of commit `daf96d3` (25 Dec, 06:07 to 08:05, then the own
+checks), whose RTL, flow and constraints are those of this commit. Figures marked (S) are
 sign-off's own, the rest come from the project's checks that `make signoff`
 runs on the same layout, or from `make handoff-figures` where noted. `make
 ci` passed 8 of 8 in 24 minutes on a clean clone of commit `10c6ef3`,
@@ -104,9 +104,9 @@ Open, each with its figure in `signoff/pending` and the run records:
   when memory ran short, and was not run to its end before this release
   landed, since a whole run takes about two hours on this machine. With the
   items above open, its verdict cannot be a pass.
-- The frame-copy and arena figures of the integration notes' feed-point
-  currents come from run 13's layout, and the SRAM power is an allowance,
-  so the drop figures rest on estimates.
+- The feed-point currents in the integration notes come from run 13's
+  layout, and the SRAM power in the drop check is an allowance, so these
+  figures are estimates.
 
 ## Using it
 

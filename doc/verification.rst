@@ -280,8 +280,11 @@ The review rows are those of the table in *Valencia-PFA design review*.
        on each read port. Then 32 requests, each with a read and a write offered in
        its cycle and one right behind it, and 32 pushes that wait for their spills
        with a read and a write accepted behind each and a pop right behind those,
-       moving over all read and write ports. The core reset comes last, with reads
-       on every bank in flight.
+       moving over all read and write ports. The core reset ends the directed
+       cases, with reads on every bank in flight. After it, eight reads and eight
+       writes of different words of bank 3 are offered in every cycle for 64
+       rounds, then the same at bank 20, and every word of their frames is read
+       back.
      - 1, 2, 7, 14 to 18
 
 The bank script builds the bench with the DUT at 8, 20 and 40 banks, one build
@@ -506,8 +509,20 @@ the draw, and in run 16 five mutants survive:
   which keeps its own state, so the two may grant different ports when two or
   more ports meet at that bank. The RTL's assertion that the copy's grants
   equal the banks' would catch it, but the mutants run on the netlist without
-  assertions, and no bench run shows a wrong word from it. They need a better
-  test and are listed as a miss.
+  assertions. In the netlist the second mutant is the OR after ``grant[6]``,
+  so requesters 7 to 15 of bank 3 always count as above the last winner. The
+  directed run now ends with ``ports_meet_at_bank``, which keeps eight reads
+  and eight writes of different words on bank 3, then on bank 20, for 64
+  rounds. We applied each mutation by hand to a copy of the RTL under
+  ``build/``, with the copy assertion taken out, and built the bench on it.
+  The directed run fails on both copies with 50 failed checks (the error
+  limit), the first a read that returns zeros instead of the word written
+  before it, and all 12 runs pass on the RTL (``make bench BENCH_THREADS=2``,
+  10.7 s, worktree of commit ``0e90359`` with the new case). On the same
+  worktree, ``signoff run signoff/valencia_pfa.toml --only
+  lock,design,bench,coverage,mutants -j 2`` passes bench, coverage and
+  mutants, and marks mutants 26 and 31 caught by ``test=directed,seed=12``
+  (29 of 30 and 18 of 20, with mutants 22, 91 and 100 left).
 * AXI write data taken on every ``axi_clk`` edge except the one that accepts the
   write. The slave raises ``awready`` and ``wready`` one edge after it has seen
   both ``awvalid`` and ``wvalid``, so the edge before an accepting edge always

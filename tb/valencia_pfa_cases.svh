@@ -263,6 +263,71 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Sixteen ports on one bank over many rounds
+  //--------------------------------------------------------------------------
+
+  // The ports take their grants from a copy of each bank arbiter, which keeps
+  // its own round-robin state. We keep eight writes and eight reads of
+  // different words of one bank offered in every cycle, so that a bank whose
+  // state drifts from its copy's serves another port than the granted one.
+  // The granted read then returns a wrong word, or the granted write is lost
+  // and the read-back at the end shows it. Four 128-word frames hold 16 words
+  // of every bank at 32 banks.
+  task automatic ports_meet_at_bank(int bank, int waves[$], int rounds);
+    int word_wave[$];
+    int word_offset[$];
+    int target = bank % model.banks;
+    longint reads_before;
+    longint writes_before;
+
+    configure_l1(100, 2, 6, 0);
+    foreach (waves[i]) begin
+      frame_t frame;
+      push_frame(waves[i], 128, 0);
+      write_top_frame(waves[i]);
+      frame = model.top_frame(waves[i]);
+      for (int offset = 0; offset < frame.size; offset++)
+        if ((frame.base + offset) % model.region_words % model.banks == target) begin
+          word_wave.push_back(waves[i]);
+          word_offset.push_back(offset);
+        end
+    end
+    if (word_wave.size() < 2 * PORTS)
+      fail($sformatf("ports at bank %0d: only %0d words of the bank in the frames", target, word_wave.size()));
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+
+    // Each round writes one half of the words and reads the other, and the
+    // halves swap every round. The ports move over the words from round to round.
+    reads_before = reads_accepted;
+    writes_before = writes_accepted;
+    for (int round = 0; round < rounds && word_wave.size() >= 2 * PORTS; round++) begin
+      int written = (round % 2) * PORTS;
+      int read = PORTS - written;
+      for (int p = 0; p < PORTS; p++) begin
+        int write_word = written + (p + round) % PORTS;
+        int read_word = read + (p + 3 * round) % PORTS;
+        queue_write(p, word_wave[write_word], word_offset[write_word], random64());
+        queue_read(p, word_wave[read_word], word_offset[read_word]);
+      end
+    end
+    wait_drained();
+    if (reads_accepted - reads_before != rounds * PORTS || writes_accepted - writes_before != rounds * PORTS)
+      fail($sformatf("ports at bank %0d: %0d reads and %0d writes accepted, expected %0d each", target,
+                     reads_accepted - reads_before, writes_accepted - writes_before, rounds * PORTS));
+
+    // Every word read back, then the frames go
+    wait_cycles(SETTLE_CYCLES);
+    foreach (waves[i])
+      check_top_frame(waves[i]);
+    wait_drained();
+    foreach (waves[i])
+      pop_frame(waves[i]);
+    wait_quiet();
+    note($sformatf("ports at bank %0d: %0d rounds of eight reads and eight writes", target, rounds));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Dispatch
   //--------------------------------------------------------------------------
 
@@ -275,6 +340,10 @@
         both_resets_across_transfers();
       end
       "ordering": pops_behind_waiting_accesses(44, 60);
+      "directed": begin
+        ports_meet_at_bank(3, '{30, 31, 32, 33}, 64);
+        ports_meet_at_bank(20, '{34, 35, 36, 37}, 64);
+      end
       default: ;
     endcase
   endtask

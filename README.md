@@ -97,9 +97,12 @@ Open, each with its figure in `signoff/pending` and the run records:
   finished when this release landed. The gate-level check passed every
   run and failed only because `signoff/pending` still held its row, which
   is now removed.
-- Five mutants survive the release draw (27 of 30 and 18 of 20 are caught,
-  above the limits). Two in the bank arbiters' round-robin state need a
-  better test; the other three are argued in `doc/verification.rst`.
+- Five mutants survived the release draw in run 16 (27 of 30 and 18 of 20
+  caught, above the limits). A directed case added after it, eight read and
+  eight write ports meeting at banks 3 and 20, catches the two in the bank
+  arbiters' round-robin state (29 of 30 and 18 of 20 in a run of the function
+  checks on this bench). The other three are argued in `doc/verification.rst`
+  and stay listed.
 - The release run (`make release`) was started beside the whole run, stopped
   when memory ran short, and was not run to its end before this release
   landed, since a whole run takes about two hours on this machine. With the

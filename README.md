@@ -54,7 +54,7 @@ beside the locked limits (`runs/ci_10c6ef3.txt`).
 | `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
 | Coverage, lines and branches | 90% each | 100% (1,444 of 1,444), 99.49% (580 of 583) (S) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (S) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (S); 29 of 30 with the arbiter case added after run 16 | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order; models within 1.3 ps of the flat block (`make handoff-figures`) | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: IR drop, slack, the timing audit (time-out) and a stale pending row (S) | open |

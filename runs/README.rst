@@ -52,5 +52,5 @@ others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
 of commit ``aef704e``.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
-holds the figures of run 16, and ``signoff_daf96d3.txt`` excerpts of its log. ``ci_10c6ef3.txt`` holds excerpts of ``make ci``
-on a clean clone of commit ``10c6ef3`` beside the locked limits.
+holds the figures of run 16, and ``signoff_daf96d3.txt`` excerpts of its log. ``ci_10c6ef3.txt`` and ``ci_b3a40fa.txt`` hold excerpts of ``make ci``
+on clean clones of commits ``10c6ef3`` and ``b3a40fa`` beside the locked limits.

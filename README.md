@@ -26,8 +26,9 @@ clean clone of commit `daf96d3` (25 Dec, 06:07 to 08:05, then the own
 checks), whose RTL, flow and constraints are those of this commit. Figures marked (S) are
 sign-off's own, the rest come from the project's checks that `make signoff`
 runs on the same layout, or from `make handoff-figures` where noted. `make
-ci` passed 8 of 8 in 24 minutes on a clean clone of commit `10c6ef3`,
-beside the locked limits (`runs/ci_10c6ef3.txt`).
+ci` passed 8 of 8 in 20.5 minutes on a clean clone of commit `b3a40fa`, the
+last change before this note, beside the locked limits
+(`runs/ci_b3a40fa.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|

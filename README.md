@@ -11,8 +11,10 @@ pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 
 This is release 1.0. **The block is not signed off.** Setup at the slow
 corner misses by 30.2 ps on 325 endpoints and one output by 8.3 ps, and the
-static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. Every other check
-of the whole sign-off run passes. The hand-off views are built from this
+static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. In the whole
+sign-off run the timing audit of the routed layout also ran out of time, and
+the gate-level check failed only on a stale open-item row; the other 22
+checks pass. The hand-off views are built from this
 layout (`make handoff`), and the integration notes (`doc/integration.rst`)
 give what the parent needs. The RTL is frozen with the outline (core
 258.714 x 336.420 um, die 260.874 x 338.580 um).

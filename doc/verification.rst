@@ -21,7 +21,7 @@ File                           Contents
 ``tb/pfa_ref_model.sv``        package ``pfa_ref_pkg``: the reference model
 ``tb/valencia_pfa_tb.sv``      top ``valencia_pfa_tb``: engine, L1 model, AXI master, checks
 ``tb/valencia_pfa_tests.svh``  one task per run
-``tb/valencia_pfa_cases.svh``  cases that the resets and ordering runs add after their main task
+``tb/valencia_pfa_cases.svh``  cases that the resets, ordering and directed runs add after their main task
 ``tb/kit_cells.v``             clock-gate model for runs outside sign-off
 ``tb/xcheck_tb.sv``            top ``xcheck_tb``: the four-state check after reset
 ``tb/run_bench.sh``            runs the binary and judges each run
@@ -162,7 +162,14 @@ reset                                  drops the rest, and the first fills after
                                        their own lines
 region taken back (below 32 banks)     a wave idle for two 256-cycle periods loses its region to
                                        a new wave, and its reads return its own words
+frame-copy updates owed after a        a read of the caller accepted right behind a pop returns the
+restore, at each of the 64 distances   caller's marked word within 200 cycles, for an owed update at
+from the start of the owed search      every distance from where the search starts
 =====================================  ===========================================================
+
+The owed-update case was not checked with a wrong expectation. Instead it was
+seen to fail on copies of the RTL whose owed search misses one distance (see
+Results).
 
 L1 link
 ~~~~~~~
@@ -284,7 +291,8 @@ The review rows are those of the table in *Valencia-PFA design review*.
        cases, with reads on every bank in flight. After it, eight reads and eight
        writes of different words of bank 3 are offered in every cycle for 64
        rounds, then the same at bank 20, and every word of their frames is read
-       back.
+       back. Last, ``owed_updates_every_distance`` pops a caller back at each of
+       the 64 distances of the owed search.
      - 1, 2, 7, 14 to 18
 
 The bank script builds the bench with the DUT at 8, 20 and 40 banks, one build
@@ -493,13 +501,59 @@ the draw, and in run 16 five mutants survive:
   which any later write then overwrites. Only a read of a word never written
   since the reset could show the change, and the interface allows any value
   there, so no check that the interface supports can catch it.
-* One of the 64 checks of the search for the next owed frame-copy update reads
-  the dirty flag of the wave 16 numbers away. The search can then pick a wave
-  that owes nothing, which sends that wave's current entry again, and the owed
-  wave goes one pick later. Every owed update is still sent with current
-  values, so the only change at the ports is the cycle in which an access
-  waiting for such an update is released. The interface sets no bound on that
-  wait and the bench has no cycle-exact model, so no test catches it yet.
+* One of the 64 checks of the search for the next owed frame-copy update
+  reads the dirty flag of the wave 16 numbers away (mutant 91). The search
+  starts at the wave after the last one it sent, and that start moves only
+  when the search finds a wave. When the only owed wave lies at the mutated
+  distance from the start and the wave 16 numbers away owes nothing, no check
+  sees it, so the start never moves and the update is never sent. An access of
+  that wave accepted behind its pop then waits at its port for good (rule 2
+  of "Order of accesses and requests" in the specification), and every later
+  request of the wave waits behind the access (rule 3). In random traffic
+  other waves keep becoming owed and move the start, so there the update is
+  only late, which is why it survived. The directed run now ends with
+  ``owed_updates_every_distance``. For each distance d from 0 to 63 it
+  pushes a caller and a callee on wave 40 (d below 32) or wave 8, and on the
+  wave d + 1 further on, each caller with one marked word. A pop of the first
+  wave's callee with a read of its caller's word right behind it makes the
+  search send that wave's update, which leaves the search starting at the
+  next wave. A pop of the second wave's callee then leaves that wave alone
+  owing an update, at distance d, and a read of its caller's word follows the
+  same way. At d = 63 the second wave is the first wave, popped twice from
+  three frames. Each read must return its marked word within 200 cycles of
+  its pop, or the case fails and stops. The message names the step, the wave
+  and its distance from where the search starts, which the bench knows in
+  quiet traffic because the last update sent was its own. On the RTL the
+  reads answered within 20 cycles. We applied the mutation by hand to copies
+  of the RTL under ``build/`` for four distances k, with every assertion kept,
+  and built two benches on each: this bench, and a scratch copy whose
+  directed run makes only this case.
+
+  ==  ============================================  ============================================
+  k   First failed check, directed run              First failed check, this case alone
+  ==  ============================================  ============================================
+  0   an earlier directed case, "read port 0: tag   step 0, wave 41 at distance 0
+      39 outstanding for more than 1500 cycles"
+  17  step 17, wave 58 at distance 17               step 17, wave 58 at distance 17
+  40  step 23, wave 40 at distance 40 (the first    step 0, wave 40, first after reset
+      wave, behind the start that step 22 left)
+  63  an earlier directed case, "read port 0: tag   step 32, wave 8 at distance 63 (the first
+      07 outstanding for more than 1500 cycles"     wave, behind the start that step 31 left)
+  ==  ============================================  ============================================
+
+  A failed step reads, for example, "owed updates, step 17: read of wave 58
+  word 5 accepted behind its pop got no answer within 200 cycles, so the
+  update owed at distance 17 from the start of the search was never sent".
+  No RTL assertion fired on any copy. Distances 0 and 63 hang earlier directed
+  cases too, so the drawn mutant, which survived them, lies at another
+  distance, and the sweep reaches every distance in its own step. All 12 runs
+  pass on the RTL (``make bench BENCH_THREADS=2``, 17.0 and 19.6 s for the
+  runs in two builds on a loaded machine, worktree of commit ``0886a15`` with
+  the new case). Side by side on the same machine the twelve runs took 16.2 s
+  against 13.5 s before the case, and the directed run 2.3 s against 1.3 s
+  (about 35,700 cycles against 31,100). The draw of the sign-off mutant check
+  was not rerun on this bench, so it is not yet known whether it now marks
+  mutant 91 caught.
 * The round-robin state of two bank arbiters: ``port_grant[1]`` stuck at 1
   where it feeds ``above_last`` of bank 20, and ``'seen || grant[k]'`` in
   ``pfa_pkg.sv`` stuck at 1 for bank 3 (mutants 26 and 31). The bank's

@@ -328,6 +328,96 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Frame-copy updates owed after a restore, at every distance of the search
+  //--------------------------------------------------------------------------
+
+  // A restore from the link table leaves the wave's frame copy to an update
+  // that the background reader sends later. The reader looks for owed waves
+  // from the one after the last wave it sent, and in quiet traffic nothing
+  // else moves that start, so one wave whose update the search misses waits
+  // for good. We send one update of wave first, which leaves the search
+  // starting at first + 1, then let wave second alone owe one at
+  // distance second - first - 1. A distance of 63 means the same wave twice.
+
+  // The reads answer within about 20 cycles. The limit stays far below
+  // READ_AGE_LIMIT, so that a missed update is reported here first.
+  localparam int OWED_ANSWER_LIMIT = 200;
+
+  longint owed_answer_max = 0;
+  int owed_start = -1;
+
+  // A pop, then a marked read of the caller's word accepted behind it. The
+  // read waits at its port until the caller's update reaches the frame copy.
+  // The distance in the message holds for quiet traffic only, where the last
+  // update that the search sent was our own.
+  task automatic read_behind_pop(int wave, int offset, string label, output bit answered);
+    longint checked = directed_checked;
+    longint popped;
+    longint waited;
+    string distance = owed_start < 0 ? "unknown" : $sformatf("%0d", (wave - owed_start + WAVES) % WAVES);
+    pop_frame(wave);
+    popped = cycle;
+    queue_read(offset % PORTS, wave, offset, 0, new_mark());
+    while (directed_checked == checked && cycle - popped < OWED_ANSWER_LIMIT)
+      @(posedge core_clk);
+    waited = cycle - popped;
+    answered = directed_checked > checked;
+    if (!answered)
+      fail($sformatf("%s: read of wave %0d word %0d accepted behind its pop got no answer within %0d cycles, so the update owed at distance %s from the start of the search was never sent",
+                     label, wave, offset, OWED_ANSWER_LIMIT, distance));
+    else if (waited > owed_answer_max)
+      owed_answer_max = waited;
+    owed_start = (wave + 1) % WAVES;
+  endtask
+
+  task automatic owed_update_at(int first, int second, int distance, output bit answered);
+    string label = $sformatf("owed updates, step %0d", distance);
+    int first_offset = distance % 8;
+    int second_offset = (distance + 4) % 8;
+
+    if (model.depth(first) != 0 || model.depth(second) != 0)
+      fail($sformatf("%s: waves %0d and %0d not empty at the start", label, first, second));
+
+    // Callers with one marked word each, and a callee on each
+    push_frame(second, 8, 0);
+    write_marked(second, second_offset, 1);
+    wait_drained();
+    push_frame(first, 8, 0);
+    write_marked(first, first_offset, 1);
+    wait_drained();
+    push_frame(first, 8, 0);
+    if (second != first)
+      push_frame(second, 8, 0);
+    wait_cycles(16);
+
+    read_behind_pop(first, first_offset, label, answered);
+    if (answered)
+      read_behind_pop(second, second_offset, label, answered);
+    if (!answered)
+      return;
+
+    pop_all(first, 0);
+    pop_all(second, 0);
+  endtask
+
+  task automatic owed_updates_every_distance();
+    longint checked = directed_checked;
+    bit answered;
+    configure_l1(100, 2, 6, 0);
+    wait_quiet();
+    for (int distance = 0; distance < WAVES; distance++) begin
+      int first = distance < 32 ? 40 : 8;
+      int second = (first + 1 + distance) % WAVES;
+      owed_update_at(first, second, distance, answered);
+      if (!answered)
+        return;
+    end
+    wait_quiet();
+    expect_checked(checked, 2 * WAVES, "owed updates");
+    note($sformatf("owed updates: 64 distances, reads behind the pops answered within %0d cycles", owed_answer_max));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Dispatch
   //--------------------------------------------------------------------------
 
@@ -343,6 +433,7 @@
       "directed": begin
         ports_meet_at_bank(3, '{30, 31, 32, 33}, 64);
         ports_meet_at_bank(20, '{34, 35, 36, 37}, 64);
+        owed_updates_every_distance();
       end
       default: ;
     endcase

@@ -817,7 +817,7 @@ take it past 20%.
 
 With M6 every 6 um the drop check on the routed block (run 13) gave 19.6 mV
 on VDD and 19.7 mV on VSS, within the limit. With M6 every 10 um, the final
-grid, it gives 25.5 mV (3.64%) on VDD and 27.3 mV (3.89%) on VSS (run 16), over
+grid, it gives 25.5 mV (3.64%) on VDD and 27.3 mV (3.89%) on VSS (runs 16 and 17), over
 the limit, and both worst points lie in the south band at the link-table
 macros. The
 feed points there carry up to 8.6 mA, because the four link-table macros and

@@ -353,7 +353,7 @@ The requirements ask for a set of reset cases. Each is a part of the resets run
 
 ``axi_clk_en`` is high every other cycle in all of these, as in the integration.
 Every case passed in the resets run of sign-off's bench check in the whole
-sign-off run 16, on the RTL and bench of release 1.0 (see Results).
+sign-off runs 16 and 17, on the RTL and bench of release 1.0 (see Results).
 
 The sustained workload is the workload run. It measures
 ``bench_wave_payload_cycles`` and ``bench_read_latency_cycles``, and sign-off
@@ -455,27 +455,29 @@ A few rules leave room, and the bench reads them as follows:
 Results
 -------
 
-The figures come from the whole sign-off run 16 on the RTL of release 1.0
-(``make signoff`` on commit ``daf96d3``), whose bench check, coverage, mutant
-and gate-level checks ran on that bench, and whose own checks ran ``make
-xcheck`` and ``make xcheck-netlist`` on the final netlist. The arbiter case
-came after it, and ``signoff run signoff/valencia_pfa.toml --only
-lock,design,bench,coverage,mutants -j 2`` on the bench with that case gave the
-figures in the last column.
+The figures come from the whole sign-off run 17 on the RTL of release 1.0
+(``make signoff`` on a clean clone of commit ``0886a15``), whose bench check,
+coverage, mutant and gate-level checks ran on that bench, and whose own checks
+ran ``make xcheck``, ``make xcheck-netlist`` and ``make bench-four-state``. Run
+16 (commit ``daf96d3``) had the same RTL without the arbiter case. The
+owed-update case came after run 17, and ``make ci-function
+CI_FUNCTION_JOBS=2`` on a clean clone of commit ``6b90839``, which runs
+``signoff run signoff/valencia_pfa.toml --only
+lock,design,bench,coverage,mutants``, gave the figures in the last column.
 
-==========================  ===================  ======================================  ==================
-Check                       Limit                Run 16                                  With arbiter case
-==========================  ===================  ======================================  ==================
-bench runs                  12 runs, 40 s        12 pass (15 of 15 items)                12 pass
-line coverage               90%                  100% (1,444 of 1,444)                   100%
-branch coverage             90%                  99.49% (580 of 583)                     99.49%
-mutants, all modules        26 of 30             27 of 30                                29 of 30
-mutants, control logic      14 of 20             18 of 20                                18 of 20
-gate-level bench            every run passes     synthesized and final netlists pass     not run
-four-state check, RTL       no unknown control   pass                                    not run
-four-state, final netlist   no unknown control   pass                                    not run
-four-state, all bench runs  every run passes     12 of 12 (by hand and in CI)            not run
-==========================  ===================  ======================================  ==================
+==========================  ===================  =====================  =====================  ==================
+Check                       Limit                Run 16                 Run 17                 ``6b90839``
+==========================  ===================  =====================  =====================  ==================
+bench runs                  12 runs, 40 s        12 pass                12 pass                12 pass
+line coverage               90%                  100% (1,444)           100% (1,444)           100%
+branch coverage             90%                  99.49% (580 of 583)    99.49% (580 of 583)    99.49%
+mutants, all modules        26 of 30             27 of 30               29 of 30               29 of 30
+mutants, control logic      14 of 20             18 of 20               18 of 20               19 of 20
+gate-level bench            every run passes     both netlists pass     both netlists pass     not run
+four-state check, RTL       no unknown control   pass                   pass                   not run
+four-state, final netlist   no unknown control   pass                   pass                   not run
+four-state, all bench runs  every run passes     12 of 12 (CI)          12 of 12               12 of 12 (by hand)
+==========================  ===================  =====================  =====================  ==================
 
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record
@@ -490,7 +492,9 @@ at 4,064 blocks), so only a record that comes back corrupted from the L1 shows
 it. The one that holds bit 2 of the probe generation at 1 in one of the four
 queue places of read port 1 falls to ``pops_behind_waiting_accesses``, whose
 access at that place is left waiting for good. The RTL of release 1.0 changes
-the draw, and in run 16 five mutants survive:
+the draw, and in run 16 five mutants survive. Run 17 catches the two arbiter
+mutants, and the function checks on commit ``6b90839`` catch mutant 91 too
+(``test=directed,seed=12``), which leaves mutants 22 and 100:
 
 * ``won_valid`` of bank 16 reset to 1. The bank then makes one SRAM access two
   edges after the core reset ends, with the row, direction and lane of the last
@@ -552,8 +556,9 @@ the draw, and in run 16 five mutants survive:
   the new case). Side by side on the same machine the twelve runs took 16.2 s
   against 13.5 s before the case, and the directed run 2.3 s against 1.3 s
   (about 35,700 cycles against 31,100). The draw of the sign-off mutant check
-  was not rerun on this bench, so it is not yet known whether it now marks
-  mutant 91 caught.
+  was rerun on this bench in ``make ci-function CI_FUNCTION_JOBS=2`` on a
+  clean clone of commit ``6b90839``, and marks mutant 91 caught by
+  ``test=directed,seed=12`` (29 of 30 and 19 of 20).
 * The round-robin state of two bank arbiters: ``port_grant[1]`` stuck at 1
   where it feeds ``above_last`` of bank 20, and ``'seen || grant[k]'`` in
   ``pfa_pkg.sv`` stuck at 1 for bank 3 (mutants 26 and 31). The bank's

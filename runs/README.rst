@@ -54,5 +54,6 @@ of commit ``aef704e``.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 17. ``signoff_daf96d3.txt`` and ``signoff_0886a15.txt``
-hold excerpts of the logs of runs 16 and 17. ``ci_10c6ef3.txt`` and ``ci_b3a40fa.txt`` hold excerpts of ``make ci``
-on clean clones of commits ``10c6ef3`` and ``b3a40fa`` beside the locked limits.
+hold excerpts of the logs of runs 16 and 17. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt`` and ``ci_695342b.txt`` hold
+excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa`` and ``695342b`` beside the locked
+limits.

@@ -12,6 +12,8 @@ interface, and the design behind them in the Valencia-PFA specification.
 Every figure in these notes comes from the make target named beside it, run
 on the final layout of release 1.0 (commit daf96d3, whose DEF the whole
 sign-off runs 16 and 17 rebuilt identically, run 17 from commit 0886a15).
+``make handoff``, ``make handoff-figures`` and ``make handoff-check-selftest``
+were last run on the build of run 17, and every check in them passes.
 ``make handoff`` followed by ``make handoff-figures`` reruns all of them on a
 new final layout.
 

@@ -75,3 +75,22 @@ The own checks give the figures of run 16: 61.9% placed, SLVT 12.77% of
 32 scan chains shift, and the four-state checks pass on the RTL, on the final
 netlist and in all 12 bench runs. ``signoff_0886a15.txt`` holds excerpts of
 the log, and ``signoff.csv`` the recorded figures.
+
+Release run
+-----------
+
+``make release`` (``signoff run signoff/valencia_pfa.toml --release -j 4``)
+ran on the same clone after run 17, from 11:54 to 14:08, and is run 18. An
+earlier start at 10:10, beside run 17, was stopped by our memory watchdog at
+10:18 when less than 5 GB was left. ``release_0886a15.txt`` holds its
+verdict lines::
+
+    FAIL  slack        34 of 36 items passed, 2333 s
+    FAIL  ir           0 of 2 items passed, 2989 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL valencia_pfa (not signed off): 28 passed; failed: ir, slack; not applicable: frozen, antenna, levels, faults
+
+The release bars allow no open item, so the two pending rows count as
+failures, with the same figures as run 17. Every other check passes,
+including the record check, which compares this run's figures with those
+that run 17 wrote to ``signoff.csv``.

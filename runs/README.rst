@@ -44,16 +44,18 @@ after routing
 on 15                 disk before FF
 16 sign-off, daf96d3  whole run, audit time-out  -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 17 sign-off, 0886a15  whole run, release 1.0     -30.2      -3.0       +10.0 ps  n/a          pass       24,502
+18 release, 0886a15   release run, FAIL          -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Rows 04, 09, 16, 17 and the second rows of 08, 12 and 15 are sign-off's own figures, the
+from the CI row on. Rows 04, 09, 16 to 18 and the second rows of 08, 12 and 15 are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
 of commit ``aef704e``.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 17. ``signoff_daf96d3.txt`` and ``signoff_0886a15.txt``
-hold excerpts of the logs of runs 16 and 17. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt`` and ``ci_695342b.txt`` hold
+hold excerpts of the logs of runs 16 and 17, and ``release_0886a15.txt`` of run
+18. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt`` and ``ci_695342b.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa`` and ``695342b`` beside the locked
 limits.

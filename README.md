@@ -11,26 +11,30 @@ pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 
 This is release 1.0. **The block is not signed off.** Setup at the slow
 corner misses by 30.2 ps on 325 endpoints and one output by 8.3 ps, and the
-static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. In the whole
-sign-off run the timing audit of the routed layout also ran out of time, and
-the gate-level check failed only on a stale open-item row; the other 22
-checks pass. The hand-off views are built from this
-layout (`make handoff`), and the integration notes (`doc/integration.rst`)
-give what the parent needs. The RTL is frozen with the outline (core
-258.714 x 336.420 um, die 260.874 x 338.580 um).
+static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. The whole
+sign-off run of this release (run 17) ends in SIGNOFF OPEN: these two checks
+are open on the pending list and the other 27 pass, the timing audit of the
+routed layout included. The release run (`make release`, run 18) fails on
+the same open items, as its bars allow none. The release goes ahead from
+the best routed layout, the one of runs 16 and 17. The hand-off views are built
+from this layout (`make handoff`), and the integration notes
+(`doc/integration.rst`) give what the parent needs. The RTL is frozen with
+the outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um).
 
 ![Routed layout: placement density, the 40 macros and the M6 and M7 grid (make final-picture)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 16, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit `daf96d3` (25 Dec, 06:07 to 08:05, then the own
-checks), whose RTL, flow and constraints are those of this commit. Figures marked (S) are
-sign-off's own, the rest come from the project's checks that `make signoff`
-runs on the same layout, or from `make handoff-figures` where noted. `make
-ci` passed 8 of 8 in 20.5 minutes on a clean clone of commit `b3a40fa`, the
-last change before this note, beside the locked limits
-(`runs/ci_b3a40fa.txt`).
+Every figure comes from run 17, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
+clean clone of commit `0886a15` (25 Dec, 09:24 to 11:55), whose RTL, flow and
+constraints are those of this commit and whose DEF is identical to run 16's.
+Figures marked (S) are sign-off's own, the rest come from the project's
+checks that `make signoff` runs on the same layout, or from `make
+handoff-figures` where noted. The release run is run 18 (`make release` on
+the same clone after run 17). `make ci` passed 8 of 8 in 26 minutes on a
+clean clone of commit `695342b` beside the locked limits, with the release
+run beside it (`runs/ci_695342b.txt`). The commits after it change only
+documents and run records.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -57,10 +61,12 @@ last change before this note, beside the locked limits
 | `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
 | Coverage, lines and branches | 90% each | 100% (1,444 of 1,444), 99.49% (580 of 583) (S) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (S); 29 of 30 with the arbiter case added after run 16 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (S); 19 of 20 in control with the owed-update case added after run 17 (function checks on `6b90839`) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order; models within 1.3 ps of the flat block (`make handoff-figures`) | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: IR drop, slack, the timing audit (time-out) and a stale pending row (S) | open |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass, port register skew 10.5 ps (S) | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN: slack and IR drop open, 27 checks pass (S) | open |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL: slack and IR drop, 28 checks pass (run 18, `runs/release_0886a15.txt`) (S) | open |
 
 The synthesized cell count grew from 132,604 to 137,968 with the port
 changes of run 12 (the arbiter copy and the acceptance registers), which
@@ -73,7 +79,8 @@ specification with its floorplan, clocking, grid budget and RTL freeze, the
 review table, two Murphi models of the spill/fill ordering and the request
 pipeline, the constraints for the `func` and `shift` modes, the seven-metal
 kit set-up and its check, the bench with its directed runs for every
-ordering case of the review and every reset case of the requirements, and a
+ordering case of the review and every reset case of the requirements, the
+timing audit of the routed layout (run 17), and a
 flow that takes the full design from synthesis through scan, placement,
 clock tree, routing and a setup, slew and hold repair after routing to GDS,
 with hand-off views (`make handoff`) and their read-back check.
@@ -92,24 +99,14 @@ Open, each with its figure in `signoff/pending` and the run records:
   cost about 60 ps of setup on the signals that cross the arena over the
   macros, so M6 has a strap of each net every 10 um (run 16). The landed
   grid before gave 5.97% and 8.88% (run 09).
-- The whole run ends in SIGNOFF FAIL. Besides the two items above, the
-  timing audit of the routed block (the sdc, exceptions, constrained and
-  clocks checks) had not finished after 60 minutes and counts as failed.
-  The configuration now gives it eight times the time (`patience = 8`), and
-  a rerun of the audit alone on this layout, started at 07:58, had not
-  finished when this release landed. The gate-level check passed every
-  run and failed only because `signoff/pending` still held its row, which
-  is now removed.
-- Five mutants survived the release draw in run 16 (27 of 30 and 18 of 20
-  caught, above the limits). A directed case added after it, eight read and
-  eight write ports meeting at banks 3 and 20, catches the two in the bank
-  arbiters' round-robin state (29 of 30 and 18 of 20 in a run of the function
-  checks on this bench). The other three are argued in `doc/verification.rst`
-  and stay listed.
-- The release run (`make release`) was started beside the whole run, stopped
-  when memory ran short, and was not run to its end before this release
-  landed, since a whole run takes about two hours on this machine. With the
-  items above open, its verdict cannot be a pass.
+- The whole run (run 17) ends in SIGNOFF OPEN, with only the two items above
+  open, and the release run (run 18, 11:54 to 14:08 on the same clone) ends
+  in SIGNOFF FAIL on the same two, since its bars allow no open item.
+- Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1,
+  and 100, AXI write data taken on non-accepting edges). Both are argued in
+  `doc/verification.rst` as changes that no check the interface supports can
+  see, and stay listed. Mutant 91, which run 17 left, is caught by the
+  owed-update case added after it.
 - The feed-point currents in the integration notes come from run 13's
   layout, and the SRAM power in the drop check is an allowance, so these
   figures are estimates.

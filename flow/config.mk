@@ -81,7 +81,9 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+# SLVT is open to the repair on global routes. Barred there from the tree on, it stood at 12.8% of the cells
+# against the specification's 25%, and the routed layout missed setup by 110 ps (run 17); limit_slvt.tcl
+# behind the repair takes the cells with the most slack back to LVT above 24%.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
 # Repair of the routed layout on extracted wires, ahead of the fill cells
@@ -97,9 +99,10 @@ export GND_NETS_VOLTAGES =
 
 # A stage is rebuilt when one of its own scripts changes, and the clock tree when a setting does
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE) \
+  $(REPAIR_SETTINGS_TCL)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
   $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
-$(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl $(PROJECT_DIR)/flow/limit_slvt.tcl

@@ -111,8 +111,8 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Setup at the slow corner
 # Cells are sized and swapped to faster Vt in place, but no buffer is added or removed, so the routed
-# wires mostly stay. SLVT is barred from global routing on (grt_pre.tcl) and is let back for this repair
-# alone, apart from the cells that the flow never uses. limit_slvt.tcl then holds the share to 24%.
+# wires mostly stay. SLVT is open to this repair, apart from the cells that the flow never uses, and barred
+# from the hold repair behind it. limit_slvt.tcl then holds the share to 24%.
 set fast_cells {}
 foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
   set barred 0

@@ -48,3 +48,8 @@ foreach inst [$block getInsts] {
 if {$left} {
   error "scan_swap: $left flops without a scan twin are left"
 }
+
+# The router's repair settings, kept in the database from here on
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}

@@ -18,6 +18,9 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_STAMP)
 # clock pin as ideal unless the tree is asked to build it (the SRAM clocks, flow/cts_pre.tcl).
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS=-latency_as_skew
 
+# Repair settings that laypnr keeps in the database, set once after the floorplan (flow/scan_swap.tcl)
+export REPAIR_SETTINGS_TCL = $(CURDIR)/tools/repair_settings.tcl
+
 # Equivalence with eqcheck (README.rst, Equivalence)
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level below.

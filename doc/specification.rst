@@ -628,9 +628,13 @@ Power grid
   each net every 10 um, and vertically on M7, one of each net every 6 um, and
   take at most 20% of each layer's tracks. The parent feeds VDD and VSS at M7 feed points on a 30 um
   array for each rail, offset by 15 um between the two nets, and every feed
-  point lies on a crossing of two 0.544 um straps of its own net. Thin M5
-  straps join the rails to M6, and over each macro M5 straps join its M4
-  supply pins to M6. The sizes are derived in Static IR drop below.
+  point lies on a crossing of two 0.544 um straps of its own net. The south
+  band has a second set of M6 straps up to y = 61.6 um, below the arena, so
+  there M6 has one strap of each net every 5 um. Thin M5 straps join the
+  rails to M6, and over each macro M5 straps join its M4 supply pins to M6,
+  one of each net every 4.32 um, or every 2.16 um over the link-table
+  macros. V6 cuts stand 78 nm apart. The sizes are derived in Static IR drop
+  below.
 
 Seven-metal set-up
   A set-up script writes a run-time copy of the kit's technology LEF and
@@ -816,19 +820,65 @@ point. M7 stays at 16.7%, because the next width in the kit's table would
 take it past 20%.
 
 With M6 every 6 um the drop check on the routed block (run 13) gave 19.6 mV
-on VDD and 19.7 mV on VSS, within the limit. With M6 every 10 um, the final
-grid, it gives 25.5 mV (3.64%) on VDD and 27.3 mV (3.89%) on VSS (runs 16 and 17), over
+on VDD and 19.7 mV on VSS, within the limit. With M6 every 10 um everywhere,
+the grid of release 1.0, it gives 25.5 mV (3.64%) on VDD and 27.3 mV (3.89%) on VSS (runs 16 and 17), over
 the limit, and both worst points lie in the south band at the link-table
 macros. The
 feed points there carry up to 8.6 mA, because the four link-table macros and
 the stack table sit within 15 um of one row of points, and the V6 cuts under
 the busiest point carry 5.2 mA (3 mV). The estimate from the band's mean
-current misses that. The cut pitch across the M7 straps is 0.34 um, which
-the bar cuts need for V6 spacing, so a feed crossing gets two columns of
-seven square cuts. A bar never fits twice across a 0.544 um strap, so a
-pitch of 78 nm in both directions would give 49 square cuts there with the
-same spacing, and is the next change to judge with the drop check and the
-DRC deck.
+current misses that. Release 1.0 had a V6 cut pitch of 0.34 um across the
+M7 straps, which the bar cuts needed for V6 spacing, so a feed crossing got
+two columns of seven square cuts. A bar never fits twice across a 0.544 um
+strap, so the pitch is now 78 nm in both directions. That gives 49 square
+cuts at a feed crossing with the same spacing, and a crossing with a
+0.288 um strap keeps its one column of bars.
+
+Drop at the link-table macros
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The drop check reports the current in every resistor of the grid but no
+node voltages. ``scripts/ir_breakdown.py`` gives each resistor the kit's
+resistance from the DEF's straps and vias, takes a node's drop as the least
+sum of drops over a path from a feed point, and splits the drop at a macro
+pin by layer along the branch that feeds it the most current. It counts a
+bar cut as the eight cuts of its cut class, which brings it to the check's
+figures (as one cut, it put g_link[1] 4.4 mV too high). At some 60,000 cell
+pins it agrees with the check's voltages within 1.3 mV (4 mV at a few VSS
+pins), and at the link-table macros it reads about 1 mV below the check.
+
+==========  ==================  ==================  ==================  ==================
+Part        VDD g_link[3],      VDD g_link[3],      VSS g_link[1],      VSS g_link[1],
+            release 1.0 (mV)    run 20 (mV)         release 1.0 (mV)    run 20 (mV)
+==========  ==================  ==================  ==================  ==================
+M7          0                   0                   12.3                0
+V6          2.4                 0.5                 2.3                 0.5
+M6          17.2                8.7                 3.8                 1.6
+V5          0.3                 0.1                 0.9                 0.3
+M5          2.7                 0.7                 4.0                 9.8
+V4          0.8                 0.5                 0.4                 0.5
+M4          1.0                 3.7                 2.8                 2.6
+V3 to M2    0                   0                   0                   2.9
+total       24.3 (check 25.5)   14.2 (check 14.8)   26.4 (check 27.3)   18.2 (check 18.9)
+==========  ==================  ==================  ==================  ==================
+
+In release 1.0 the macros' own path (V5, M5, V4 and the M4 pins) took 4 to
+8 mV, and the rest lay in the mesh beside the feed point. For VDD the
+current ran 12 um west from the point at (169.08, 19.08) along the one
+0.544 um M6 strap, because M6 is the mesh's only horizontal layer, and for
+VSS it climbed 13 um north from the point at (94.08, 4.08) on the 0.544 um
+M7 strap. The south band therefore gets a second set of M6 straps, and the
+link-table macros M5 at half the pitch. A split follows one branch, and
+the branch can change with the grid. After the change the largest branch
+into g_link[1] comes from the row above it, down a thin M5 strap of the
+channel and through the rails, and the one into g_link[3] reaches the
+centre pin through more of its M4 rail. The totals compare, the parts
+only roughly.
+
+With this grid the drop check on the routed block (run 20) gives 16.3 mV
+(2.33%) on VDD, at arena bank 15, and 18.9 mV (2.70%) on VSS, at g_link[1].
+The mean drop falls from 5.6 to 4.6 mV on VDD and from 5.2 to 4.3 mV on
+VSS. The grid takes 12.3% of the M6 tracks and 16.7% of M7.
 
 Model checking
 --------------

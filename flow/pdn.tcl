@@ -25,23 +25,32 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 30.0 -offset 18.0 -nets 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 3.0
 
+# South band M6
+# The feed points of the south band carry about 2.4 times the array's mean current, for the link-table
+# macros and the stack table, so the rows below the arena get a second set of M6 straps halfway between the
+# first. The set stops at y = 61.6 um, below the arena's lowest banks, because signals that cross the arena
+# have only M6 over the macros.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 5.5 -starts_with POWER \
+  -number_of_straps 6
+
 # Thin M5 straps carry the rails up to M6. A via stack from M2 straight to M7 would pass the M6 straps of
 # the other net, and the generator then leaves whole rails unconnected.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 
-# Vias between M6 and M7 need a wider cut pitch than the generator's default, or V6 spacing (45 nm) fails
-# at sign-off. Where two wide straps cross, the generator uses square cuts, and the 0.34 um pitch across
-# the straps leaves two columns of them.
+# V6 cuts stand 78 nm apart in both directions, the least pitch that keeps the 45 nm V6 spacing of sign-off's
+# deck. Where two 0.544 um straps cross, at every feed point, that gives 49 square cuts instead of 14. Where a
+# 0.288 um strap takes part, the generator still uses the kit's bar cuts, one column of them.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM grid, with M5 straps from the macro's M4 rails up to M6
+set link_master fakeram7_128x64
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && $master ni $srams} {
+  if {[[$inst getMaster] isBlock] && $master ni $srams && $master ne $link_master} {
     lappend srams $master
   }
 }
@@ -51,3 +60,11 @@ define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo {1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Link-table grid
+# A link-table macro draws 23 uA/um2, about 2.4 times an arena bank, so its M5 straps come at half the
+# pitch, in a grid of its own. It adds no M6, because a macro grid's M6 cuts the core straps over the macro.
+define_pdn_grid -name link -macro -cells $link_master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid link -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid link -layers {M4 M5}
+add_pdn_connect -grid link -layers {M5 M6}

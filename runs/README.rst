@@ -45,6 +45,8 @@ on 15                 disk before FF
 16 sign-off, daf96d3  whole run, audit time-out  -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 17 sign-off, 0886a15  whole run, release 1.0     -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 18 release, 0886a15   release run, FAIL          -30.2      -3.0       +10.0 ps  n/a          pass       24,502
+20 power grid,        GDS, sign-off drop check   -9.3       n/a        +9.6 ps   n/a          0          n/a
+d9665dc and grid
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;

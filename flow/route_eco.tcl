@@ -86,19 +86,29 @@ global_route -start_incremental
 # The tree builder sizes its drivers on estimated wires, and a few routed tree nets still come out over the
 # 60 ps limit at the slow corner. Their drivers grow one size at a time, on the same wires, until every
 # load pin is under 55 ps. The margin covers the change of the wires when the grown cells are routed again.
-set clock_buffers {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+# Clock gates grow too: a larger buffer behind a gate loads the gate's output, and in run 19's layout that
+# took the gate of bank 10 from 59.5 to 76.6 ps.
+set clock_sizes {
+  BUF {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
 for {set round 1} {$round <= 4} {incr round} {
   set grown 0
   foreach item [slow_clock_nets 55.0] {
     lassign $item inst slew
     set master [[$inst getMaster] getName]
-    set size [lsearch -exact $clock_buffers [regsub {_ASAP7_75t_\w+$} $master ""]]
-    if {![regexp {_(ASAP7_75t_\w+)$} $master -> flavour] || $size == [llength $clock_buffers] - 1
-        || $size < 0 && ![string match BUF* $master]} {
+    set larger ""
+    if {[regexp {^(BUF|ICG)(\w*)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
+      set sizes [dict get $clock_sizes $kind]
+      set at [lsearch -exact $sizes $kind$size]
+      if {$at < [llength $sizes] - 1 && ($at >= 0 || $kind eq "BUF")} {
+        set larger [lindex $sizes [expr {$at + 1}]]_$flavour
+      }
+    }
+    if {$larger eq ""} {
       puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps and cannot grow"
       continue
     }
-    set larger [lindex $clock_buffers [expr {max($size + 1, 0)}]]_$flavour
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
     puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps, now $larger"
     incr grown

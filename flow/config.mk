@@ -87,10 +87,12 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
 # Repair of the routed layout on extracted wires, ahead of the fill cells
-# Setup repair there aims 5 ps past zero, because the changed nets are routed again after it. On the
-# layout of commit c0d32ea it stopped at -25.6 ps whatever the aim, on paths that are SLVT throughout.
+# Setup repair there aims 15 ps past zero. Its own timing, with both corners loaded, read the outputs of
+# the north link about 11 ps better than the flow's check of one corner: aiming at 5 ps left
+# l1_req_addr[19] at +5 ps in the repair and -5.7 ps in the check, while 15 ps left every end of the
+# check at +8.5 ps or more (run 22). The changed nets are routed again after it.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
-export ROUTE_SETUP_MARGIN ?= 5
+export ROUTE_SETUP_MARGIN ?= 15
 
 # Final report
 # Static drop is judged at sign-off from the parent's M7 feed points, which the flow's own analysis lacks.

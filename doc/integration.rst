@@ -10,10 +10,11 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the final layout of release 1.0 (commit daf96d3, whose DEF the whole
-sign-off runs 16 and 17 rebuilt identically, run 17 from commit 0886a15).
+on the final layout of release 1.1 (commit 9e5e3b8, the layout of the whole
+sign-off run 23, rebuilt with the same DEF in another worktree).
 ``make handoff``, ``make handoff-figures`` and ``make handoff-check-selftest``
-were last run on the build of run 17, and every check in them passes.
+were last run on that layout. Every check in them passes except the model
+comparison at one port at the typical and fast corners (see Timing models).
 ``make handoff`` followed by ``make handoff-figures`` reruns all of them on a
 new final layout.
 
@@ -170,18 +171,18 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     409.0 to 453.6 ps           421.3 ps  44.6 ps                   291.6 to      263.4 to 424.8 ps
-                                                                         418.4 ps
-typical  314.3 to 341.4 ps           322.8 ps  27.1 ps                   221.4 to      201.0 to 320.1 ps
-                                                                         319.7 ps
-fast     254.3 to 286.1 ps           269.4 ps  31.8 ps                   182.9 to      166.7 to 268.7 ps
-                                                                         265.4 ps
+slow     395.6 to 444.6 ps           411.6 ps  48.9 ps                   284.4 to      255.4 to 416.0 ps
+                                                                         402.2 ps
+typical  299.5 to 335.9 ps           317.1 ps  36.4 ps                   217.7 to      196.7 to 314.8 ps
+                                                                         309.6 ps
+fast     247.3 to 286.7 ps           266.4 ps  39.5 ps                   180.7 to      163.9 to 269.3 ps
+                                                                         260.6 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
 reads time. The check passes at every corner. The worst clock slew is
-59.8 ps at the slow corner (``clkbuf_5_1__f__027857_/A``), against the 60 ps
-limit, 49.3 ps at typical and 45.5 ps at fast.
+57.0 ps at the slow corner (``clkbuf_2_1__f__027848_/A``), against the 60 ps
+limit, 51.1 ps at typical and 49.2 ps at fast.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -218,26 +219,31 @@ every port where it is more than 10 ps more pessimistic.
 =======  ============  ========================  =========================================  ======
 Corner   Ports timed   Model minus flat slack    More than 10 ps pessimistic                Result
 =======  ============  ========================  =========================================  ======
-slow     2,946         +0.7 to -1.3 ps           none                                       pass
-typical  2,946         +0.2 to -1.0 ps           none                                       pass
-fast     2,946         +0.1 to -1.0 ps           none                                       pass
+slow     2,946         +1.4 to -1.5 ps           none                                       pass
+typical  2,946         +2.3 to -1.1 ps           none                                       fail
+fast     2,946         +2.8 to -0.9 ps           none                                       fail
 =======  ============  ========================  =========================================  ======
 
-A positive difference is optimism. Every port agrees within 1.3 ps at every
-corner, inputs within 0.9 ps. The ``core_clk`` and ``scan_en`` ports have no
-slack of their own and are left out.
+A positive difference is optimism. Every port agrees within 1.5 ps at the
+slow corner. At the typical and fast corners one port, ``pl_rd_rsp_ready[2]``,
+is 2.3 and 2.8 ps optimistic in the model, against the 2 ps bound, and every
+other port agrees within 1.5 ps. On the layout one build before this one, the
+flat block's worst path from that port was a rising input into
+``g_read_port[2].u_port.credit``, while the model's setup arc for the port
+was set by a falling input, so the model understated the port's rising setup
+time. The cause was not traced further in the router's model writer. The port has 93 ps of setup slack at the slow corner
+and over 200 ps at the others, so the optimism does not change a result, but
+the parent should time ``pl_rd_rsp_ready[2]`` with 3 ps of extra margin or
+against the flat netlist and SPEF. This stays open. The ``core_clk`` and
+``scan_en`` ports have no slack of their own and are left out.
 
-Note that at the slow corner the flat block itself misses the budget of a
-few outputs, worst at ``l1_req_addr[18]`` (-19.6 ps) and
-``pl_rd_rsp_data[384]`` (-2.9 ps), and the models show the same misses. Every
-input meets its budget. This is part of the open slow-corner setup.
+Every input and output of the flat block meets its budget at the slow corner
+(sign-off's slack check, run 23), and the models show no miss either.
 
-The models also carry a minimum period for ``core_clk`` of 902.7 ps at the
-slow corner, 714.2 ps at typical and 670.3 ps at fast (``make
-handoff-check``). We have not traced which paths set them, so the parent
-should not read them as the block's limit and should leave the model's
-minimum-period check out of its own sign-off. The
-block's setup at the slow corner is open (see Closed and open in the README).
+The models also carry a minimum period for ``core_clk`` of 854.7 ps at the
+slow corner, 690.8 ps at typical and 653.8 ps at fast (``make
+handoff-check``), each below the 869 ps period. We have not traced which
+paths set them, so the parent should not read them as the block's limit.
 
 The arcs of 512 ports have a path into or out of an SRAM, all of them at the
 north edge: ``l1_rsp_data`` (512 bits, written into the staging macros
@@ -306,11 +312,11 @@ with the core's corner at (1.08, 1.08):
 =====  ========================  ===========  ======  =========================
 Rail   Points                    Pitch        Count   Current per point
 =====  ========================  ===========  ======  =========================
-VSS    (4.08 + 30 i, 4.08 + 30   30 um in x   9 x 12  3.3 mA on average, up to
-       j), i = 0 to 8, j = 0     and y                 7.2 mA
+VSS    (4.08 + 30 i, 4.08 + 30   30 um in x   9 x 12  3.5 mA on average, up to
+       j), i = 0 to 8, j = 0     and y                 7.8 mA
        to 11
-VDD    (19.08 + 30 i, 19.08 +    30 um in x   9 x 11  3.6 mA on average, up to
-       30 j), i = 0 to 8, j = 0  and y                 8.6 mA
+VDD    (19.08 + 30 i, 19.08 +    30 um in x   9 x 11  3.8 mA on average, up to
+       30 j), i = 0 to 8, j = 0  and y                 8.8 mA
        to 10
 =====  ========================  ===========  ======  =========================
 
@@ -320,11 +326,14 @@ directions. Every edge of the core is then within 18.4 um of a point of each
 rail (VDD at the north edge), and the south band, which holds the four
 link-table macros and the stack table, has a row of each rail. Each point
 lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
-own net, and the parent's connection must land on that M7 strap.
+own net, and the parent's connection must land on that M7 strap. Release 1.1
+keeps this array and adds M6 straps inside the block's south band only.
 
 The currents come from sign-off's power on its workload with the SRAM
-allowance below, 359 mA per rail, and from the drop check's current report
-of run 13. The points over the link-table macros and the arena carry the
+allowance below, 374.5 mA per rail, and from the drop check's current report
+of run 23, taking at each point the sum of the currents of the report's
+resistors that meet the M7 node nearest to it. Within the block the drop
+is 16.3 mV (2.33%) on VDD and 18.9 mV (2.70%) on VSS at worst. The points over the link-table macros and the arena carry the
 most. The array is part of the block's abstract, so a parent whose bumps or
 straps cannot reach these places must agree a new array, and the block's
 grid is then rebuilt to put its wide straps through the new points.

@@ -877,6 +877,8 @@ only roughly.
 
 With this grid the drop check on the routed block (run 20) gives 16.3 mV
 (2.33%) on VDD, at arena bank 15, and 18.9 mV (2.70%) on VSS, at g_link[1].
+The release 1.1 layout (run 23) gives the same worst drops, with 374.5 mA
+per rail.
 The mean drop falls from 5.6 to 4.6 mV on VDD and from 5.2 to 4.3 mV on
 VSS. The grid takes 12.3% of the M6 tracks and 16.7% of M7.
 

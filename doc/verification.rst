@@ -479,6 +479,12 @@ four-state, final netlist   no unknown control   pass                   pass    
 four-state, all bench runs  every run passes     12 of 12 (CI)          12 of 12               12 of 12 (by hand)
 ==========================  ===================  =====================  =====================  ==================
 
+The whole sign-off run 23 of release 1.1 (``make signoff`` on a clean clone
+of commit ``9e5e3b8``, with the RTL and bench of ``6b90839``) gave the same
+figures as the last column, and in it the gate-level bench on both netlists,
+the four-state checks on the RTL and the final netlist and all 12 bench runs
+in the four-state simulator passed too.
+
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record
 traffic never met the request unit's own use of the link table. The drop of a

@@ -45,19 +45,28 @@ on 15                 disk before FF
 16 sign-off, daf96d3  whole run, audit time-out  -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 17 sign-off, 0886a15  whole run, release 1.0     -30.2      -3.0       +10.0 ps  n/a          pass       24,502
 18 release, 0886a15   release run, FAIL          -30.2      -3.0       +10.0 ps  n/a          pass       24,502
+19 repair settings    GDS, sign-off slack        +5.4       0          +11.8 ps  n/a          0          n/a
+on d9665dc
 20 power grid,        GDS, sign-off drop check   -9.3       n/a        +9.6 ps   n/a          0          n/a
 d9665dc and grid
+21 RTL for setup,     GDS, sign-off slack        -9.8       n/a        n/a       n/a          0          n/a
+not landed
+22 release layout,    GDS, own checks            +8.5       n/a        +12.3 ps  n/a          0          n/a
+9e5e3b8
+23 sign-off, 9e5e3b8  whole run, release 1.1,    +7.2       0          +11.9 ps  n/a          pass       24,782
+                      SIGNOFF PASS
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Rows 04, 09, 16 to 18 and the second rows of 08, 12 and 15 are sign-off's own figures, the
-others the flow's check (``scripts/check_flow.tcl``). Run 08 is the layout
+from the CI row on. Rows 04, 09, 16 to 19, 21 and 23 and the second rows of 08, 12 and 15 are sign-off's own figures, the
+others the flow's check (``scripts/check_flow.tcl``). Row 21 is its layout with the engine change and the
+new grid; the other layouts of that record are in its table. Run 08 is the layout
 of commit ``aef704e``.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
-holds the figures of run 17. ``signoff_daf96d3.txt`` and ``signoff_0886a15.txt``
-hold excerpts of the logs of runs 16 and 17, and ``release_0886a15.txt`` of run
-18. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt`` and ``ci_695342b.txt`` hold
-excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa`` and ``695342b`` beside the locked
-limits.
+holds the figures of run 23. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``
+and ``signoff_9e5e3b8.txt`` hold excerpts of the logs of runs 16, 17 and 23,
+and ``release_0886a15.txt`` of run 18. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt`` and ``ci_9e5e3b8.txt`` hold
+excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b`` and ``9e5e3b8``
+beside the locked limits.

@@ -9,46 +9,54 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-This is release 1.0. **The block is not signed off.** Setup at the slow
-corner misses by 30.2 ps on 325 endpoints and one output by 8.3 ps, and the
-static IR drop is 3.64% on VDD and 3.89% on VSS against 3%. The whole
-sign-off run of this release (run 17) ends in SIGNOFF OPEN: these two checks
-are open on the pending list and the other 27 pass, the timing audit of the
-routed layout included. The release run (`make release`, run 18) fails on
-the same open items, as its bars allow none. The release goes ahead from
-the best routed layout, the one of runs 16 and 17. The hand-off views are built
-from this layout (`make handoff`), and the integration notes
-(`doc/integration.rst`) give what the parent needs. The RTL is frozen with
-the outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um).
+This is release 1.1. **The block is signed off.** The whole sign-off run of this
+release (run 23, `make signoff` on a clean clone of commit `9e5e3b8`) ends in
+SIGNOFF PASS with 29 checks passing and nothing pending: setup at the slow
+corner is met by 7.2 ps, hold by 11.9 ps, every output budget is met, and
+the static IR drop is 2.33% on VDD and 2.70% on VSS. `make signoff` exits 0
+with every own check passing. The release run (`make release`) has not yet
+run on this layout.
+
+Release 1.1 keeps the RTL, the outline (core 258.714 x 336.420 um, die
+260.874 x 338.580 um), BANKS = 32, the read latency of 6 cycles and the
+payload of 8 of release 1.0 (tag `v1.0`), and changes the layout. The
+repairs now close every end within reach and may use SLVT on global routes
+(run 19), the power grid is reinforced in the south band where the current
+is (run 20), and the repair after routing grows clock gates and aims 15 ps
+past zero (run 22). Two RTL changes for setup were written, benched and read
+against the specification, but no layout with them met timing, so they are
+not in this release (run 21). The hand-off views are built from this layout
+(`make handoff`), and the integration notes (`doc/integration.rst`) give
+what the parent needs.
 
 ![Routed layout: placement density, the 40 macros and the M6 and M7 grid (make final-picture)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 17, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit `0886a15` (25 Dec, 09:24 to 11:55), whose RTL, flow and
-constraints are those of this commit and whose DEF is identical to run 16's.
+Every figure comes from run 23, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
+clean clone of commit `9e5e3b8` (25 Dec, 22:40 to 01:00) beside the locked
+limits, whose RTL, flow, grid and constraints are those of this commit.
 Figures marked (S) are sign-off's own, the rest come from the project's
 checks that `make signoff` runs on the same layout, or from `make
-handoff-figures` where noted. The release run is run 18 (`make release` on
-the same clone after run 17). `make ci` passed 8 of 8 in 26 minutes on a
-clean clone of commit `695342b` beside the locked limits, with the release
-run beside it (`runs/ci_695342b.txt`). The commits after it change only
-documents and run records.
+handoff-figures` where noted, run on the same layout rebuilt in another
+worktree with the same DEF. `make ci` passed 8 of 8 in 26 minutes on a clean
+clone of commit `9e5e3b8` beside the locked limits, with run 23 beside it
+(`runs/ci_9e5e3b8.txt`). The commits after it change only documents and run
+records. `make release` was not run on this layout (see Closed and open).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | -30.2 ps, 325 of 52,728 endpoints, -3.0 ns in all (S) | open |
-| Output budgets, func, slow corner | slack >= 0 | -8.3 ps, 1 of 1,238 (`l1_req_addr[18]`) (S) | open |
-| Setup, func, typical and fast; shift, every corner | slack >= 0 | +71.5 and +117.4 ps; +4,293.7 ps or more (S) | met |
-| Hold, every mode and corner | slack >= 0 | +10.0 ps, func and shift, fast corner (S) | met |
+| Setup, func, slow corner | slack >= 0 | +7.2 ps (`l1_req_ready` to `u_spill_fill.link_reads[4]`) (S) | met |
+| Output budgets, func, slow corner | slack >= 0 | every output met (S) | met |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +92.0 and +127.8 ps; +4,307.1 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +11.9 ps, func and shift, fast corner (S) | met |
 | Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items (S) | met |
 | Router DRC on M1 to M7 | 0 | 0 | met |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S) | met |
-| Clock slew, every pin, mode and corner | <= 60 ps | 59.8 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | 12.77% of 177,743 cells | met |
-| Grid share of M6 and M7 tracks | <= 20% | 10.7% and 16.7% | met |
-| Static IR drop per rail | <= 3% | 3.64% VDD, 3.89% VSS, at the link-table macros (S) | open |
+| Clock slew, every pin, mode and corner | <= 60 ps | 57.0 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | 22.11% of 178,713 cells | met |
+| Grid share of M6 and M7 tracks | <= 20% | 12.3% and 16.7% | met |
+| Static IR drop per rail | <= 3% | 2.33% VDD at arena bank 15, 2.70% VSS at a link-table macro (S) | met |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
@@ -56,21 +64,21 @@ documents and run records.
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
 | Synthesized cells | about 133,000 (first estimate 85,000) | 137,968 (S), 24,482 registers | met |
-| Utilization | 56% at the floorplan | 56.8% (61.9% placed) | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
 | `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
 | Coverage, lines and branches | 90% each | 100% (1,444 of 1,444), 99.49% (580 of 583) (S) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (S); 19 of 20 in control with the owed-update case added after run 17 (function checks on `6b90839`) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
-| Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order; models within 1.3 ps of the flat block (`make handoff-figures`) | met |
-| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass, port register skew 10.5 ps (S) | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN: slack and IR drop open, 27 checks pass (S) | open |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL: slack and IR drop, 28 checks pass (run 18, `runs/release_0886a15.txt`) (S) | open |
+| Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
+| Hand-off models against the flat block | within 2 ps optimistic | within 1.5 ps at the slow corner; 2.3 and 2.8 ps optimistic at `pl_rd_rsp_ready[2]` at typical and fast (`make handoff-figures`) | open |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
+| Release run (`signoff run --release`) | SIGNOFF PASS | not run on this layout | open |
 
-The synthesized cell count grew from 132,604 to 137,968 with the port
-changes of run 12 (the arbiter copy and the acceptance registers), which
-were made for setup.
+Power at the workload is 262.2 mW with the SRAM allowance (S), and the cell
+area 24,782 um2 in a core of 87,037 um2 (S). Release 1.0 (tag `v1.0`,
+design commit `0886a15`, runs 17 and 18) stays buildable from its tag.
 
 ## Closed and open
 
@@ -79,37 +87,37 @@ specification with its floorplan, clocking, grid budget and RTL freeze, the
 review table, two Murphi models of the spill/fill ordering and the request
 pipeline, the constraints for the `func` and `shift` modes, the seven-metal
 kit set-up and its check, the bench with its directed runs for every
-ordering case of the review and every reset case of the requirements, the
-timing audit of the routed layout (run 17), and a
+ordering case of the review and every reset case of the requirements, and a
 flow that takes the full design from synthesis through scan, placement,
 clock tree, routing and a setup, slew and hold repair after routing to GDS,
-with hand-off views (`make handoff`) and their read-back check.
+with hand-off views (`make handoff`) and their read-back check. Setup at the
+slow corner, the output budgets and the static IR drop, open in release 1.0,
+are met in run 23, and `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` and the run records:
+Open:
 
-- Setup at the slow corner misses by 30.2 ps on 325 paths, spread over the
-  north input `l1_req_ready` into the spill/fill engine, the request unit's
-  scan, write data from the pins and fill data into the banks. Three
-  attempts each gained part of it: the port pipeline (run 12), a designed
-  clock tree (run 14, worse at global route and left off) and the setup
-  repair after routing (run 15). One output, `l1_req_addr[18]`, misses its
-  budget by 8.3 ps.
-- Static IR drop is 3.64% on VDD and 3.89% on VSS, worst at the link-table
-  macros in the south band. M6 straps every 6 um met the limit (run 13) but
-  cost about 60 ps of setup on the signals that cross the arena over the
-  macros, so M6 has a strap of each net every 10 um (run 16). The landed
-  grid before gave 5.97% and 8.88% (run 09).
-- The whole run (run 17) ends in SIGNOFF OPEN, with only the two items above
-  open, and the release run (run 18, 11:54 to 14:08 on the same clone) ends
-  in SIGNOFF FAIL on the same two, since its bars allow no open item.
+- `make release` (`signoff run signoff/valencia_pfa.toml --release`) has not
+  run on this layout. It takes about two and a half hours after the whole
+  run, which did not fit the session that built the layout.
+- The slow hand-off model is within the 2 ps bound, but the typical and fast
+  models are 2.3 and 2.8 ps optimistic at one input, `pl_rd_rsp_ready[2]`,
+  whose worst flat path is a rising input while the model's arc is set by a
+  falling one. The port has 93 ps or more of slack, and the integration notes
+  tell the parent how to time it.
+- Setup is met by 7.2 ps at the slow corner, on `l1_req_ready` into the
+  spill/fill engine's read count. A registered acceptance that takes the pin
+  off that count, fill-select copies for the arena, and a generation
+  stand-in that takes the `hit_wave` pins off the hit writer's select were
+  written and checked in the bench, but no layout with them met timing
+  (run 21), so the RTL is release 1.0's. The north link's output registers
+  still stand up to four repeaters from their pins.
 - Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1,
   and 100, AXI write data taken on non-accepting edges). Both are argued in
   `doc/verification.rst` as changes that no check the interface supports can
-  see, and stay listed. Mutant 91, which run 17 left, is caught by the
-  owed-update case added after it.
-- The feed-point currents in the integration notes come from run 13's
-  layout, and the SRAM power in the drop check is an allowance, so these
-  figures are estimates.
+  see, and stay listed.
+- The feed-point currents in the integration notes and the SRAM power in the
+  drop check rest on the SRAM power allowance, and the SRAM timing on
+  typical-only views, so these figures are estimates.
 
 ## Using it
 

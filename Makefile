@@ -218,7 +218,7 @@ handoff-check-selftest:
 	    $(HANDOFF_WORK)/bad/slack_model_slow.txt slow > $(HANDOFF_WORK)/bad/compare.log; then
 	  echo "handoff-check-selftest: the optimistic model passed"; exit 1
 	fi
-	grep "FAIL slow: pl_wr_valid\[0\] setup: the model is 5.0 ps optimistic" $(HANDOFF_WORK)/bad/compare.log
+	grep "FAIL slow: pl_wr_valid\[0\] setup rise: the model is 5.0 ps optimistic" $(HANDOFF_WORK)/bad/compare.log
 	echo "handoff-check-selftest: each bad view fails its check"
 
 # Each port's slack from the timing model against the flat block's, at the port budgets

@@ -211,31 +211,57 @@ functional constraints hold it at 0.
 ``make handoff-compare`` times each port of the flat block, with its
 extracted wires, and each port of the model in a wrapper, at the port budgets
 above and at each corner, and compares the worst setup and hold slack port
-by port (``scripts/compare_model.tcl`` and ``scripts/compare_model.py``).
-The check fails where a model is more than 2 ps more optimistic than the flat
-block, a margin kept for the interpolation of the model's tables, and lists
-every port where it is more than 10 ps more pessimistic.
+by port and for each edge at the port, rising and falling apart, since the
+parent times each edge against its own arc (``scripts/compare_model.tcl`` and
+``scripts/compare_model.py``). The check fails where a model is more than
+2 ps more optimistic than the flat block, a margin kept for the interpolation
+of the model's tables, and lists every port where it is more than 10 ps more
+pessimistic. Figures from ``make handoff-compare`` on the layout of commit
+``9e5e3b8`` (the release 1.1 layout, run 23's DEF), with the comparison by
+edge:
 
 =======  ============  ========================  =========================================  ======
-Corner   Ports timed   Model minus flat slack    More than 10 ps pessimistic                Result
+Corner   Ports timed   Model minus flat slack    More than 2 ps optimistic                  Result
 =======  ============  ========================  =========================================  ======
-slow     2,946         +1.4 to -1.5 ps           none                                       pass
-typical  2,946         +2.3 to -1.1 ps           none                                       fail
-fast     2,946         +2.8 to -0.9 ps           none                                       fail
+slow     2,946         +16.3 to -1.5 ps          ``pl_rd_rsp_ready[2]`` setup, rising       fail
+                                                 (16.3 ps); ``pl_rd_rsp_ready[1]`` setup,
+                                                 rising (3.9 ps)
+typical  2,946         +10.5 to -1.1 ps          ``pl_rd_rsp_ready[2]`` setup, rising       fail
+                                                 (10.5 ps); ``pl_wr_valid[3]`` hold,
+                                                 rising (2.8 ps)
+fast     2,946         +7.9 to -0.9 ps           ``pl_rd_rsp_ready[2]`` setup, rising       fail
+                                                 (7.9 ps); ``pl_wr_valid[3]`` hold,
+                                                 rising (2.2 ps)
 =======  ============  ========================  =========================================  ======
 
-A positive difference is optimism. Every port agrees within 1.5 ps at the
-slow corner. At the typical and fast corners one port, ``pl_rd_rsp_ready[2]``,
-is 2.3 and 2.8 ps optimistic in the model, against the 2 ps bound, and every
-other port agrees within 1.5 ps. On the layout one build before this one, the
-flat block's worst path from that port was a rising input into
-``g_read_port[2].u_port.credit``, while the model's setup arc for the port
-was set by a falling input, so the model understated the port's rising setup
-time. The cause was not traced further in the router's model writer. The port has 93 ps of setup slack at the slow corner
-and over 200 ps at the others, so the optimism does not change a result, but
-the parent should time ``pl_rd_rsp_ready[2]`` with 3 ps of extra margin or
-against the flat netlist and SPEF. This stays open. The ``core_clk`` and
-``scan_en`` ports have no slack of their own and are left out.
+A positive difference is optimism. No port is more than 10 ps pessimistic,
+and every port and edge not named in the table agrees within 1.5 ps, none of
+them more than 1.0 ps optimistic. An
+earlier form of the check compared only each port's worse edge; it found
+only ``pl_rd_rsp_ready[2]``, at 2.3 and 2.8 ps (typical and fast), because
+there the model's falling arc, which is exact, hid the rising one.
+
+Each of the six misses has the same cause. The flat block's worst path for
+that port and edge passes from a full adder's carry output to its sum output
+inside the cell (``FAx1``, CON to SN): ``pl_rd_rsp_ready[2]`` and
+``pl_rd_rsp_ready[1]`` into the read ports' ``credit`` registers through two
+such adders, and ``pl_wr_valid[3]`` into ``g_write_port[3].u_port.count[2]``
+through three. Every other edge of these ports, whose worst path takes the
+adder's input straight to SN, agrees. The router's model writer appears to
+leave out paths through that arc from an output to an output, so the arc it
+writes comes from a shorter path (setup) or a longer one (hold). The cause
+was read from the flat paths of these ports only; the writer itself was not
+traced.
+
+The flat block meets these ports with room: at the slow corner
+``pl_rd_rsp_ready[2]`` and ``pl_rd_rsp_ready[1]`` have 93.3 and 91.5 ps of
+setup slack, and ``pl_wr_valid[3]`` has 94.9 ps of hold slack at typical and
+67.2 ps at fast. The optimism does not change a result, but the parent
+should time these three ports against the flat netlist and SPEF, or add the
+figures above to the model's setup arcs of ``pl_rd_rsp_ready[2]`` (17 ps)
+and ``pl_rd_rsp_ready[1]`` (4 ps) and to the hold arc of ``pl_wr_valid[3]``
+(3 ps), all rising. This stays open. The ``core_clk`` and ``scan_en`` ports
+have no slack of their own and are left out.
 
 Every input and output of the flat block meets its budget at the slow corner
 (sign-off's slack check, run 23), and the models show no miss either.

@@ -11,6 +11,9 @@ from pathlib import Path
 ROUNDING_PS = 2.0
 PESSIMISM_PS = 10.0
 
+# Slack columns of a table, for each check and each edge at the port
+CHECKS = ("setup rise", "setup fall", "hold rise", "hold fall")
+
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([\w$]+)\s*;", re.M)
 
 
@@ -39,8 +42,10 @@ def read_table(path):
     for line in path.read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
-        name, direction, setup, hold = line.split()
-        table[name] = (direction, setup, hold)
+        fields = line.split()
+        if len(fields) != 2 + len(CHECKS):
+            raise ValueError(f"{path}: unparsed line: {line}")
+        table[fields[0]] = tuple(fields[1:])
     if not table:
         raise ValueError(f"{path} holds no ports")
     return table
@@ -68,7 +73,7 @@ def compare(flat_path, model_path, corner):
 
     groups = {}
     for name in sorted(set(flat) & set(model)):
-        for index, check in ((1, "setup"), (2, "hold")):
+        for index, check in enumerate(CHECKS, start=1):
             flat_value, model_value = flat[name][index], model[name][index]
             if flat_value == "-" and model_value == "-":
                 continue
@@ -91,10 +96,10 @@ def compare(flat_path, model_path, corner):
                 notes.append(f"{name} {check}: the model is {-difference:.1f} ps pessimistic "
                              f"(flat {flat_value}, model {model_value})")
 
-    print(f"compare_model: {corner}: model minus flat slack, by side, direction and check (ps)")
-    print(f"{'side':<11} {'dir':<7} {'check':<6} {'ports':>5} {'lowest':>8} {'highest':>8} {'worst flat':>10}  highest at")
+    print(f"compare_model: {corner}: model minus flat slack, by side, direction, check and edge at the port (ps)")
+    print(f"{'side':<11} {'dir':<7} {'check':<10} {'ports':>5} {'lowest':>8} {'highest':>8} {'worst flat':>10}  highest at")
     for (where, direction, check), (count, high, low, worst_flat) in sorted(groups.items()):
-        print(f"{where:<11} {direction:<7} {check:<6} {count:>5} {low[0]:>8.1f} {high[0]:>8.1f} {worst_flat:>10.1f}  {high[1]}")
+        print(f"{where:<11} {direction:<7} {check:<10} {count:>5} {low[0]:>8.1f} {high[0]:>8.1f} {worst_flat:>10.1f}  {high[1]}")
     for note in notes:
         print(f"compare_model: note {corner}: {note}")
     shown = faults[:20]

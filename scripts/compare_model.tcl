@@ -94,9 +94,11 @@ foreach {clock budget patterns} $budgets {
   }
 }
 
-# Worst setup and hold slack at each port
-proc worst_slack {port direction delay} {
-  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+# Worst setup and hold slack at each port, for each edge at the port
+# The parent times each edge against its own arc, so the two edges are compared apart: the worse edge alone
+# hid an arc 8 ps optimistic behind the other edge's exact one.
+proc worst_slack {port direction delay edge} {
+  set side [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
   set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
   if {![llength $paths]} {
     return "-"
@@ -105,7 +107,7 @@ proc worst_slack {port direction delay} {
 }
 
 set table [open $out/compare/slack_${view}_$corner.txt w]
-puts $table "# port direction setup_ps hold_ps"
+puts $table "# port direction setup_rise_ps setup_fall_ps hold_rise_ps hold_fall_ps"
 set timed 0
 set ports [get_ports -filter "direction == input || direction == output" *]
 foreach name [lsort [lmap port $ports { get_full_name $port }]] {
@@ -114,9 +116,14 @@ foreach name [lsort [lmap port $ports { get_full_name $port }]] {
   }
   set port [get_ports $name]
   set direction [get_property $port direction]
-  puts $table "$name $direction [worst_slack $port $direction max] [worst_slack $port $direction min]"
+  set row [list $name $direction]
+  foreach delay {max min} {
+    foreach edge {rise fall} {
+      lappend row [worst_slack $port $direction $delay $edge]
+    }
+  }
+  puts $table [join $row " "]
   incr timed
 }
 close $table
 puts "compare_model: $view $corner: $timed ports timed"
-

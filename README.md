@@ -71,7 +71,7 @@ records. `make release` was not run on this layout (see Closed and open).
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
-| Hand-off models against the flat block | within 2 ps optimistic | within 1.5 ps at the slow corner; 2.3 and 2.8 ps optimistic at `pl_rd_rsp_ready[2]` at typical and fast (`make handoff-figures`) | open |
+| Hand-off models against the flat block, each edge | within 2 ps optimistic | 16.3, 10.5 and 7.9 ps optimistic (slow, typical, fast) at `pl_rd_rsp_ready[2]`, rising setup; three more misses of 2.2 to 3.9 ps at `pl_rd_rsp_ready[1]` and `pl_wr_valid[3]`; every other port and edge within 1.5 ps (`make handoff-compare`) | open |
 | Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
 | Release run (`signoff run --release`) | SIGNOFF PASS | not run on this layout | open |
@@ -99,11 +99,15 @@ Open:
 - `make release` (`signoff run signoff/valencia_pfa.toml --release`) has not
   run on this layout. It takes about two and a half hours after the whole
   run, which did not fit the session that built the layout.
-- The slow hand-off model is within the 2 ps bound, but the typical and fast
-  models are 2.3 and 2.8 ps optimistic at one input, `pl_rd_rsp_ready[2]`,
-  whose worst flat path is a rising input while the model's arc is set by a
-  falling one. The port has 93 ps or more of slack, and the integration notes
-  tell the parent how to time it.
+- The hand-off models are optimistic, against the flat block, at three
+  inputs and one edge each: `pl_rd_rsp_ready[2]` (rising setup, 16.3 ps at
+  the slow corner), `pl_rd_rsp_ready[1]` (rising setup, 3.9 ps) and
+  `pl_wr_valid[3]` (rising hold, 2.8 ps at typical). In each, the flat worst
+  path passes from a full adder's carry output to its sum output, which the
+  router's model writer appears to leave out. These ports have 67 ps of
+  slack or more, and the integration notes give the parent the margin for
+  each. The check compares each edge apart since this release; comparing
+  only the worse edge had shown 2.8 ps.
 - Setup is met by 7.2 ps at the slow corner, on `l1_req_ready` into the
   spill/fill engine's read count. A registered acceptance that takes the pin
   off that count, fill-select copies for the arena, and a generation

@@ -55,11 +55,12 @@ not landed
 9e5e3b8
 23 sign-off, 9e5e3b8  whole run, release 1.1,    +7.2       0          +11.9 ps  n/a          pass       24,782
                       SIGNOFF PASS
+24 release, 9e5e3b8   release run, SIGNOFF PASS  +7.2       0          +11.9 ps  n/a          pass       24,782
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 ``ci_a65d749.txt`` holds excerpts of its reports. Hold is at the fast corner
-from the CI row on. Rows 04, 09, 16 to 19, 21 and 23 and the second rows of 08, 12 and 15 are sign-off's own figures, the
+from the CI row on. Rows 04, 09, 16 to 19, 21, 23 and 24 and the second rows of 08, 12 and 15 are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Row 21 is its layout with the engine change and the
 new grid; the other layouts of that record are in its table. Run 08 is the layout
 of commit ``aef704e``.
@@ -67,6 +68,6 @@ of commit ``aef704e``.
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 23. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``
 and ``signoff_9e5e3b8.txt`` hold excerpts of the logs of runs 16, 17 and 23,
-and ``release_0886a15.txt`` of run 18. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt`` and ``ci_9e5e3b8.txt`` hold
+and ``release_0886a15.txt`` and ``release_9e5e3b8.txt`` of runs 18 and 24. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt`` and ``ci_9e5e3b8.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b`` and ``9e5e3b8``
 beside the locked limits.

@@ -14,12 +14,14 @@ release (run 23, `make signoff` on a clean clone of commit `9e5e3b8`) ends in
 SIGNOFF PASS with 29 checks passing and nothing pending: setup at the slow
 corner is met by 7.2 ps, hold by 11.9 ps, every output budget is met, and
 the static IR drop is 2.33% on VDD and 2.70% on VSS. `make signoff` exits 0
-with every own check passing. The release run (`make release`) has not yet
-run on this layout.
+with every own check passing. The release run on the same build (run 24,
+`make release`, sign-off's release bars with nothing open) ends in SIGNOFF
+PASS with 30 checks passing. Release 1.1 is tagged `v1.1`; its design commit
+is `9e5e3b8`.
 
 Release 1.1 keeps the RTL, the outline (core 258.714 x 336.420 um, die
 260.874 x 338.580 um), BANKS = 32, the read latency of 6 cycles and the
-payload of 8 of release 1.0 (tag `v1.0`), and changes the layout. The
+payload of 8 of release 1.0 (tag `v1.0`, commit `d9665dc`), and changes the layout. The
 repairs now close every end within reach and may use SLVT on global routes
 (run 19), the power grid is reinforced in the south band where the current
 is (run 20), and the repair after routing grows clock gates and aims 15 ps
@@ -33,7 +35,7 @@ what the parent needs.
 
 ## Targets and measured results
 
-Every figure comes from run 23, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
+Every figure comes from run 23 unless noted, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
 clean clone of commit `9e5e3b8` (25 Dec, 22:40 to 01:00) beside the locked
 limits, whose RTL, flow, grid and constraints are those of this commit.
 Figures marked (S) are sign-off's own, the rest come from the project's
@@ -41,8 +43,12 @@ checks that `make signoff` runs on the same layout, or from `make
 handoff-figures` where noted, run on the same layout rebuilt in another
 worktree with the same DEF. `make ci` passed 8 of 8 in 26 minutes on a clean
 clone of commit `9e5e3b8` beside the locked limits, with run 23 beside it
-(`runs/ci_9e5e3b8.txt`). The commits after it change only documents and run
-records. `make release` was not run on this layout (see Closed and open).
+(`runs/ci_9e5e3b8.txt`). The commits after it change documents, run records
+and the hand-off model check, which neither `make ci` nor `make signoff`
+runs. `make release` ran on run 23's build in the same clone (run 24, 26
+Dec, 01:32 to 03:38) and its figures equal run 23's (`runs/release_9e5e3b8.txt`).
+The hand-off model comparison by edge comes from `make handoff-compare` at
+commit `0b53647` on the same layout (run 24 record).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -74,11 +80,12 @@ records. `make release` was not run on this layout (see Closed and open).
 | Hand-off models against the flat block, each edge | within 2 ps optimistic | 16.3, 10.5 and 7.9 ps optimistic (slow, typical, fast) at `pl_rd_rsp_ready[2]`, rising setup; three more misses of 2.2 to 3.9 ps at `pl_rd_rsp_ready[1]` and `pl_wr_valid[3]`; every other port and edge within 1.5 ps (`make handoff-compare`) | open |
 | Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
-| Release run (`signoff run --release`) | SIGNOFF PASS | not run on this layout | open |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (run 24) (S) | met |
 
 Power at the workload is 262.2 mW with the SRAM allowance (S), and the cell
 area 24,782 um2 in a core of 87,037 um2 (S). Release 1.0 (tag `v1.0`,
-design commit `0886a15`, runs 17 and 18) stays buildable from its tag.
+design commit `0886a15`, runs 17 and 18) stays buildable from its tag
+(commit `d9665dc`).
 
 ## Closed and open
 
@@ -96,9 +103,6 @@ are met in run 23, and `signoff/pending` is empty.
 
 Open:
 
-- `make release` (`signoff run signoff/valencia_pfa.toml --release`) has not
-  run on this layout. It takes about two and a half hours after the whole
-  run, which did not fit the session that built the layout.
 - The hand-off models are optimistic, against the flat block, at three
   inputs and one edge each: `pl_rd_rsp_ready[2]` (rising setup, 16.3 ps at
   the slow corner), `pl_rd_rsp_ready[1]` (rising setup, 3.9 ps) and

@@ -43,9 +43,10 @@ checks that `make signoff` runs on the same layout, or from `make
 handoff-figures` where noted, run on the same layout rebuilt in another
 worktree with the same DEF. `make ci` passed 8 of 8 in 26 minutes on a clean
 clone of commit `9e5e3b8` beside the locked limits, with run 23 beside it
-(`runs/ci_9e5e3b8.txt`). The commits after it change documents, run records
-and the hand-off model check, which neither `make ci` nor `make signoff`
-runs. `make release` ran on run 23's build in the same clone (run 24, 26
+(`runs/ci_9e5e3b8.txt`), and again 8 of 8 in 28 minutes, with the same
+figures, on a clean clone of commit `b4f2a9c` (`runs/ci_b4f2a9c.txt`), whose
+changes after `9e5e3b8` are documents, run records and the hand-off model
+check, which neither `make ci` nor `make signoff` runs. `make release` ran on run 23's build in the same clone (run 24, 26
 Dec, 01:32 to 03:38) and its figures equal run 23's (`runs/release_9e5e3b8.txt`).
 The hand-off model comparison by edge comes from `make handoff-compare` at
 commit `0b53647` on the same layout (run 24 record).

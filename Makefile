@@ -587,6 +587,23 @@ signoff:
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
 
+# A release rebuilt from its commit in a clone of its own, for example
+#   make release-rebuild RELEASE_COMMIT=9e5e3b8
+# The layout repeats exactly at the same thread count (8 for every release), so the final DEF's checksum is
+# printed for comparison with the release's record. RELEASE_TARGET=signoff runs sign-off there as well.
+RELEASE_COMMIT ?=
+RELEASE_TARGET ?= final
+RELEASE_FOLDER = $(BUILD)/releases/$(RELEASE_COMMIT)
+
+.PHONY: release-rebuild
+release-rebuild:
+	test -n "$(RELEASE_COMMIT)" || { echo "release-rebuild: give RELEASE_COMMIT"; exit 1; }
+	rm -rf $(RELEASE_FOLDER)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_FOLDER)
+	git -C $(RELEASE_FOLDER) checkout --quiet --detach $(RELEASE_COMMIT)
+	$(MAKE) -C $(RELEASE_FOLDER) --no-print-directory $(RELEASE_TARGET) THREADS=$(THREADS)
+	md5sum $(RELEASE_FOLDER)/build/flow/final/valencia_pfa.def
+
 # The function checks that CI runs, with coverage and mutants since the bench passes
 CI_FUNCTION_JOBS ?= 4
 

@@ -560,6 +560,41 @@ clean-flow:
 include tb/bench.mk
 include model/model.mk
 
+# Payload ports against their release 1.1 RTL, each register and output compared from one shared state
+PORT_EQUIV_BASE ?= 9e5e3b8
+PORT_EQUIV_DIR := $(BUILD)/port_equiv
+PORT_UNITS := pfa_port_rd pfa_port_wr
+
+.PHONY: port-equiv port-equiv-selftest
+port-equiv:
+	status=0
+	for unit in $(PORT_UNITS); do
+	  BANKS=$(BANKS) scripts/port_equiv.sh $$unit $(PORT_EQUIV_BASE) $(PORT_EQUIV_DIR)/$$unit || status=1
+	done
+	exit $$status
+
+# A read port whose credit ignores the take, and a write port whose count drops the accept while a grant
+# is held, must both go unproven at the changed register
+port-equiv-selftest:
+	mkdir -p $(PORT_EQUIV_DIR)/faults
+	status=0
+	for fault in pfa_port_rd:port_rd_credit_ignores_take:credit pfa_port_wr:port_wr_count_drops_accept:count_next; do
+	  IFS=: read unit case wire <<< "$$fault"
+	  sed -f tests/cases/$$case.sed rtl/$$unit.sv > $(PORT_EQUIV_DIR)/faults/$$unit.sv
+	  if cmp -s rtl/$$unit.sv $(PORT_EQUIV_DIR)/faults/$$unit.sv; then
+	    echo "port-equiv-selftest: $$case changed nothing"; status=1; continue
+	  fi
+	  if BANKS=$(BANKS) scripts/port_equiv.sh $$unit $(PORT_EQUIV_BASE) $(PORT_EQUIV_DIR)/$$case \
+	      $(PORT_EQUIV_DIR)/faults/$$unit.sv > $(PORT_EQUIV_DIR)/$$case.out; then
+	    echo "port-equiv-selftest: $$case passed the comparison"; status=1
+	  elif grep -q "NOT PROVEN EQUAL, unproven: $$wire $$" $(PORT_EQUIV_DIR)/$$case.out; then
+	    echo "port-equiv-selftest: $$case fails at $$wire"
+	  else
+	    cat $(PORT_EQUIV_DIR)/$$case.out; echo "port-equiv-selftest: $$case failed for another reason"; status=1
+	  fi
+	done
+	exit $$status
+
 SIGNOFF_CONFIG := signoff/valencia_pfa.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 

@@ -9,7 +9,8 @@ accesses, requests, spills and resets (rows 14 to 19). Every fix is now part
 of the Valencia-PFA specification, whose Order of accesses and requests
 section gives the rules that rows 14 to 19 refer to. Row 20 was added with
 the port pipeline of run 12, which moved the generation select behind a
-register.
+register. Row 23 came with release 1.2, from the hand-off model
+comparison.
 
 The last column names the test or run that covers each row. "Passed" marks a
 run that has been done, "planned" one that has not run yet. The table is
@@ -253,3 +254,20 @@ updated as those runs land.
      - Bench runs test=ordering, test=directed and test=mixed, passed. Each
        fails with the count one request ahead, and test=workload fails too
        with the slot read before it is written (run 12).
+   * - 23
+     - Release 1.1's timing models were optimistic against the flat block
+       at three ports: ``pl_rd_rsp_ready[2]`` by 16.3 ps in rising setup at
+       the slow corner, ``pl_rd_rsp_ready[1]`` by 3.9 ps, and
+       ``pl_wr_valid[3]`` by 2.8 ps in rising hold. Each flat worst path
+       passed a full adder's arc from its carry output to its sum output
+       (``FAx1``, CON to SN), which the model writer leaves out.
+     - medium
+     - The read port finds its next outstanding count, credit and response
+       queue count, and both ports their next request queue count, for each
+       value of the late pin from registers, and the pin selects
+       (``pfa_port_rd``, ``pfa_port_wr``). Behaviour is unchanged in every
+       cycle. Read against the specification by a reader outside the
+       change, who found no fault.
+     - ``make port-equiv`` proves each unit equal to its release 1.1 RTL
+       from any shared state and fails on two hand-made faults; bench runs,
+       12 of 12, passed (run 26).

@@ -599,6 +599,45 @@ The four-state checks pass on the RTL and on both netlists. After reset
 ``s_axi_rdata`` are still unknown until their first transfer, which the
 interface allows.
 
+Payload port comparison
+-----------------------
+
+The read and write ports find their next queue count for both values of the
+request's valid pin and let the pin select one, and the read port does the same
+for its outstanding count and credit with the response's ready pin, and for its
+response queue count with the free output register. Before, these pins entered
+the adders, whose carry-to-sum arc the block's timing model leaves out. The
+change must not alter behaviour in any cycle, so ``make port-equiv`` compares
+each unit with its release 1.1 copy (commit ``9e5e3b8``, read from git) at
+BANKS = 32, using Yosys's ``equiv_make``, ``equiv_simple``, ``equiv_induct`` and
+``equiv_status -assert``.
+
+The two copies' registers, outputs and the internal signals that kept their
+names are paired by name. The proof shows that from any shared state, reachable
+or not, and under any inputs (reset and scan enable included), every output and
+every register's next value are equal. It therefore also covers every wrap of the
+3-bit counts. The clock gate cell is replaced by an AND of the clock with its
+enables, without the latch, because the proof steps every register at every edge.
+The gated clock is paired as well, so the gated registers load under the same
+enable in both copies. The script fails when an output of the new copy or a
+register of either copy was not paired, when the proof is not complete within
+600 s, or when a tool or file is missing.
+
+The figures come from ``make port-equiv`` on the commit that brings the change
+(run 26).
+
+===============  =======  =========  ==============  ============
+Unit             Outputs  Registers  Compared bits   Result
+===============  =======  =========  ==============  ============
+``pfa_port_rd``  16       45         993             all proven
+``pfa_port_wr``  13       25         652             all proven
+===============  =======  =========  ==============  ============
+
+``make port-equiv-selftest`` applies two faults from ``tests/cases`` to the new
+units. A read port whose credit ignores the take must stay unproven at
+``credit``, and a write port whose count drops an accept while a grant is held
+must stay unproven at ``count_next``. Both do.
+
 Not covered
 -----------
 

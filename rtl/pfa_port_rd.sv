@@ -109,8 +109,16 @@ module pfa_port_rd #(
   end
 
 
+  // Both next counts come from registers alone, and the request pin only selects
+  // between them: an input pin that passed through the adder took a carry-to-sum arc
+  // that the block's timing model leaves out.
+  logic [2:0] count_if_accept;
+  logic [2:0] count_if_idle;
+
   assign accept = request_valid && request_ready;
-  assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
+  assign count_if_accept = count + 3'd1 - {2'b00, grant_held};
+  assign count_if_idle = count - {2'b00, grant_held};
+  assign count_next = accept ? count_if_accept : count_if_idle;
   assign looked_next = looked_count + {2'b00, lookup} - {2'b00, grant_held};
 
   // The wave of the next entry to look up is registered for the frame copy's mux
@@ -202,9 +210,11 @@ module pfa_port_rd #(
   logic        valid_if_same;
   logic        valid_if_after;
   logic        credit;
-  logic        credit_next_same;
-  logic [2:0]  credit_base;
+  logic        credit_if_take;
+  logic        credit_if_keep;
   logic [2:0]  outstanding;
+  logic [2:0]  outstanding_if_take;
+  logic [2:0]  outstanding_if_keep;
   logic        take;
 
   assign offer_after = offer + 2'd1;
@@ -216,9 +226,12 @@ module pfa_port_rd #(
   assign valid_if_same = looked_next > 3'd0;
   assign valid_if_after = looked_next > 3'd1;
 
-  // Credits come back as responses are taken
-  assign credit_base = outstanding + {2'b00, grant_held} - {2'b00, take};
-  assign credit_next_same = credit_base < 3'(DEPTH);
+  // Credits come back as responses are taken. The adders see registers alone, for a
+  // response taken and one kept, and the response's ready pin only selects.
+  assign outstanding_if_keep = outstanding + {2'b00, grant_held};
+  assign outstanding_if_take = outstanding + {2'b00, grant_held} - 3'd1;
+  assign credit_if_keep = granted ? ((outstanding_if_keep + 3'd1) < 3'(DEPTH)) : (outstanding_if_keep < 3'(DEPTH));
+  assign credit_if_take = granted ? ((outstanding_if_take + 3'd1) < 3'(DEPTH)) : (outstanding_if_take < 3'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,7 +241,7 @@ module pfa_port_rd #(
     end else begin
       offer <= granted ? offer_after : offer;
       offer_valid <= granted ? valid_if_after : valid_if_same;
-      credit <= granted ? ((credit_base + 3'd1) < 3'(DEPTH)) : credit_next_same;
+      credit <= take ? credit_if_take : credit_if_keep;
     end
   end
 
@@ -295,6 +308,8 @@ module pfa_port_rd #(
   logic [2:0]             stored_write;
   logic [2:0]             stored_read_next;
   logic [2:0]             stored_write_next;
+  logic [2:0]             stored_count_if_free;
+  logic [2:0]             stored_count_if_held;
   logic [DEPTH-2:0][63:0] stored_data;
   logic [DEPTH-2:0][7:0]  stored_tag;
   logic [DEPTH-2:0]       stored_error;
@@ -319,6 +334,10 @@ module pfa_port_rd #(
   assign to_output = arrive && output_free && (stored_count == 3'd0);
   assign stored_read_next = (stored_read == 3'(DEPTH - 2)) ? 3'd0 : stored_read + 3'd1;
   assign stored_write_next = (stored_write == 3'(DEPTH - 2)) ? 3'd0 : stored_write + 3'd1;
+  // The queue's next count with the output register free or held, from registers alone
+  assign stored_count_if_free = stored_count + {2'b00, arrive && (stored_count != 3'd0)}
+                                - {2'b00, stored_count != 3'd0};
+  assign stored_count_if_held = stored_count + {2'b00, arrive};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -329,8 +348,8 @@ module pfa_port_rd #(
       response_valid <= 1'b0;
       response_error <= 1'b0;
     end else begin
-      outstanding <= outstanding + {2'b00, grant_held} - {2'b00, take};
-      stored_count <= stored_count + {2'b00, arrive && !to_output} - {2'b00, from_store};
+      outstanding <= take ? outstanding_if_take : outstanding_if_keep;
+      stored_count <= output_free ? stored_count_if_free : stored_count_if_held;
       if (arrive && !to_output) begin
         stored_write <= stored_write_next;
       end

@@ -103,8 +103,16 @@ module pfa_port_wr #(
   end
 
 
+  // Both next counts come from registers alone, and the request pin only selects
+  // between them: an input pin that passed through the adder took a carry-to-sum arc
+  // that the block's timing model leaves out.
+  logic [2:0] count_if_accept;
+  logic [2:0] count_if_idle;
+
   assign accept = request_valid && request_ready;
-  assign count_next = count + {2'b00, accept} - {2'b00, grant_held};
+  assign count_if_accept = count + 3'd1 - {2'b00, grant_held};
+  assign count_if_idle = count - {2'b00, grant_held};
+  assign count_next = accept ? count_if_accept : count_if_idle;
   assign looked_next = looked_count + {2'b00, lookup} - {2'b00, grant_held};
 
   // The wave of the next entry to look up is registered for the frame copy's mux

@@ -1,0 +1,1 @@
+s/credit <= take ? credit_if_take : credit_if_keep;/credit <= credit_if_keep;/

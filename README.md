@@ -152,6 +152,7 @@ sign-off command and the own checks of the final layout.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make xcheck-netlist` | the same on the final netlist (`XCHECK_NETLIST=FILE` for another) |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
+| `make port-equiv`, `make port-equiv-selftest` | the payload ports proven equal to their release 1.1 RTL, and the same with a fault that must fail |
 | `make scan-shift` | shift through every scan chain of the final netlist (`SCAN_NETLIST=FILE` for another) |
 | `make bench`, `make bench-banks` | testbench runs, and the bench at 8, 20 and 40 banks |
 | `make bench-four-state` | every bench run in the four-state simulator |

@@ -27,8 +27,10 @@ foreach sram {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
 
 # Cells kept out
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which the layout swaps for SDFH. The platform bars the
-# thin and fractional sizes to ease routing, and scan flops come in only with the swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF*}
+# thin and fractional sizes to ease routing, and scan flops come in only with the swap. FAx1 has an arc from
+# its carry output to its sum output, which the block's timing models leave out (HAxp5, the only other such
+# cell, is barred as a fractional size).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* FAx1_*}
 
 # Registers as written
 # Sign-off pairs registers with the RTL by name, so none is dropped, joined or stored inverted.

@@ -452,6 +452,52 @@ check-flow-selftest:
 	done
 	echo "check-flow-selftest: the bad stage fails on each fault"
 
+# Setup slack of the final layout, endpoint by endpoint, in the repair's session, the flow check and sign-off
+# (func, slow corner). Sign-off's facts come from its run on the same layout.
+CORRELATION_DIR := $(BUILD)/flow/correlation
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/whole/timing/func/SS/sta.tsv
+CORRELATION_THREADS ?= 2
+
+.PHONY: timing-correlation timing-correlation-selftest
+timing-correlation:
+	test -f $(FINAL_ODB) || (echo "timing-correlation: no final layout"; exit 1)
+	mkdir -p $(CORRELATION_DIR)
+	rm -f $(CORRELATION_DIR)/repair.tsv $(CORRELATION_DIR)/check.tsv
+	python3 scripts/timing_correlation.py $(CORRELATION_SIGNOFF) --endpoints $(CORRELATION_DIR)/endpoints.txt
+	PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) STAGE_SDC_FILE=$(RESULTS)/5_1_grt.sdc \
+	  FLOW_SDC_FILE=$(CURDIR)/constraints/func.sdc FLOW_SCAN_EN_FREE=1 REPORT_DIR=$(CORRELATION_DIR) \
+	  ENDPOINTS_FILE=$(CORRELATION_DIR)/endpoints.txt SLACKS_FILE=$(CORRELATION_DIR)/repair.tsv \
+	  $(PNR_EXE) -exit -no_init -threads $(CORRELATION_THREADS) scripts/timing_correlation.tcl \
+	  > $(CORRELATION_DIR)/repair.log 2>&1 || (tail -5 $(CORRELATION_DIR)/repair.log; exit 1)
+	grep "timing_correlation:" $(CORRELATION_DIR)/repair.log
+	PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(FINAL_ODB) SDC_FILE=constraints/func.sdc MODE=func CORNER=slow \
+	  PENDING_FILE=$(PENDING) REPORT_DIR=$(CORRELATION_DIR) DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	  ENDPOINTS_FILE=$(CORRELATION_DIR)/endpoints.txt SLACKS_FILE=$(CORRELATION_DIR)/check.tsv \
+	  $(PNR_EXE) -exit -no_init -threads $(CORRELATION_THREADS) scripts/check_flow.tcl \
+	  > $(CORRELATION_DIR)/check.log 2>&1 || echo "timing-correlation: the flow check fails, its slacks are still used"
+	grep "check_flow:" $(CORRELATION_DIR)/check.log
+	python3 scripts/timing_correlation.py $(CORRELATION_SIGNOFF) --repair $(CORRELATION_DIR)/repair.tsv \
+	  --check $(CORRELATION_DIR)/check.tsv | tee $(CORRELATION_DIR)/table.txt
+
+# Sign-off facts with a broken slack line, and slacks that miss an endpoint, must each fail
+timing-correlation-selftest:
+	mkdir -p $(CORRELATION_DIR)/selftest
+	printf 'slack\tmax\tsetup\t0\tfast\tu_a/D\tu_b/CLK\n' > $(CORRELATION_DIR)/selftest/sta.tsv
+	if python3 scripts/timing_correlation.py $(CORRELATION_DIR)/selftest/sta.tsv \
+	    --endpoints $(CORRELATION_DIR)/selftest/endpoints.txt; then
+	  echo "timing-correlation-selftest: an unreadable slack passed"; exit 1
+	fi
+	python3 scripts/timing_correlation.py $(CORRELATION_SIGNOFF) --endpoints $(CORRELATION_DIR)/selftest/endpoints.txt
+	sed 's/$$/\t0.00\tcore_clk/' $(CORRELATION_DIR)/selftest/endpoints.txt > $(CORRELATION_DIR)/selftest/all.tsv
+	sed '$$d' $(CORRELATION_DIR)/selftest/all.tsv > $(CORRELATION_DIR)/selftest/short.tsv
+	if python3 scripts/timing_correlation.py $(CORRELATION_SIGNOFF) --repair $(CORRELATION_DIR)/selftest/all.tsv \
+	    --check $(CORRELATION_DIR)/selftest/short.tsv > /dev/null; then
+	  echo "timing-correlation-selftest: a missing endpoint passed"; exit 1
+	fi
+	python3 scripts/timing_correlation.py $(CORRELATION_SIGNOFF) --repair $(CORRELATION_DIR)/selftest/all.tsv \
+	  --check $(CORRELATION_DIR)/selftest/all.tsv > /dev/null
+	echo "timing-correlation-selftest: each bad input fails, the good one passes"
+
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------

@@ -87,12 +87,12 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/limit_slvt.tcl
 
 # Repair of the routed layout on extracted wires, ahead of the fill cells
-# Setup repair there aims 15 ps past zero. Its own timing, with both corners loaded, read the outputs of
-# the north link about 11 ps better than the flow's check of one corner: aiming at 5 ps left
-# l1_req_addr[19] at +5 ps in the repair and -5.7 ps in the check, while 15 ps left every end of the
-# check at +8.5 ps or more (run 22). The changed nets are routed again after it.
+# Setup repair there aims 12 ps past zero. On release 1.1's layout, over sign-off's 300 worst setup
+# endpoints, the repair's timing read at most 10.7 ps more slack than sign-off (u_hit_writer.queue_data[77],
+# where the router's extraction gives less delay than sign-off's) and 7.8 ps less on average (run 25).
+# The changed nets are routed again after it.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
-export ROUTE_SETUP_MARGIN ?= 15
+export ROUTE_SETUP_MARGIN ?= 12
 
 # Final report
 # Static drop is judged at sign-off from the parent's M7 feed points, which the flow's own analysis lacks.
@@ -107,4 +107,4 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
   $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/port_buffers.tcl $(PROJECT_DIR)/flow/limit_slvt.tcl
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/routed_timing.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(PROJECT_DIR)/flow/limit_slvt.tcl

@@ -1,13 +1,5 @@
 # Repair of the routed layout on extracted wires, before the fill cells go in
 
-proc extract_both_corners {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Tree nets whose slowest load pin is over the aim: driving cell and that slew
 proc slow_clock_nets {aim} {
   set found {}
@@ -41,13 +33,9 @@ proc worst_slacks {stage} {
     [llength $clock_nets]]
 }
 
-# Constraints with the tree built, then the routed wires
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_both_corners $::env(RESULTS_DIR)/5_2_route.spef
+# Routed wires and the constraints with the tree built
+source $::env(PROJECT_DIR)/flow/routed_timing.tcl
+time_routed $::env(RESULTS_DIR)/5_2_route.spef
 worst_slacks "routed"
 
 # Where each cell stands and what each net joins, to find the nets that need new wires afterwards
@@ -201,5 +189,5 @@ puts "route_eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-extract_both_corners $::env(RESULTS_DIR)/5_2_route_eco.spef
+time_routed $::env(RESULTS_DIR)/5_2_route_eco.spef
 worst_slacks "repaired"

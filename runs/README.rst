@@ -56,6 +56,8 @@ not landed
 23 sign-off, 9e5e3b8  whole run, release 1.1,    +7.2       0          +11.9 ps  n/a          pass       24,782
                       SIGNOFF PASS
 24 release, 9e5e3b8   release run, SIGNOFF PASS  +7.2       0          +11.9 ps  n/a          pass       24,782
+25 timing             repair's timing of run     +6.6       n/a        n/a       n/a          n/a        n/a
+correlation           22's layout, new order
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
@@ -63,7 +65,8 @@ The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
 from the CI row on. Rows 04, 09, 16 to 19, 21, 23 and 24 and the second rows of 08, 12 and 15 are sign-off's own figures, the
 others the flow's check (``scripts/check_flow.tcl``). Row 21 is its layout with the engine change and the
 new grid; the other layouts of that record are in its table. Run 08 is the layout
-of commit ``aef704e``.
+of commit ``aef704e``. Row 25 is the repair's own timing with the constraints read after the wires,
+where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 23. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``

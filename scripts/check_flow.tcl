@@ -257,10 +257,17 @@ proc run_timing {routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $::env(REPORT_DIR)/$::env(MODE)_$::env(CORNER).spef
     write_spef $spef
-    read_spef $spef
+    set load_wires [list read_spef $spef]
   } else {
-    estimate_parasitics -placement
+    set load_wires [list estimate_parasitics -placement]
   }
+  {*}$load_wires
+
+  # Constraints again on the wires, then the wires again, in sign-off's order. The port budgets count from
+  # the register nearest the mean clock arrival, which is picked when the constraints are read.
+  uplevel #0 [list source $::env(SDC_FILE)]
+  set_propagated_clock [all_clocks]
+  {*}$load_wires
 
   # Worst setup and hold slack
   foreach {side check} {max setup min hold} {
@@ -285,6 +292,12 @@ proc run_timing {routed} {
         fault [format "%s slack %.1f ps at %s" $check $worst $end]
       }
     }
+  }
+
+  # Setup slack at listed endpoints, for the timing correlation
+  if {[info exists ::env(ENDPOINTS_FILE)]} {
+    source scripts/endpoint_slacks.tcl
+    write_endpoint_slacks $::env(ENDPOINTS_FILE) $::env(SLACKS_FILE) ""
   }
 }
 

@@ -146,6 +146,7 @@ sign-off command and the own checks of the final layout.
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
 | `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
 | `make release` | sign-off's release bars on the layout that `make signoff` left |
+| `make timing-correlation` | setup slack of the final layout at the same endpoints in the repair's timing, the flow check and sign-off's last run (run 25) |
 | `make final-picture` | the routed picture in `runs/` (`runs/routed_layout.png`) |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |
 | `make handoff-check`, `make handoff-figures` | the hand-off views read back, and every figure of the integration notes |

@@ -67,7 +67,8 @@ FINAL_DIR := $(BUILD)/flow/final
 LAST_ODB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 
 # This list replaces the platform's, so it repeats it. DFFHQx4 and DFFLQx4 have no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*
+# The full adder has an arc from one output to the other (CON to SN), which the hand-off models leave out.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* FAx1_*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \

@@ -417,6 +417,32 @@ check-grid-tracks-selftest:
 	rm -f $(CHECK_DIR)/grid_bad.def
 	echo "check-grid-tracks-selftest: the bad grid fails as it should"
 
+# Port groups by edge: worst input and output slack from sign-off's slack run at the slow corner, with the
+# register-to-pin distance and repeaters of a layout
+.PHONY: boundary-report boundary-report-selftest
+BOUNDARY_ODB ?= $(RESULTS)/6_final.odb
+BOUNDARY_TIMING ?= $(SIGNOFF_OUT)/slack/timing/func/SS/sta.tsv
+BOUNDARY_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_DIR)/lib/NLDM/$(sram).lib)
+BOUNDARY_DIR := $(BUILD)/flow/boundary
+
+boundary-report:
+	mkdir -p $(BOUNDARY_DIR)
+	LIB_FILES="$(BOUNDARY_LIBS)" ODB_FILE=$(BOUNDARY_ODB) REPORT_FILE=$(BOUNDARY_DIR)/layout.tsv \
+	  $(PNR_EXE) -exit -no_init scripts/boundary_layout.tcl > $(BOUNDARY_DIR)/layout.log 2>&1 \
+	  || (tail $(BOUNDARY_DIR)/layout.log; exit 1)
+	$(PYTHON_EXE) scripts/boundary_report.py $(BOUNDARY_DIR)/layout.tsv $(BOUNDARY_TIMING)
+
+# Timing without its output ends must fail
+boundary-report-selftest: boundary-report
+	grep -v "output setup" $(BOUNDARY_TIMING) > $(BOUNDARY_DIR)/timing_bad.tsv
+	if $(PYTHON_EXE) scripts/boundary_report.py $(BOUNDARY_DIR)/layout.tsv $(BOUNDARY_DIR)/timing_bad.tsv \
+	  > $(BOUNDARY_DIR)/bad.log 2>&1; then
+	  echo "boundary-report-selftest: timing without outputs passed"; exit 1
+	fi
+	grep "FAIL no output setup slack" $(BOUNDARY_DIR)/bad.log
+	echo "boundary-report-selftest: timing without outputs fails as it should"
+
 # Constraints, macros, supplies, routing and slack of the last stage, in each mode at the slow and fast corners
 check-flow:
 	test -n "$(LAST_ODB)" || (echo "check-flow: nothing is placed yet"; exit 1)

@@ -36,6 +36,20 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
 
 # Placement
+# The port registers are fixed beside their pins before the main global placement, so that the placer
+# builds the port buffers and the logic behind them around the registers. Moved after global placement,
+# they would leave that logic where it was and stretch its wires to the edge. scan_stitch.tcl releases
+# them before it cuts the chains, so the resize and detailed placement legalize them.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/boundary_registers.tcl
+# Only output registers are fixed by default. The one layout with the 512 write-data input registers fixed
+# too placed the hit writer's generation registers about 300 um from the south pins, and three input groups
+# ended 18 to 70 ps worse than in release 1.1 (run record "Port registers beside their pins").
+# BOUNDARY_INPUTS = 1 fixes those input registers as well.
+export BOUNDARY_INPUTS ?= 0
+# The registers that a late input reaches through logic are fixed beside its pin as well. The hit writer's
+# generation registers behind hit_wave are not: fixed beside the south pins, they took the 64-entry select
+# behind them away from its table, and the repair after routing ended at -35.3 ps (run 27).
+export LATE_INPUTS ?= l1_req_ready
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
@@ -103,7 +117,7 @@ export GND_NETS_VOLTAGES =
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE) \
   $(REPAIR_SETTINGS_TCL)
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
   $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

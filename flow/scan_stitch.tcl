@@ -3,6 +3,17 @@
 set block [ord::get_db_block]
 set chains 32
 
+# The boundary registers were fixed for global placement alone (boundary_registers.tcl). They are released
+# first, so that the resize and detailed placement can legalize them.
+set released 0
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst boundary_register] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "scan_stitch: $released boundary registers released"
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

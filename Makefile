@@ -724,7 +724,8 @@ ci-early: $(PLACED_DEF)
 
 # Each step runs even when an earlier one fails, so one run shows every miss. The function checks run beside
 # the flow, whose stages leave most cores idle for long stretches. Their output is printed when they end.
-CI_STEPS := tools-present check-kit check-kit-selftest bench-four-state bench-four-state-selftest ci-flow ci-early
+CI_STEPS := tools-present check-kit check-kit-selftest port-equiv port-equiv-selftest bench-four-state bench-four-state-selftest ci-flow \
+  ci-early
 
 ci: $(KIT_STAMP)
 	passed=0

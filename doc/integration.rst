@@ -10,13 +10,13 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the final layout of release 1.1 (commit 9e5e3b8, the layout of the whole
-sign-off run 23, rebuilt with the same DEF in another worktree).
-``make handoff``, ``make handoff-figures`` and ``make handoff-check-selftest``
-were last run on that layout. Every check in them passes except the model
-comparison at one port at the typical and fast corners (see Timing models).
-``make handoff`` followed by ``make handoff-figures`` reruns all of them on a
-new final layout.
+on the release 1.2 layout (commit 3721939, the layout of sign-off run 28),
+rebuilt by the same commit with the same DEF in another worktree. The
+exceptions are the feed-point currents and the IR drop, which come from
+run 23 as noted under Power. ``make handoff``, ``make handoff-check``,
+``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
+that layout, and every check in them passes. ``make handoff`` followed by
+``make handoff-figures`` reruns all of them on a new final layout.
 
 Hand-off views
 --------------
@@ -82,11 +82,9 @@ keep-out, M1 to M4                         no obstruction and no GDS shape
 Outline and pins
 ----------------
 
-The die of the landed layout is 260.604 x 338.310 um (the ``SIZE`` of the
-abstract, ``make handoff``). That is 0.270 um narrower and lower than the
-frozen outline in the Valencia-PFA specification (260.874 x 338.580 um), and
-the parent must plan with the size in the abstract until the block is rebuilt
-on the frozen outline.
+The die of the landed layout is 260.874 x 338.580 um (the ``SIZE`` of the
+abstract, ``make handoff``), which is the frozen outline in the Valencia-PFA
+specification.
 
 Each interface has one edge. The pins of an edge are spread evenly along it
 in the order below, with bit 0 of a bus first. Multi-port buses are packed as
@@ -101,7 +99,7 @@ and layer, at most 0.024 um from its planned slot.
 Edge   Layer  Pins   Span                         Order
 =====  =====  =====  ===========================  ===============================================
 West   M4     1,496  2 um from each corner,       from the north end, port 0 to port 7, each port
-                     0.223 um apart               as ``pl_rd_req_valid``, ``_ready``, ``_wave``,
+                     0.224 um apart               as ``pl_rd_req_valid``, ``_ready``, ``_wave``,
                                                   ``_offset``, ``_tag``, ``pl_rd_rsp_valid``,
                                                   ``_ready``, ``_error``, ``_tag``, ``_data``,
                                                   then ``pl_wr_valid``, ``_ready``, ``_wave``,
@@ -114,16 +112,16 @@ North  M5     1,070  2 um from each corner,       from the west end, ``l1_req_va
                                                   ``l1_rsp_data``
 East   M4     174    42 um from the south-east    from the north end, the AXI4-Lite channels AW,
                      corner to 2 um from the      W, B, AR, R, then ``axi_clk_en``,
-                     north-east one, 1.691 um     ``axi_rst_n``, ``core_clk``, ``scan_en``, then
+                     north-east one, 1.693 um     ``axi_rst_n``, ``core_clk``, ``scan_en``, then
                      apart                        each ``scan_in`` bit beside its ``scan_out`` bit
 South  M5     208    2 um from the south-west     from the west end, ``req_valid``,
                      corner to 42 um from the     ``req_ready``, ``req_data``, ``core_rst_n``,
-                     south-east one, 1.041 um     ``hit_valid``, ``hit_ready``, ``hit_wave``,
+                     south-east one, 1.043 um     ``hit_valid``, ``hit_ready``, ``hit_wave``,
                      apart                        ``hit_lane``, ``hit_data``
 =====  =====  =====  ===========================  ===============================================
 
 For example, ``pl_rd_req_valid[0]`` is the northmost west pin (y =
-336.204 um) and ``scan_out[31]`` the southmost east pin (y = 42.828 um).
+336.492 um) and ``scan_out[31]`` the southmost east pin (y = 42.828 um).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -141,6 +139,22 @@ Ports                                          Delay outside    Reason
 ``s_axi_*``, ``axi_rst_n`` (east)              869 ps           half a period of ``axi_clk``
 ``axi_clk_en``, ``scan_*`` (east)              434.5 ps         half a period of ``core_clk``
 =============================================  ===============  ==============================
+
+In release 1.2 the launch register of an output is fixed beside its pin
+before placement, which holds for 1,195 of the 1,206 functional outputs
+(``scan_out`` aside). The other 11 registers have more than two other loads
+and are left to the placer. On the release 1.2 layout every input and output
+meets its budget at the slow corner, with the worst slack of each edge below
+(sign-off's slack check in func mode on the same layout, run 27 record).
+
+=====================================  =============  ==============
+Edge                                   Inputs         Outputs
+=====================================  =============  ==============
+West (``pl_*``)                        +16.5 ps       +226.3 ps
+North (``l1_*``)                       +18.0 ps       +135.5 ps
+South (``req_*``, ``hit_*``)           +11.9 ps       +241.6 ps
+East (``s_axi_*``)                     +133.8 ps      +472.5 ps
+=====================================  =============  ==============
 
 Keep-out
 ~~~~~~~~
@@ -171,18 +185,19 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     395.6 to 444.6 ps           411.6 ps  48.9 ps                   284.4 to      255.4 to 416.0 ps
-                                                                         402.2 ps
-typical  299.5 to 335.9 ps           317.1 ps  36.4 ps                   217.7 to      196.7 to 314.8 ps
-                                                                         309.6 ps
-fast     247.3 to 286.7 ps           266.4 ps  39.5 ps                   180.7 to      163.9 to 269.3 ps
-                                                                         260.6 ps
+slow     397.3 to 430.2 ps           410.7 ps  32.8 ps                   279.5 to      251.1 to 402.4 ps
+                                                                         415.5 ps
+typical  301.0 to 333.0 ps           316.0 ps  32.0 ps                   218.1 to      196.7 to 312.1 ps
+                                                                         319.9 ps
+fast     246.9 to 280.8 ps           264.5 ps  33.9 ps                   182.8 to      165.9 to 263.7 ps
+                                                                         267.9 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
-reads time. The check passes at every corner. The worst clock slew is
-57.0 ps at the slow corner (``clkbuf_2_1__f__027848_/A``), against the 60 ps
-limit, 51.1 ps at typical and 49.2 ps at fast.
+reads time. At the slow corner their mean arrival is 306.8 ps, against
+410.7 ps for the registers. The check passes at every corner. The worst clock
+slew is 53.5 ps at the slow corner (``clkbuf_leaf_7__027855_/A``), against
+the 60 ps limit, 43.1 ps at typical and 39.1 ps at fast.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -216,58 +231,41 @@ parent times each edge against its own arc (``scripts/compare_model.tcl`` and
 ``scripts/compare_model.py``). The check fails where a model is more than
 2 ps more optimistic than the flat block, a margin kept for the interpolation
 of the model's tables, and lists every port where it is more than 10 ps more
-pessimistic. Figures from ``make handoff-compare`` on the layout of commit
-``9e5e3b8`` (the release 1.1 layout, run 23's DEF), with the comparison by
-edge:
+pessimistic. The ``core_clk`` and ``scan_en`` ports have no slack of their
+own and are left out. Figures from ``make handoff-compare`` on the release 1.2
+layout, with the comparison by edge:
 
-=======  ============  ========================  =========================================  ======
-Corner   Ports timed   Model minus flat slack    More than 2 ps optimistic                  Result
-=======  ============  ========================  =========================================  ======
-slow     2,946         +16.3 to -1.5 ps          ``pl_rd_rsp_ready[2]`` setup, rising       fail
-                                                 (16.3 ps); ``pl_rd_rsp_ready[1]`` setup,
-                                                 rising (3.9 ps)
-typical  2,946         +10.5 to -1.1 ps          ``pl_rd_rsp_ready[2]`` setup, rising       fail
-                                                 (10.5 ps); ``pl_wr_valid[3]`` hold,
-                                                 rising (2.8 ps)
-fast     2,946         +7.9 to -0.9 ps           ``pl_rd_rsp_ready[2]`` setup, rising       fail
-                                                 (7.9 ps); ``pl_wr_valid[3]`` hold,
-                                                 rising (2.2 ps)
-=======  ============  ========================  =========================================  ======
+=======  ============  ========================  ======
+Corner   Ports timed   Model minus flat slack    Result
+=======  ============  ========================  ======
+slow     2,946         +0.5 to -1.3 ps           pass
+typical  2,946         +0.1 to -0.7 ps           pass
+fast     2,946         +0.1 to -0.7 ps           pass
+=======  ============  ========================  ======
 
-A positive difference is optimism. No port is more than 10 ps pessimistic,
-and every port and edge not named in the table agrees within 1.5 ps, none of
-them more than 1.0 ps optimistic. An
-earlier form of the check compared only each port's worse edge; it found
-only ``pl_rd_rsp_ready[2]``, at 2.3 and 2.8 ps (typical and fast), because
-there the model's falling arc, which is exact, hid the rising one.
+A positive difference is optimism. The most optimistic edge is the rising
+setup of ``scan_out[1]`` at the slow corner (0.5 ps), and no port is more than
+10 ps pessimistic.
 
-Each of the six misses has the same cause. The flat block's worst path for
-that port and edge passes from a full adder's carry output to its sum output
-inside the cell (``FAx1``, CON to SN): ``pl_rd_rsp_ready[2]`` and
-``pl_rd_rsp_ready[1]`` into the read ports' ``credit`` registers through two
-such adders, and ``pl_wr_valid[3]`` into ``g_write_port[3].u_port.count[2]``
-through three. Every other edge of these ports, whose worst path takes the
-adder's input straight to SN, agrees. The router's model writer appears to
-leave out paths through that arc from an output to an output, so the arc it
-writes comes from a shorter path (setup) or a longer one (hold). The cause
-was read from the flat paths of these ports only; the writer itself was not
-traced.
-
-The flat block meets these ports with room: at the slow corner
-``pl_rd_rsp_ready[2]`` and ``pl_rd_rsp_ready[1]`` have 93.3 and 91.5 ps of
-setup slack, and ``pl_wr_valid[3]`` has 94.9 ps of hold slack at typical and
-67.2 ps at fast. The optimism does not change a result, but the parent
-should time these three ports against the flat netlist and SPEF, or add the
-figures above to the model's setup arcs of ``pl_rd_rsp_ready[2]`` (17 ps)
-and ``pl_rd_rsp_ready[1]`` (4 ps) and to the hold arc of ``pl_wr_valid[3]``
-(3 ps), all rising. This stays open. The ``core_clk`` and ``scan_en`` ports
-have no slack of their own and are left out.
+Release 1.1's models were up to 16.3 ps optimistic (``pl_rd_rsp_ready[2]``,
+rising setup), with smaller misses at ``pl_rd_rsp_ready[1]`` and
+``pl_wr_valid[3]``. The kit's Liberty gives the full adder ``FAx1`` an arc
+from its output CON to its output SN, and the router's model writer leaves
+out every path through an arc between two outputs. With that arc disabled on
+the flat paths, the flat block equals the model to within 0.6 ps (run 26
+record). Release 1.2 removes the cause. The read and write ports' counts and credit
+take the late pins only as a select, a change that ``make port-equiv``
+proves equal to release 1.1's units, and synthesis and the flow's repairs bar
+``FAx1``. No arc between two outputs is then left in the netlist, because
+``HAxp5``, the only other such cell in the kit, was barred already. The check
+compares each edge apart because on release 1.1's layout an exact falling arc
+hid the optimistic rising one when only each port's worse edge was compared.
 
 Every input and output of the flat block meets its budget at the slow corner
-(sign-off's slack check, run 23), and the models show no miss either.
+(see Port budgets), and the models show no miss either.
 
-The models also carry a minimum period for ``core_clk`` of 854.7 ps at the
-slow corner, 690.8 ps at typical and 653.8 ps at fast (``make
+The models also carry a minimum period for ``core_clk`` of 856.6 ps at the
+slow corner, 686.3 ps at typical and 641.9 ps at fast (``make
 handoff-check``), each below the 869 ps period. We have not traced which
 paths set them, so the parent should not read them as the block's limit.
 
@@ -352,16 +350,18 @@ directions. Every edge of the core is then within 18.4 um of a point of each
 rail (VDD at the north edge), and the south band, which holds the four
 link-table macros and the stack table, has a row of each rail. Each point
 lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
-own net, and the parent's connection must land on that M7 strap. Release 1.1
-keeps this array and adds M6 straps inside the block's south band only.
+own net, and the parent's connection must land on that M7 strap. Release 1.2
+keeps this array and the M6 straps that release 1.1 added inside the block's
+south band.
 
 The currents come from sign-off's power on its workload with the SRAM
 allowance below, 374.5 mA per rail, and from the drop check's current report
 of run 23, taking at each point the sum of the currents of the report's
-resistors that meet the M7 node nearest to it. Within the block the drop
-is 16.3 mV (2.33%) on VDD and 18.9 mV (2.70%) on VSS at worst. The points over the link-table macros and the arena carry the
-most. The array is part of the block's abstract, so a parent whose bumps or
-straps cannot reach these places must agree a new array, and the block's
+resistors that meet the M7 node nearest to it. In run 23 the drop within
+the block was 16.3 mV (2.33%) on VDD and 18.9 mV (2.70%) on VSS at worst.
+The points over the link-table macros and the arena carry the most. The
+array is part of the block's abstract, so a parent whose bumps or straps
+cannot reach these places must agree a new array, and the block's
 grid is then rebuilt to put its wide straps through the new points.
 
 The power figures behind the limit assume 1.5 mW per ``fakeram_256x64`` and
@@ -414,8 +414,8 @@ These figures rest on models that are not final and must be read as
 estimates until a measured figure replaces them:
 
 * every arc of the timing models on the ports listed as resting on the SRAMs
-  (``l1_rsp_data`` and ``l1_rsp_valid``), and every other timing figure that
-  involves a macro, because the SRAMs have typical-only Liberty views,
+  (``l1_rsp_data``), and every other timing figure that involves a macro,
+  because the SRAMs have typical-only Liberty views,
 * the macro insertion delays in the clock table, for the same reason,
 * the SRAM power (1.5 mW per ``fakeram_256x64`` and 2.5 mW per
   ``fakeram7_128x64`` and ``fakeram7_64x256``, 68 mW for the 40 macros) and

@@ -58,6 +58,23 @@ not landed
 24 release, 9e5e3b8   release run, SIGNOFF PASS  +7.2       0          +11.9 ps  n/a          pass       24,782
 25 timing             repair's timing of run     +6.6       n/a        n/a       n/a          n/a        n/a
 correlation           22's layout, new order
+26 model arcs,        hand-off models against    n/a        n/a        n/a       n/a          n/a        n/a
+layout C              the flat block, each port
+                      within +0.5 ps
+27 port registers A,  GDS, sign-off slack        -53.1      -0.34      +11.9 ps  n/a          0          n/a
+inputs fixed too
+27 port registers B,  GDS, sign-off slack        +5.8       0          +11.8 ps  n/a          0          n/a
+outputs only
+27 hit_wave           repair after routing       -35.3      n/a        +12.4 ps  n/a          n/a        n/a
+registers fixed
+27 layout C,          GDS, sign-off slack        +11.9      0          +11.9 ps  n/a          0          n/a
+3721939
+27 layout D, without  GDS, sign-off slack        +24.0      0          +12.0 ps  n/a          0          n/a
+l1_req_ready cone
+28 sign-off, 3721939  whole run, release 1.2,    +11.9      0          +11.9 ps  n/a          pass       24,788
+                      SIGNOFF PASS
+29 DRC draws,         sign-off's DRC, seeds 1    n/a        n/a        n/a       n/a          pass, 4    n/a
+3721939               to 4                                                                    draws
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
@@ -66,11 +83,13 @@ from the CI row on. Rows 04, 09, 16 to 19, 21, 23 and 24 and the second rows of 
 others the flow's check (``scripts/check_flow.tcl``). Row 21 is its layout with the engine change and the
 new grid; the other layouts of that record are in its table. Run 08 is the layout
 of commit ``aef704e``. Row 25 is the repair's own timing with the constraints read after the wires,
-where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps.
+where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps. Rows 27 with sign-off slack are sign-off's own
+figures from ``signoff run --only slack``; the ``hit_wave`` row is the repair's own timing. Rows 28
+and 29 are sign-off's own.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
-holds the figures of run 23. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``
-and ``signoff_9e5e3b8.txt`` hold excerpts of the logs of runs 16, 17 and 23,
+holds the figures of run 28. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
+``signoff_9e5e3b8.txt`` and ``signoff_3721939.txt`` hold excerpts of the logs of runs 16, 17, 23 and 28,
 and ``release_0886a15.txt`` and ``release_9e5e3b8.txt`` of runs 18 and 24. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt`` and ``ci_b4f2a9c.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8`` and ``b4f2a9c``
 beside the locked limits.

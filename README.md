@@ -9,84 +9,103 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-This is release 1.1. **The block is signed off.** The whole sign-off run of this
-release (run 23, `make signoff` on a clean clone of commit `9e5e3b8`) ends in
-SIGNOFF PASS with 29 checks passing and nothing pending: setup at the slow
-corner is met by 7.2 ps, hold by 11.9 ps, every output budget is met, and
-the static IR drop is 2.33% on VDD and 2.70% on VSS. `make signoff` exits 0
-with every own check passing. The release run on the same build (run 24,
-`make release`, sign-off's release bars with nothing open) ends in SIGNOFF
-PASS with 30 checks passing. Release 1.1 is tagged `v1.1`; its design commit
-is `9e5e3b8`.
+This is release 1.2, design commit `3721939`. **The block is signed off.** The whole
+sign-off run of this release (run 28, `make signoff` on a clean clone of
+commit `3721939`) ends in SIGNOFF PASS with 29 checks passing and nothing
+pending: setup at the slow corner is met by 11.9 ps, hold by 11.9 ps, every
+output budget by 135.5 ps or more, and the static IR drop is 2.32% on VDD
+and 2.72% on VSS. `make signoff` exits 0 with every own check passing. The
+release run (`make release`, sign-off's release bars) has not yet run on
+this build. The outline (core 258.714 x 336.420 um, die 260.874 x
+338.580 um), BANKS = 32, the read latency of 6 cycles, the payload of 8, the
+grid and the locked limits are those of releases 1.0 and 1.1.
 
-Release 1.1 keeps the RTL, the outline (core 258.714 x 336.420 um, die
-260.874 x 338.580 um), BANKS = 32, the read latency of 6 cycles and the
-payload of 8 of release 1.0 (tag `v1.0`, commit `d9665dc`), and changes the layout. The
-repairs now close every end within reach and may use SLVT on global routes
-(run 19), the power grid is reinforced in the south band where the current
-is (run 20), and the repair after routing grows clock gates and aims 15 ps
-past zero (run 22). Two RTL changes for setup were written, benched and read
-against the specification, but no layout with them met timing, so they are
-not in this release (run 21). The hand-off views are built from this layout
-(`make handoff`), and the integration notes (`doc/integration.rst`) give
-what the parent needs.
+## Releases
 
-![Routed layout: placement density, the 40 macros and the M6 and M7 grid (make final-picture)](runs/routed_layout.png)
+A clean clone of main carries no tags, so each release is named by its
+design commit. `make release-rebuild RELEASE_COMMIT=<commit>` clones the
+repository at that commit into `build/releases/` and builds its layout there
+at 8 threads (`RELEASE_TARGET=signoff` runs sign-off as well); it prints the
+final DEF's checksum. On release 1.1's commit it took 14 minutes and gave
+exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
+
+| Release | Design commit | Sign-off run | Verdict |
+|---|---|---|---|
+| 1.0 | `0886a15` | run 17 (`make signoff`), run 18 (`make release`) | SIGNOFF OPEN, 27 checks pass, setup (-30.2 ps) and IR drop (3.64%) pending; release run SIGNOFF FAIL on those two |
+| 1.1 | `9e5e3b8` | run 23 (`make signoff`), run 24 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
+| 1.2 | `3721939` | run 28 (`make signoff`); release run not yet run | SIGNOFF PASS, 29 checks |
+
+## Changes since release 1.1
+
+- The hand-off timing models are exact at every port and edge. Release
+  1.1's were up to 16.3 ps optimistic at three inputs, because the router's
+  model writer leaves out paths through an arc between two outputs of a
+  cell, which the kit gives only the full adder `FAx1` (CON to SN) and
+  `HAxp5`. The read and write ports now take `pl_rd_rsp_ready`,
+  `pl_rd_req_valid` and `pl_wr_valid` only as a select (proven equal to
+  release 1.1's ports by `make port-equiv`, design review row 23), and
+  synthesis and the flow bar `FAx1` (runs 26 and 28).
+- Each output's launch register (1,195 of 1,206 outputs), and the 20
+  registers that `l1_req_ready` reaches through logic, are fixed beside their
+  pins before global placement. Every output now meets its budget by
+  135.5 ps or more at sign-off's slow corner, where the north link had
+  36.2 ps, without the repair's aim (run 27).
+- The repair after routing and the flow check read the routed wires before
+  the constraints, as sign-off does, and the repair aims 12 ps past zero,
+  from the spread measured against sign-off (run 25, `make
+  timing-correlation`).
+- Sign-off's DRC deck ran on four more draws of windows (run 29), and CI
+  also runs `make port-equiv` and its self-test.
+
+![Routed layout of release 1.2: placement density, the 40 macros and the M6 and M7 grid (make final-picture on layout C of run 27, the DEF of run 28)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 23 unless noted, `make signoff THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit `9e5e3b8` (25 Dec, 22:40 to 01:00) beside the locked
-limits, whose RTL, flow, grid and constraints are those of this commit.
-Figures marked (S) are sign-off's own, the rest come from the project's
-checks that `make signoff` runs on the same layout, or from `make
-handoff-figures` where noted, run on the same layout rebuilt in another
-worktree with the same DEF. `make ci` passed 8 of 8 in 26 minutes on a clean
-clone of commit `9e5e3b8` beside the locked limits, with run 23 beside it
-(`runs/ci_9e5e3b8.txt`), and again 8 of 8 in 28 minutes, with the same
-figures, on a clean clone of commit `b4f2a9c` (`runs/ci_b4f2a9c.txt`), whose
-changes after `9e5e3b8` are documents, run records and the hand-off model
-check, which neither `make ci` nor `make signoff` runs. `make release` ran on run 23's build in the same clone (run 24, 26
-Dec, 01:32 to 03:38) and its figures equal run 23's (`runs/release_9e5e3b8.txt`).
-The hand-off model comparison by edge comes from `make handoff-compare` at
-commit `0b53647` on the same layout (run 24 record).
+Every figure comes from run 28 unless noted, `make signoff THREADS=8
+SIGNOFF_JOBS=4` on a clean clone of commit `3721939` (26 Dec, 06:53 to
+09:14) beside the locked limits. Figures marked (S) are sign-off's own, the
+rest come from the project's checks that `make signoff` runs on the same
+layout. The hand-off figures come from `make handoff` and `make
+handoff-figures`, and the port groups from `make boundary-report`, both on
+layout C of run 27, built by the same commit with the same DEF; the DRC
+draws are run 29, on run 28's build. @@CI@@
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | +7.2 ps (`l1_req_ready` to `u_spill_fill.link_reads[4]`) (S) | met |
-| Output budgets, func, slow corner | slack >= 0 | every output met (S) | met |
-| Setup, func, typical and fast; shift, every corner | slack >= 0 | +92.0 and +127.8 ps; +4,307.1 ps or more (S) | met |
+| Setup, func, slow corner | slack >= 0 | +11.9 ps (`hit_wave[3]` to `u_hit_writer.queue_generation[2]`) (S) | met |
+| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +135.5 ps or more (north); west +226.3, south +241.6, east +472.5 ps (S, run 27) | met |
+| Input groups, func, slow corner | no group worse than release 1.1 | west +16.5 (1.1: +18.3), north +18.0 (+7.2), south +11.9 (+17.1), east +133.8 (+202.2) ps (S, run 27) | not met for west, south and east |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +100.0 and +142.5 ps; +4,219.9 ps or more (S) | met |
 | Hold, every mode and corner | slack >= 0 | +11.9 ps, func and shift, fast corner (S) | met |
 | Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items (S) | met |
-| Router DRC on M1 to M7 | 0 | 0 | met |
-| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S) | met |
-| Clock slew, every pin, mode and corner | <= 60 ps | 57.0 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | 22.11% of 178,713 cells | met |
+| Router DRC on M1 to M7 | 0 | 0 (S) | met |
+| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S), and on 184 of 918 in each of four more draws, seeds 1 to 4 (S, run 29) | met |
+| Clock slew, every pin, mode and corner | <= 60 ps | 53.5 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | 21.32% of 179,525 cells | met |
 | Grid share of M6 and M7 tracks | <= 20% | 12.3% and 16.7% | met |
-| Static IR drop per rail | <= 3% | 2.33% VDD at arena bank 15, 2.70% VSS at a link-table macro (S) | met |
+| Static IR drop per rail | <= 3% | 2.32% VDD at arena bank 15, 2.72% VSS at a link-table macro (S) | met |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 137,968 (S), 24,482 registers | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 138,697 (S), 24,482 registers | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
 | `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
-| Coverage, lines and branches | 90% each | 100% (1,444 of 1,444), 99.49% (580 of 583) (S) | met |
+| Coverage, lines and branches | 90% each | 100% (1,448 of 1,448), 99.50% (592 of 595) (S) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
-| Hand-off models against the flat block, each edge | within 2 ps optimistic | 16.3, 10.5 and 7.9 ps optimistic (slow, typical, fast) at `pl_rd_rsp_ready[2]`, rising setup; three more misses of 2.2 to 3.9 ps at `pl_rd_rsp_ready[1]` and `pl_wr_valid[3]`; every other port and edge within 1.5 ps (`make handoff-compare`) | open |
+| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -1.3 ps (slow), +0.1 to -0.7 ps (typical and fast), 2,946 ports (`make handoff-compare`) | met |
 | Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (run 24) (S) | met |
+| Release run (`signoff run --release`) | SIGNOFF PASS | not run on this release yet | open |
 
-Power at the workload is 262.2 mW with the SRAM allowance (S), and the cell
-area 24,782 um2 in a core of 87,037 um2 (S). Release 1.0 (tag `v1.0`,
-design commit `0886a15`, runs 17 and 18) stays buildable from its tag
-(commit `d9665dc`).
+Power at the workload is 263.1 mW with the SRAM allowance (S), and the cell
+area 24,788 um2 in a core of 87,037 um2 (S).
 
 ## Closed and open
 
@@ -98,30 +117,37 @@ kit set-up and its check, the bench with its directed runs for every
 ordering case of the review and every reset case of the requirements, and a
 flow that takes the full design from synthesis through scan, placement,
 clock tree, routing and a setup, slew and hold repair after routing to GDS,
-with hand-off views (`make handoff`) and their read-back check. Setup at the
-slow corner, the output budgets and the static IR drop, open in release 1.0,
-are met in run 23, and `signoff/pending` is empty.
+with hand-off views (`make handoff`) and their read-back check. In release
+1.2 the hand-off models agree with the flat block at every port and edge,
+every output meets its budget through placement rather than the repair's
+aim, and the repair and the flow check read their wires as sign-off does.
+`signoff/pending` is empty.
 
 Open:
 
-- The hand-off models are optimistic, against the flat block, at three
-  inputs and one edge each: `pl_rd_rsp_ready[2]` (rising setup, 16.3 ps at
-  the slow corner), `pl_rd_rsp_ready[1]` (rising setup, 3.9 ps) and
-  `pl_wr_valid[3]` (rising hold, 2.8 ps at typical). In each, the flat worst
-  path passes from a full adder's carry output to its sum output, which the
-  router's model writer appears to leave out. These ports have 67 ps of
-  slack or more, and the integration notes give the parent the margin for
-  each. The check compares each edge apart since this release; comparing
-  only the worse edge had shown 2.8 ps.
-- Setup is met by 7.2 ps at the slow corner, on `l1_req_ready` into the
-  spill/fill engine's read count. A registered acceptance that takes the pin
-  off that count, fill-select copies for the arena, and a generation
-  stand-in that takes the `hit_wave` pins off the hit writer's select were
-  written and checked in the bench, but no layout with them met timing
-  (run 21), so the RTL is release 1.0's. The north link's output registers
-  still stand up to four repeaters from their pins.
-- Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1,
-  and 100, AXI write data taken on non-accepting edges). Both are argued in
+- The release run (`make release`) has not run on release 1.2's build. It
+  takes about two hours after the whole run, which did not fit in the
+  session that built the layout.
+- The input groups do not all keep release 1.1's slack at the slow corner:
+  west +16.5 ps (1.1: +18.3), south +11.9 ps (+17.1) and east +133.8 ps
+  (+202.2), while the north link gained (+18.0 against +7.2). Two layouts
+  of the same flow at different thread counts differed by about 12 ps at
+  these ends (run 27), so a gain or loss that small is within one layout's
+  spread. The worst end is `hit_wave[3]` into the hit writer's generation
+  select (+11.9 ps); fixing its registers beside the south pins made it
+  worse (run 27), and the RTL stand-in for that select placed badly in run
+  21, so it stays as it is.
+- The repair's and the flow check's timing still differ from sign-off's by
+  the router's extraction (up to 5.7 ps optimistic on the release layout),
+  by both corners being loaded in the repair, and by two behaviours of the
+  router's timer that make outputs about 40 ps and AXI inputs about 60 ps
+  pessimistic (run 25). These are not settings, so they stay; the repair's
+  aim of 12 ps covers the first.
+- Sign-off's DRC draws cover 184 of the die's 918 windows each. The command
+  does not say which windows a draw took, so the share of the die that the
+  five draws cover together is not known.
+- Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1, and 101, AXI write data taken on
+  non-accepting edges, numbered 100 in release 1.1). Both are argued in
   `doc/verification.rst` as changes that no check the interface supports can
   see, and stay listed.
 - The feed-point currents in the integration notes and the SRAM power in the
@@ -132,7 +158,8 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
 runs sign-off's lock, design, bench, coverage and mutant checks beside the
-flow, the kit check, every bench run in the four-state simulator, the flow at
+flow, the kit check, the payload port comparison with its self-test, every
+bench run in the four-state simulator, the flow at
 full size through detailed routing and its repair with its own checks and
 equivalence, and sign-off's early checks on the placed DEF. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole
@@ -146,6 +173,8 @@ sign-off command and the own checks of the final layout.
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
 | `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
 | `make release` | sign-off's release bars on the layout that `make signoff` left |
+| `make release-rebuild RELEASE_COMMIT=<commit>` | a release's layout rebuilt from its commit in `build/releases/` (`RELEASE_TARGET=signoff` for its sign-off too) |
+| `make boundary-report` | each port group's worst input and output slack from sign-off's timing, with register-to-pin distances and repeaters (run 27) |
 | `make timing-correlation` | setup slack of the final layout at the same endpoints in the repair's timing, the flow check and sign-off's last run (run 25) |
 | `make final-picture` | the routed picture in `runs/` (`runs/routed_layout.png`) |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |

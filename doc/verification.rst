@@ -483,7 +483,11 @@ The whole sign-off run 23 of release 1.1 (``make signoff`` on a clean clone
 of commit ``9e5e3b8``, with the RTL and bench of ``6b90839``) gave the same
 figures as the last column, and in it the gate-level bench on both netlists,
 the four-state checks on the RTL and the final netlist and all 12 bench runs
-in the four-state simulator passed too.
+in the four-state simulator passed too. The whole sign-off run 28 of release
+1.2 (commit ``3721939``, with the payload port change) passed the same
+checks, with 1,448 of 1,448 lines and 592 of 595 branches covered, and 29 of
+30 and 19 of 20 mutants caught. The survivors are mutants 22 and 100 below,
+numbered 22 and 101 in that draw, since the port change adds places to it.
 
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record

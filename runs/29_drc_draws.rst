@@ -16,7 +16,7 @@ Seeds 1 and 2 ran side by side from 07:08 to 07:44 on 26 Dec, beside run
 Draw               Windows    Result  Markers        Stock-block markers   Time
                                       judged         (not judged)
 =================  =========  ======  =============  ====================  =======
-run 28 (default)   184 / 918  pass    0              @@STOCK28@@               @@T28@@
+run 28 (default)   184 / 918  pass    0              103,452               5,745 s
 seed 1             184 / 918  pass    0              105,139               2,125 s
 seed 2             184 / 918  pass    0              106,382               2,162 s
 seed 3             184 / 918  pass    0              104,333               2,028 s
@@ -24,8 +24,8 @@ seed 4             184 / 918  pass    0              102,327               1,964
 =================  =========  ======  =============  ====================  =======
 
 Each draw also found every wire, via and pin of the database in the GDS, and
-no cell differing between them. The stock-block markers lie in the 13 rules
-that the kit's own blocks break too, which sign-off does not judge.
+no cell differing between them. The stock-block markers lie in the rules that the kit's own blocks break
+too (13 in each draw, 14 in run 28's), which sign-off does not judge.
 
 The command numbers its windows within each draw and does not say where a
 window lies, so the share of the die that the five draws cover together is

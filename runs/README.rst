@@ -90,6 +90,6 @@ and 29 are sign-off's own.
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 28. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
 ``signoff_9e5e3b8.txt`` and ``signoff_3721939.txt`` hold excerpts of the logs of runs 16, 17, 23 and 28,
-and ``release_0886a15.txt`` and ``release_9e5e3b8.txt`` of runs 18 and 24. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt`` and ``ci_b4f2a9c.txt`` hold
-excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8`` and ``b4f2a9c``
+and ``release_0886a15.txt`` and ``release_9e5e3b8.txt`` of runs 18 and 24. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt`` and ``ci_9a27bec.txt`` hold
+excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c`` and ``9a27bec``
 beside the locked limits.

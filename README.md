@@ -68,7 +68,11 @@ rest come from the project's checks that `make signoff` runs on the same
 layout. The hand-off figures come from `make handoff` and `make
 handoff-figures`, and the port groups from `make boundary-report`, both on
 layout C of run 27, built by the same commit with the same DEF; the DRC
-draws are run 29, on run 28's build. @@CI@@
+draws are run 29, on run 28's build. `make ci` passed 10 of 10 steps in 28
+minutes (09:14 to 09:42) on a clean clone of commit `9a27bec` beside the
+locked limits, with nothing else running (`runs/ci_9a27bec.txt`). That commit
+adds the port comparison to CI after the design commit, and the commits after
+it change documents and records only.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|

@@ -11,9 +11,9 @@ interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
 on the release 1.2 layout (commit 3721939, the layout of sign-off run 28),
-rebuilt by the same commit with the same DEF in another worktree. The
-exceptions are the feed-point currents and the IR drop, which come from
-run 23 as noted under Power. ``make handoff``, ``make handoff-check``,
+built with the same DEF in another worktree. The
+exceptions are the feed-point currents, which come from run 23, and the IR
+drop, from sign-off run 28, as noted under Power. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
 that layout, and every check in them passes. ``make handoff`` followed by
 ``make handoff-figures`` reruns all of them on a new final layout.
@@ -356,9 +356,11 @@ south band.
 
 The currents come from sign-off's power on its workload with the SRAM
 allowance below, 374.5 mA per rail, and from the drop check's current report
-of run 23, taking at each point the sum of the currents of the report's
-resistors that meet the M7 node nearest to it. In run 23 the drop within
-the block was 16.3 mV (2.33%) on VDD and 18.9 mV (2.70%) on VSS at worst.
+of run 23 (release 1.1), taking at each point the sum of the currents of the
+report's resistors that meet the M7 node nearest to it; they were not worked
+out again for release 1.2, whose grid and feed points are the same. In run 28
+the drop within the block was 16.3 mV (2.32%) on VDD and 19.0 mV (2.72%) on
+VSS at worst, against 2.33% and 2.70% in run 23.
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's

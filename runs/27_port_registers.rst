@@ -172,7 +172,8 @@ repair after routing ended at -35.3 ps on them (``queue_generation[5]``), so
 The release layout
 ------------------
 
-Layout C is the flow of commit ``3721939``: the port change, the full adder
+Layout C is the flow that commit ``3721939`` holds, built from the working
+tree just before that commit, with the same DEF as run 28: the port change, the full adder
 barred, the output registers and the 20 registers behind ``l1_req_ready``
 fixed, and the repair of run 25 (``make final THREADS=8``, timed by
 ``signoff run --only slack -j 4``). For comparison, layout D is the same

@@ -37,7 +37,8 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 
 ## Changes since release 1.1
 
-- The hand-off timing models are exact at every port and edge. Release
+- The hand-off timing models agree with the flat block at every port and
+  edge, within +0.5 to -1.3 ps against the check's 2 ps. Release
   1.1's were up to 16.3 ps optimistic at three inputs, because the router's
   model writer leaves out paths through an arc between two outputs of a
   cell, which the kit gives only the full adder `FAx1` (CON to SN) and
@@ -67,7 +68,7 @@ SIGNOFF_JOBS=4` on a clean clone of commit `3721939` (26 Dec, 06:53 to
 rest come from the project's checks that `make signoff` runs on the same
 layout. The hand-off figures come from `make handoff` and `make
 handoff-figures`, and the port groups from `make boundary-report`, both on
-layout C of run 27, built by the same commit with the same DEF; the DRC
+layout C of run 27, whose DEF equals run 28's; the DRC
 draws are run 29, on run 28's build. `make ci` passed 10 of 10 steps in 28
 minutes (09:14 to 09:42) on a clean clone of commit `9a27bec` beside the
 locked limits, with nothing else running (`runs/ci_9a27bec.txt`). That commit

@@ -265,6 +265,34 @@ handoff-figures:
 	grep -h "abstract_lef:\|pin_order:" $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/pin_order.log
 	exit $$status
 
+# Current at each feed point of each rail, from the drop check of a sign-off run (the whole run by default)
+FEED_IR ?= $(SIGNOFF_OUT)/whole/ir
+FEED_DIR := $(BUILD)/feed
+
+.PHONY: feed-currents feed-currents-selftest
+feed-currents:
+	for net in VDD VSS; do
+	  python3 scripts/feed_currents.py $(SOURCES_FILE) $(FEED_IR) $$net
+	done
+
+# A feed point moved off its strap, and a current report with a cut line, must each fail
+feed-currents-selftest:
+	rm -rf $(FEED_DIR)
+	mkdir -p $(FEED_DIR)/ir
+	sed '0,/"M7", 19.080, 19.080/s//"M7", 21.080, 19.080/' $(SOURCES_FILE) > $(FEED_DIR)/moved.toml
+	! cmp -s $(FEED_DIR)/moved.toml $(SOURCES_FILE)
+	if python3 scripts/feed_currents.py $(FEED_DIR)/moved.toml $(FEED_IR) VDD > $(FEED_DIR)/moved.log 2>&1; then
+	  echo "feed-currents-selftest: a point off its strap passed"; exit 1
+	fi
+	grep "FAIL no M7 node" $(FEED_DIR)/moved.log
+	head -1000 $(FEED_IR)/VDD.current.csv > $(FEED_DIR)/ir/VDD.current.csv
+	echo "M7,19.0800" >> $(FEED_DIR)/ir/VDD.current.csv
+	if python3 scripts/feed_currents.py $(SOURCES_FILE) $(FEED_DIR)/ir VDD > $(FEED_DIR)/cut.log 2>&1; then
+	  echo "feed-currents-selftest: a cut report passed"; exit 1
+	fi
+	grep "FAIL .* is not parsed" $(FEED_DIR)/cut.log
+	echo "feed-currents-selftest: a moved point and a cut report fail as they should"
+
 # Netlist of the last stage reached, and the copy for the equivalence check
 last-netlist:
 	test -n "$(LAST_ODB)" || (echo "last-netlist: nothing is placed yet"; exit 1)

@@ -12,8 +12,8 @@ interface, and the design behind them in the Valencia-PFA specification.
 Every figure in these notes comes from the make target named beside it, run
 on the release 1.2 layout (commit 3721939, the layout of sign-off run 28),
 built with the same DEF in another worktree. The
-exceptions are the feed-point currents, which come from run 23, and the IR
-drop, from sign-off run 28, as noted under Power. ``make handoff``, ``make handoff-check``,
+exceptions are the feed-point currents and the IR drop, which come from
+sign-off run 28 itself, as noted under Power. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
 that layout, and every check in them passes. ``make handoff`` followed by
 ``make handoff-figures`` reruns all of them on a new final layout.
@@ -337,7 +337,7 @@ with the core's corner at (1.08, 1.08):
 Rail   Points                    Pitch        Count   Current per point
 =====  ========================  ===========  ======  =========================
 VSS    (4.08 + 30 i, 4.08 + 30   30 um in x   9 x 12  3.5 mA on average, up to
-       j), i = 0 to 8, j = 0     and y                 7.8 mA
+       j), i = 0 to 8, j = 0     and y                 7.7 mA
        to 11
 VDD    (19.08 + 30 i, 19.08 +    30 um in x   9 x 11  3.8 mA on average, up to
        30 j), i = 0 to 8, j = 0  and y                 8.8 mA
@@ -355,12 +355,14 @@ keeps this array and the M6 straps that release 1.1 added inside the block's
 south band.
 
 The currents come from sign-off's power on its workload with the SRAM
-allowance below, 374.5 mA per rail, and from the drop check's current report
-of run 23 (release 1.1), taking at each point the sum of the currents of the
-report's resistors that meet the M7 node nearest to it; they were not worked
-out again for release 1.2, whose grid and feed points are the same. In run 28
-the drop within the block was 16.3 mV (2.32%) on VDD and 19.0 mV (2.72%) on
-VSS at worst, against 2.33% and 2.70% in run 23.
+allowance below and from the drop check's current report of run 28 (release
+1.2), by ``make feed-currents``: at each point, the sum of the currents of the
+report's resistors that leave the M7 nodes inside the point's square, or the
+nearest M7 node where the strap's nodes miss the square. The points of each
+rail carry 375.9 mA in all, and the least loaded point 0.09 mA (VDD) and
+0.06 mA (VSS); the most loaded are VDD at (109.08, 19.08) and VSS at
+(154.08, 214.08). In run 28 the drop within the block was 16.3 mV (2.32%) on
+VDD and 19.0 mV (2.72%) on VSS at worst, against 2.33% and 2.70% in run 23.
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's

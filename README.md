@@ -184,6 +184,7 @@ sign-off command and the own checks of the final layout.
 | `make final-picture` | the routed picture in `runs/` (`runs/routed_layout.png`) |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |
 | `make handoff-check`, `make handoff-figures` | the hand-off views read back, and every figure of the integration notes |
+| `make feed-currents` | the current at each feed point of each rail from a sign-off run's drop report (`FEED_IR=FOLDER`), and its self-test `make feed-currents-selftest` |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make xcheck-netlist` | the same on the final netlist (`XCHECK_NETLIST=FILE` for another) |
 | `make equiv` | equivalence of the last layout netlist with the RTL |

@@ -75,6 +75,7 @@ l1_req_ready cone
                       SIGNOFF PASS
 29 DRC draws,         sign-off's DRC, seeds 1    n/a        n/a        n/a       n/a          pass, 4    n/a
 3721939               to 4                                                                    draws
+30 release, 3721939   release run, SIGNOFF PASS  +11.9      0          +11.9 ps  n/a          pass       24,788
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
@@ -85,11 +86,11 @@ new grid; the other layouts of that record are in its table. Run 08 is the layou
 of commit ``aef704e``. Row 25 is the repair's own timing with the constraints read after the wires,
 where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps. Rows 27 with sign-off slack are sign-off's own
 figures from ``signoff run --only slack``; the ``hit_wave`` row is the repair's own timing. Rows 28
-and 29 are sign-off's own.
+to 30 are sign-off's own.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 28. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
 ``signoff_9e5e3b8.txt`` and ``signoff_3721939.txt`` hold excerpts of the logs of runs 16, 17, 23 and 28,
-and ``release_0886a15.txt`` and ``release_9e5e3b8.txt`` of runs 18 and 24. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt`` and ``ci_9a27bec.txt`` hold
+and ``release_0886a15.txt``, ``release_9e5e3b8.txt`` and ``release_3721939.txt`` of runs 18, 24 and 30. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt`` and ``ci_9a27bec.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c`` and ``9a27bec``
 beside the locked limits.

@@ -15,8 +15,8 @@ commit `3721939`) ends in SIGNOFF PASS with 29 checks passing and nothing
 pending: setup at the slow corner is met by 11.9 ps, hold by 11.9 ps, every
 output budget by 135.5 ps or more, and the static IR drop is 2.32% on VDD
 and 2.72% on VSS. `make signoff` exits 0 with every own check passing. The
-release run (`make release`, sign-off's release bars) has not yet run on
-this build. The outline (core 258.714 x 336.420 um, die 260.874 x
+release run on the same build (run 30, `make release`, sign-off's release
+bars) ends in SIGNOFF PASS with 30 checks passing and the same figures. The outline (core 258.714 x 336.420 um, die 260.874 x
 338.580 um), BANKS = 32, the read latency of 6 cycles, the payload of 8, the
 grid and the locked limits are those of releases 1.0 and 1.1.
 
@@ -33,7 +33,7 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 |---|---|---|---|
 | 1.0 | `0886a15` | run 17 (`make signoff`), run 18 (`make release`) | SIGNOFF OPEN, 27 checks pass, setup (-30.2 ps) and IR drop (3.64%) pending; release run SIGNOFF FAIL on those two |
 | 1.1 | `9e5e3b8` | run 23 (`make signoff`), run 24 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
-| 1.2 | `3721939` | run 28 (`make signoff`); release run not yet run | SIGNOFF PASS, 29 checks |
+| 1.2 | `3721939` | run 28 (`make signoff`), run 30 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 
 ## Changes since release 1.1
 
@@ -107,7 +107,7 @@ it change documents and records only.
 | Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -1.3 ps (slow), +0.1 to -0.7 ps (typical and fast), 2,946 ports (`make handoff-compare`) | met |
 | Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
-| Release run (`signoff run --release`) | SIGNOFF PASS | not run on this release yet | open |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, on run 28's build (S, run 30, 10:11 to 12:19) | met |
 
 Power at the workload is 263.1 mW with the SRAM allowance (S), and the cell
 area 24,788 um2 in a core of 87,037 um2 (S).
@@ -130,9 +130,6 @@ aim, and the repair and the flow check read their wires as sign-off does.
 
 Open:
 
-- The release run (`make release`) has not run on release 1.2's build. It
-  takes about two hours after the whole run, which did not fit in the
-  session that built the layout.
 - The input groups do not all keep release 1.1's slack at the slow corner:
   west +16.5 ps (1.1: +18.3), south +11.9 ps (+17.1) and east +133.8 ps
   (+202.2), while the north link gained (+18.0 against +7.2). Two layouts

@@ -488,6 +488,9 @@ in the four-state simulator passed too. The whole sign-off run 28 of release
 checks, with 1,448 of 1,448 lines and 592 of 595 branches covered, and 29 of
 30 and 19 of 20 mutants caught. The survivors are mutants 22 and 100 below,
 numbered 22 and 101 in that draw, since the port change adds places to it.
+The release run 30 on the same build drew the same 51 mutants with the same
+verdicts: 29 and 19 caught, survivors 22 and 101, and one that sign-off's
+mutant check judged equivalent and one that it set aside, as in run 28.
 
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record

@@ -471,6 +471,19 @@ boundary-report-selftest: boundary-report
 	grep "FAIL no output setup slack" $(BOUNDARY_DIR)/bad.log
 	echo "boundary-report-selftest: timing without outputs fails as it should"
 
+# Worst setup path from a group of input ports, in full, at the slow corner with sign-off's parasitics
+# (PORTS, for example 's_axi_araddr*'; PORT_PATHS_ODB and PORT_PATHS_SPEF for another layout)
+.PHONY: port-paths
+PORTS ?= s_axi_araddr*
+PORT_PATHS_ODB ?= $(RESULTS)/6_final.odb
+PORT_PATHS_SPEF ?= $(SIGNOFF_OUT)/whole/parasitics/SS.spef
+port-paths:
+	mkdir -p $(BOUNDARY_DIR)
+	PLATFORM_DIR=$(KIT_DIR) ODB_FILE=$(PORT_PATHS_ODB) SPEF_FILE=$(PORT_PATHS_SPEF) SDC_FILE=constraints/func.sdc \
+	  PORTS='$(PORTS)' $(PNR_EXE) -exit -no_init -threads 2 scripts/port_paths.tcl > $(BOUNDARY_DIR)/port_paths.log 2>&1 \
+	  || { tail $(BOUNDARY_DIR)/port_paths.log; exit 1; }
+	grep "port_paths:" $(BOUNDARY_DIR)/port_paths.log
+
 # Constraints, macros, supplies, routing and slack of the last stage, in each mode at the slow and fast corners
 check-flow:
 	test -n "$(LAST_ODB)" || (echo "check-flow: nothing is placed yet"; exit 1)

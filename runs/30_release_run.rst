@@ -25,3 +25,31 @@ last, at 7,641 s, as in runs 18 and 24.
 The drop check's current report of this run gives the same feed-point
 currents as run 28's (``make feed-currents``): 375.9 mA a rail, up to
 8.79 mA at a VDD point and 7.66 mA at a VSS point.
+
+East inputs
+-----------
+
+The east group's worst input slack at sign-off's slow corner fell from
++202.2 ps in release 1.1 (run 23) to +133.8 ps in release 1.2 (run 28).
+``make port-paths PORTS='s_axi_araddr*'`` printed the worst path from the
+read address on each layout, with sign-off's SS parasitics of runs 23 and 28
+(``PORT_PATHS_ODB`` and ``PORT_PATHS_SPEF`` set to each build's final
+database and ``SS.spef``):
+
+=======  ================================  ==============  ====================
+Release  Path                              Data part       Register at
+=======  ================================  ==============  ====================
+1.1      ``s_axi_araddr[11]`` to           597.8 ps        (69.2, 99.1) um
+         ``u_axi_regs.rdata[1]``
+1.2      ``s_axi_araddr[10]`` to           677.2 ps        (258.3, 208.4) um
+         ``u_axi_regs.rdata[3]``
+=======  ================================  ==============  ====================
+
+The AXI slave's read data registers launch ``s_axi_rdata`` and end the
+read-select path. Release 1.2 fixes them beside their east pins (x = 260.8
+um), away from the read select, whose last wide gate on the 1.2 path stands
+at (96.7, 105.6) um, so the select's result now crosses the die to them. The data part of the path grew by 79.4 ps, and the ``s_axi_rdata``
+outputs gained 211 ps (+261.2 to +472.5 ps). The slacks that this session
+prints (+171.2 and +75.1 ps) lie below sign-off's, since the router's timer
+removes no clock reconvergence pessimism through the AXI clock gate (run
+25); only the data parts and places are compared here.

@@ -139,6 +139,13 @@ Open:
   select (+11.9 ps); fixing its registers beside the south pins made it
   worse (run 27), and the RTL stand-in for that select placed badly in run
   21, so it stays as it is.
+  The east loss has a cause of its own (run 30): the AXI slave's read data
+  registers launch `s_axi_rdata` and also end the read-select path from
+  `s_axi_araddr`. Fixed beside their pins, they left the read select, so
+  the worst of these registers stands at (258.3, 208.4) um instead of
+  (69.2, 99.1) um, and the path's data part grew from 597.8 to 677.2 ps
+  (`make port-paths`), while the `s_axi_rdata` outputs gained 211 ps. The
+  group keeps 133.8 ps.
 - The repair's and the flow check's timing still differ from sign-off's by
   the router's extraction (up to 5.7 ps optimistic on the release layout),
   by both corners being loaded in the repair, and by two behaviours of the
@@ -177,6 +184,7 @@ sign-off command and the own checks of the final layout.
 | `make release` | sign-off's release bars on the layout that `make signoff` left |
 | `make release-rebuild RELEASE_COMMIT=<commit>` | a release's layout rebuilt from its commit in `build/releases/` (`RELEASE_TARGET=signoff` for its sign-off too) |
 | `make boundary-report` | each port group's worst input and output slack from sign-off's timing, with register-to-pin distances and repeaters (run 27) |
+| `make port-paths` | the worst setup path from a group of input ports (`PORTS`) at the slow corner with sign-off's parasitics, and where its register stands |
 | `make timing-correlation` | setup slack of the final layout at the same endpoints in the repair's timing, the flow check and sign-off's last run (run 25) |
 | `make final-picture` | the routed picture in `runs/` (`runs/routed_layout.png`) |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF for each corner, netlists, pin order, SDC for each mode and the seven-metal set-up in `build/handoff/` |

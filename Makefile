@@ -647,6 +647,16 @@ ci-flow:
 	start=$$(date +%s)
 	status=0
 	$(MAKE) --no-print-directory synth
+	early_pid=
+	if [ -n "$(CI_EARLY_LOG)" ]; then
+	  if $(MAKE) --no-print-directory $(PLACED_DEF); then
+	    ( $(MAKE) --no-print-directory ci-early-run > $(CI_EARLY_LOG) 2>&1; echo $$? > $(CI_EARLY_LOG).status ) &
+	    early_pid=$$!
+	    trap 'test -z "$$early_pid" || wait $$early_pid' EXIT
+	  else
+	    echo "ci-flow: no placed DEF, so the early sign-off run cannot start" | tee $(CI_EARLY_LOG)
+	  fi
+	fi
 	$(MAKE) --no-print-directory $(CI_LAST_STAGE)
 	$(MAKE) --no-print-directory check-flow || status=1
 	for check in check-floorplan check-slvt $(if $(filter place,$(CI_LAST_STAGE)),,check-clock-tree); do
@@ -760,29 +770,51 @@ ci-function: $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
 	  --out $(SIGNOFF_OUT)/ci-function
 
+# Sign-off's early checks on the placed DEF. In CI, ci-flow starts them as soon as placement is saved, beside
+# the clock tree and routing (CI_EARLY_LOG names their log; its .status file holds their exit status).
+CI_EARLY_JOBS ?= 3
+CI_EARLY_LOG ?=
+
+.PHONY: ci-early ci-early-run
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) --no-print-directory ci-early-run
+
+ci-early-run:
+	test -f $(PLACED_DEF) || { echo "ci-early: no placed DEF $(PLACED_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/ci-early
 
 # Each step runs even when an earlier one fails, so one run shows every miss. The function checks run beside
-# the flow, whose stages leave most cores idle for long stretches. Their output is printed when they end.
-CI_STEPS := tools-present check-kit check-kit-selftest port-equiv port-equiv-selftest bench-four-state bench-four-state-selftest ci-flow \
-  ci-early
+# the flow, whose stages leave most cores idle for long stretches, and the early checks beside its clock tree
+# and routing. Their output is printed when they end; a missing status counts as a failure.
+CI_STEPS := tools-present check-kit check-kit-selftest port-equiv port-equiv-selftest bench-four-state bench-four-state-selftest ci-flow
+CI_EARLY_OUT := $(SIGNOFF_OUT)/ci-early.log
 
 ci: $(KIT_STAMP)
 	passed=0
 	failed=0
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(CI_EARLY_OUT) $(CI_EARLY_OUT).status
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 &
 	function_pid=$$!
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"
-	  if $(MAKE) --no-print-directory $$step; then
+	  early=
+	  if [ $$step = ci-flow ]; then early=CI_EARLY_LOG=$(CI_EARLY_OUT); fi
+	  if $(MAKE) --no-print-directory $$step $$early; then
 	    passed=$$((passed + 1))
 	  else
 	    failed=$$((failed + 1))
 	    echo "ci: $$step FAILED"
 	  fi
 	done
+	echo "ci: ci-early"
+	cat $(CI_EARLY_OUT) 2>/dev/null || echo "ci: no log of the early checks"
+	if [ "$$(cat $(CI_EARLY_OUT).status 2>/dev/null)" = 0 ]; then
+	  passed=$$((passed + 1))
+	else
+	  failed=$$((failed + 1))
+	  echo "ci: ci-early FAILED"
+	fi
 	echo "ci: ci-function"
 	if wait $$function_pid; then
 	  passed=$$((passed + 1))

@@ -650,7 +650,9 @@ ci-flow:
 	early_pid=
 	if [ -n "$(CI_EARLY_LOG)" ]; then
 	  if $(MAKE) --no-print-directory $(PLACED_DEF); then
-	    ( $(MAKE) --no-print-directory ci-early-run > $(CI_EARLY_LOG) 2>&1; echo $$? > $(CI_EARLY_LOG).status ) &
+	    cp $(PLACED_DEF) $(CI_EARLY_COPY)
+	    ( $(MAKE) --no-print-directory ci-early-run EARLY_DEF=$(CI_EARLY_COPY) > $(CI_EARLY_LOG) 2>&1
+	      echo $$? > $(CI_EARLY_LOG).status ) &
 	    early_pid=$$!
 	    trap 'test -z "$$early_pid" || wait $$early_pid' EXIT
 	  else
@@ -675,7 +677,7 @@ ci-flow:
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_WORK) $(OUTLINE_FILE) $(PLACED_DEF)
+	rm -rf $(FLOW_WORK) $(OUTLINE_FILE) $(PLACED_DEF) $(CI_EARLY_COPY)
 
 # ------------------------------------------------------------------------------
 # Bench, models and continuous integration
@@ -771,17 +773,20 @@ ci-function: $(KIT_STAMP)
 	  --out $(SIGNOFF_OUT)/ci-function
 
 # Sign-off's early checks on the placed DEF. In CI, ci-flow starts them as soon as placement is saved, beside
-# the clock tree and routing (CI_EARLY_LOG names their log; its .status file holds their exit status).
+# the clock tree and routing (CI_EARLY_LOG names their log; its .status file holds their exit status). They read
+# a copy of the DEF, since the floorplan check writes the DEF again while they run.
 CI_EARLY_JOBS ?= 3
 CI_EARLY_LOG ?=
+CI_EARLY_COPY := $(BUILD)/flow/placed_ci_early.def
+EARLY_DEF ?= $(PLACED_DEF)
 
 .PHONY: ci-early ci-early-run
 ci-early: $(PLACED_DEF)
 	$(MAKE) --no-print-directory ci-early-run
 
 ci-early-run:
-	test -f $(PLACED_DEF) || { echo "ci-early: no placed DEF $(PLACED_DEF)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/ci-early
+	test -f $(EARLY_DEF) || { echo "ci-early: no placed DEF $(EARLY_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/ci-early
 
 # Each step runs even when an earlier one fails, so one run shows every miss. The function checks run beside
 # the flow, whose stages leave most cores idle for long stretches, and the early checks beside its clock tree

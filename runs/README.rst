@@ -91,6 +91,9 @@ to 30 are sign-off's own.
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
 holds the figures of run 28. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
 ``signoff_9e5e3b8.txt`` and ``signoff_3721939.txt`` hold excerpts of the logs of runs 16, 17, 23 and 28,
-and ``release_0886a15.txt``, ``release_9e5e3b8.txt`` and ``release_3721939.txt`` of runs 18, 24 and 30. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt`` and ``ci_9a27bec.txt`` hold
-excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c`` and ``9a27bec``
-beside the locked limits.
+and ``release_0886a15.txt``, ``release_9e5e3b8.txt`` and ``release_3721939.txt`` of runs 18, 24 and 30. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt``, ``ci_9a27bec.txt``,
+``ci_c378366.txt`` and ``ci_a372a9c.txt`` hold
+excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c``, ``9a27bec``,
+``c378366`` and ``a372a9c`` beside the locked limits. The last two ran on a new machine, slower than the one
+before, one after the other with nothing else running: 31.7 minutes with sign-off's early checks after the
+flow, and 26.9 minutes with them beside the clock tree and routing.

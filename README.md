@@ -56,7 +56,8 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
   from the spread measured against sign-off (run 25, `make
   timing-correlation`).
 - Sign-off's DRC deck ran on four more draws of windows (run 29), and CI
-  also runs `make port-equiv` and its self-test.
+  also runs `make port-equiv` and its self-test, with sign-off's early checks
+  beside the flow's routing, so that it keeps within 30 minutes.
 
 ![Routed layout of release 1.2: placement density, the 40 macros and the M6 and M7 grid (make final-picture on layout C of run 27, the DEF of run 28)](runs/routed_layout.png)
 
@@ -69,11 +70,14 @@ rest come from the project's checks that `make signoff` runs on the same
 layout. The hand-off figures come from `make handoff` and `make
 handoff-figures`, and the port groups from `make boundary-report`, both on
 layout C of run 27, whose DEF equals run 28's; the DRC
-draws are run 29, on run 28's build. `make ci` passed 10 of 10 steps in 28
-minutes (09:14 to 09:42) on a clean clone of commit `9a27bec` beside the
-locked limits, with nothing else running (`runs/ci_9a27bec.txt`). That commit
-adds the port comparison to CI after the design commit, and the commits after
-it change documents and records only.
+draws are run 29, on run 28's build. `make ci` passed 10 of 10 steps in 27
+minutes (14:25 to 14:52) on a clean clone of commit `a372a9c` beside the
+locked limits, with nothing else running (`runs/ci_a372a9c.txt`). On the same
+machine, commit `c378366` had taken 32 minutes (`runs/ci_c378366.txt`), since
+sign-off's early checks ran after the flow for 7.5 minutes; from commit
+`65f4cbe` on they run beside the clock tree and routing. The commits after
+the design commit add the port comparison to CI, reporting scripts, records
+and documents, and change how CI runs; none changes the design or the flow.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -170,7 +174,8 @@ runs sign-off's lock, design, bench, coverage and mutant checks beside the
 flow, the kit check, the payload port comparison with its self-test, every
 bench run in the four-state simulator, the flow at
 full size through detailed routing and its repair with its own checks and
-equivalence, and sign-off's early checks on the placed DEF. `make
+equivalence, and sign-off's early checks on the placed DEF, which start
+beside the clock tree and routing once placement is saved. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole
 sign-off command and the own checks of the final layout.
 

@@ -82,6 +82,11 @@ module pfa_request #(
   input  logic               hit_wanted_valid,
   input  logic [5:0]         hit_wanted_wave,
 
+  // Waves that an access or hit record accepted in this cycle names, and waves that an
+  // access at the head of a port or a hit record waits for (idle ages, below 32 banks)
+  input  logic [63:0]        wave_accessed,
+  input  logic [63:0]        wave_waiting,
+
   // Port-side frame copy
   output logic               update_valid,
   output logic [5:0]         update_wave,
@@ -905,7 +910,7 @@ module pfa_request #(
 
   assign scan_resident = {1'b0, read_top} - {1'b0, read_mark};
   assign scan_below_top = {1'b0, read_base} - read_mark;
-  assign scan_excess = scan_resident - {10'd0, watermark_low};
+  assign scan_excess = (scan_resident > {10'd0, watermark_low}) ? scan_resident - {10'd0, watermark_low} : '0;
   assign scan_count = (scan_excess > {1'b0, scan_below_top}) ? {1'b0, scan_below_top} : scan_excess;
   assign scan_found = read_current && (read_purpose == PURPOSE_SCAN) && background_enable && !spill_active
                    && (scan_resident > {10'd0, watermark_high}) && (scan_count != '0)
@@ -1013,13 +1018,16 @@ module pfa_request #(
   end
 
   // ------------------------------------------------------------------
-  // Regions, below 32 banks. A wave without a region gets a free one, or one taken from
-  // an owner that a clock sweep finds idle: the owner loses its region at the ports and
-  // in the hit writer first, its accesses already addressed drain, and its resident
-  // blocks spill. The new owner's top frame is then filled back before it is ready.
+  // Regions, below 32 banks. A wave without a region gets a free one, or one taken back
+  // from the owner with the largest idle age that has no request, restore or fill in
+  // progress, the lowest wave number winning a tie: the owner loses its region at the
+  // ports and in the hit writer first, its accesses already addressed drain, and its
+  // resident blocks spill. The new owner's top frame is then filled back before it is
+  // ready.
   if (SHARED) begin : g_regions
     localparam int REGIONS = pfa_pkg::region_count(BANKS);
     localparam int REGION_BITS = $clog2(REGIONS);
+    localparam int LEAVES = 1 << REGION_BITS;
 
     localparam logic [2:0] REGION_IDLE = 3'd0;
     localparam logic [2:0] REGION_FIND = 3'd1;
@@ -1031,9 +1039,7 @@ module pfa_request #(
 
     logic [2:0]                    state;
     logic [REGIONS-1:0]            taken;
-    logic [REGIONS-1:0]            used;
     logic [REGIONS-1:0][5:0]       owner;
-    logic [REGION_BITS-1:0]        sweep;
     logic [REGION_BITS-1:0]        victim_region;
     logic [5:0]                    target;
     logic [5:0]                    victim;
@@ -1047,9 +1053,50 @@ module pfa_request #(
     logic [5:0]                    wanted_wave_q;
     logic                          hit_wanted_valid_q;
     logic [5:0]                    hit_wanted_wave_q;
-    logic [5:0]                    sweep_owner;
-    logic                          sweep_idle;
     logic [13:0]                   victim_top;
+
+    // Idle age of each wave: 256-cycle periods since its last access or request, up to
+    // 15. A wave that has just been given a region holds it (held) until that region
+    // has served it: it is ready, the ports have its frame, and no request, access or
+    // hit record of it waits.
+    logic [7:0]                    period;
+    logic [63:0][3:0]              idle_age;
+    logic [63:0]                   accessed_q;
+    logic [63:0]                   held;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        period <= '0;
+        idle_age <= '0;
+        accessed_q <= '0;
+      end else begin
+        period <= period + 8'd1;
+        accessed_q <= wave_accessed;
+        for (int w = 0; w < 64; w++) begin
+          if (accessed_q[w] || (freeze_valid && (freeze_wave == 6'(w)))) begin
+            idle_age[w] <= '0;
+          end else if ((period == 8'hff) && (idle_age[w] != 4'd15)) begin
+            idle_age[w] <= idle_age[w] + 4'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held <= '0;
+      end else begin
+        for (int w = 0; w < 64; w++) begin
+          if (region_write && region_owned && (region_wave == 6'(w))) begin
+            held[w] <= 1'b1;
+          end else if (owned[w] && ready[w] && !dirty[w] && !wave_waiting[w] && !restore_pending[w] && !fill_wait[w]
+                       && !(stage_valid[2] && (wave == 6'(w)))
+                       && !(stage_valid[1] && (waiting_wave == 6'(w)))) begin
+            held[w] <= 1'b0;
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -1066,20 +1113,26 @@ module pfa_request #(
       hit_wanted_wave_q <= hit_wanted_wave;
     end
 
-    // Wave to give a region to. A request in the apply stage asks for its own wave, and
-    // the ports and the hit writer never ask for that wave, so that a region is never
-    // given in the cycle in which a dropped request rewrites the entry.
+    // Wave to give a region to. A request without an error in the apply stage asks for its
+    // own wave, and the ports and the hit writer do not ask for that wave then. A dropped
+    // request leaves the asking to them, since it can wait there for an older access of
+    // its wave that waits for the region, but no region is given in the cycle in which it
+    // rewrites the entry.
+    logic apply_holds;
+
+    assign apply_holds = stage_valid[2] && ((error == '0) || apply_done);
+
     always_comb begin
       want = 1'b0;
       want_wave = wave;
       if (stage_valid[2] && entry_fresh && need_region && (error == '0)) begin
         want = 1'b1;
       end else if (wanted_valid_q && !owned[wanted_wave_q] && (size[wanted_wave_q] != '0)
-                   && !(stage_valid[2] && (wave == wanted_wave_q))) begin
+                   && !(apply_holds && (wave == wanted_wave_q))) begin
         want = 1'b1;
         want_wave = wanted_wave_q;
       end else if (hit_wanted_valid_q && !owned[hit_wanted_wave_q] && (size[hit_wanted_wave_q] != '0)
-                   && !(stage_valid[2] && (wave == hit_wanted_wave_q))) begin
+                   && !(apply_holds && (wave == hit_wanted_wave_q))) begin
         want = 1'b1;
         want_wave = hit_wanted_wave_q;
       end
@@ -1097,34 +1150,70 @@ module pfa_request #(
     end
 
     // An owner can lose its region only while nothing of it is in motion
-    assign sweep_owner = owner[sweep];
-    assign sweep_idle = (sweep_owner != target)
-                     && !(stage_valid[2] && (wave == sweep_owner))
-                     && !(stage_valid[1] && (waiting_wave == sweep_owner))
-                     && !restore_pending[sweep_owner] && !fill_wait[sweep_owner]
-                     && !(fill_active && (fill_job_wave == sweep_owner))
-                     && !(spill_active && (spill_job_wave == sweep_owner))
-                     && !(record_active && (record_job_wave == sweep_owner));
+    function automatic logic can_lose(input logic [5:0] candidate);
+      return (candidate != target) && !held[candidate]
+          && !(stage_valid[2] && (wave == candidate))
+          && !(stage_valid[1] && (waiting_wave == candidate))
+          && !restore_pending[candidate] && !fill_wait[candidate]
+          && !(fill_active && (fill_job_wave == candidate))
+          && !(spill_active && (spill_job_wave == candidate))
+          && !(record_active && (record_job_wave == candidate));
+    endfunction
+
+    // Victim: the owner with the largest idle age, then the lowest wave number, chosen by
+    // a tree over the regions into a register, and checked again when it is taken
+    logic [2*LEAVES-1:1]           node_valid;
+    logic [2*LEAVES-1:1][9:0]      node_key;
+    logic [2*LEAVES-1:1][REGION_BITS-1:0] node_region;
+    logic                          choice_valid;
+    logic [REGION_BITS-1:0]        choice_region;
+    logic [5:0]                    choice_owner;
+
+    always_comb begin
+      node_valid = '0;
+      node_key = '0;
+      node_region = '0;
+      for (int r = 0; r < REGIONS; r++) begin
+        node_valid[LEAVES + r] = taken[r] && can_lose(owner[r]);
+        node_key[LEAVES + r] = {idle_age[owner[r]], ~owner[r]};
+        node_region[LEAVES + r] = REGION_BITS'(r);
+      end
+      for (int n = LEAVES - 1; n >= 1; n--) begin
+        if (node_valid[2 * n] && (!node_valid[2 * n + 1] || (node_key[2 * n] >= node_key[2 * n + 1]))) begin
+          node_valid[n] = node_valid[2 * n];
+          node_key[n] = node_key[2 * n];
+          node_region[n] = node_region[2 * n];
+        end else begin
+          node_valid[n] = node_valid[2 * n + 1];
+          node_key[n] = node_key[2 * n + 1];
+          node_region[n] = node_region[2 * n + 1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        choice_valid <= 1'b0;
+      end else begin
+        choice_valid <= node_valid[1];
+      end
+      choice_region <= node_region[1];
+      choice_owner <= ~node_key[1][5:0];
+    end
     assign victim_top = {1'b0, base[victim]} + {9'd0, pfa_pkg::size_blocks(size[victim])};
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state <= REGION_IDLE;
         taken <= '0;
-        used <= '0;
-        sweep <= '0;
         probing <= 1'b0;
       end else begin
-        if (applying && owned[wave]) begin
-          used[REGION_BITS'(region[wave])] <= 1'b1;
-        end
         case (state)
           REGION_IDLE: begin
             if (want && !owned[want_wave]) begin
               target <= want_wave;
               if (free_any) begin
                 taken[free_region] <= 1'b1;
-                used[free_region] <= 1'b1;
                 owner[free_region] <= want_wave;
               end else begin
                 state <= REGION_FIND;
@@ -1134,15 +1223,11 @@ module pfa_request #(
           REGION_FIND: begin
             if (owned[target]) begin
               state <= REGION_IDLE;
-            end else if (used[sweep]) begin
-              used[sweep] <= 1'b0;
-              sweep <= (sweep == REGION_BITS'(REGIONS - 1)) ? '0 : sweep + 1'b1;
-            end else if (sweep_idle) begin
-              victim <= sweep_owner;
-              victim_region <= sweep;
+            end else if (choice_valid && taken[choice_region] && (owner[choice_region] == choice_owner)
+                         && can_lose(choice_owner)) begin
+              victim <= choice_owner;
+              victim_region <= choice_region;
               state <= REGION_CLEAR;
-            end else begin
-              sweep <= (sweep == REGION_BITS'(REGIONS - 1)) ? '0 : sweep + 1'b1;
             end
           end
           REGION_CLEAR: begin

@@ -172,6 +172,8 @@ module valencia_pfa #(
   logic [5:0]        wanted_wave;
   logic              hit_wanted_valid;
   logic [5:0]        hit_wanted_wave;
+  logic [63:0]       wave_accessed;
+  logic [63:0]       wave_waiting;
 
   logic              update_valid;
   logic [5:0]        update_wave;
@@ -312,6 +314,8 @@ module valencia_pfa #(
     .wanted_wave              (wanted_wave),
     .hit_wanted_valid         (hit_wanted_valid),
     .hit_wanted_wave          (hit_wanted_wave),
+    .wave_accessed            (wave_accessed),
+    .wave_waiting             (wave_waiting),
     .update_valid             (update_valid),
     .update_wave              (update_wave),
     .update_generation        (update_generation),
@@ -461,6 +465,34 @@ module valencia_pfa #(
   logic [5:0]           port_probe_wave;
   logic [2:0]           port_probe_generation;
   logic [2*PORTS-1:0]   port_probe_hit;
+
+  // Waves that the accesses and hit records accepted in this cycle name, and waves that an
+  // access at a port's head or a hit record waits for: the request unit keeps idle ages and
+  // region holds from them below 32 banks, and leaves them unread from 32 banks up
+  always_comb begin
+    wave_accessed = '0;
+    wave_waiting = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (pl_rd_req_valid[p] && pl_rd_req_ready[p]) begin
+        wave_accessed[pl_rd_req_wave[p*6 +: 6]] = 1'b1;
+      end
+      if (pl_wr_valid[p] && pl_wr_ready[p]) begin
+        wave_accessed[pl_wr_wave[p*6 +: 6]] = 1'b1;
+      end
+      if (read_waiting[p]) begin
+        wave_waiting[read_head_wave[p*6 +: 6]] = 1'b1;
+      end
+      if (write_waiting[p]) begin
+        wave_waiting[write_head_wave[p*6 +: 6]] = 1'b1;
+      end
+    end
+    if (hit_valid && hit_ready) begin
+      wave_accessed[hit_wave] = 1'b1;
+    end
+    if (hit_wanted_valid) begin
+      wave_waiting[hit_wanted_wave] = 1'b1;
+    end
+  end
 
   logic [PORTS-1:0]     read_access_valid;
   logic [PORTS*6-1:0]   read_access_bank;

@@ -286,7 +286,9 @@ stages inside the block. They can be asserted and released independently.
 Reset           Minimum length
 ==============  ==============================================================================
 ``core_rst_n``  4 ``core_clk`` cycles, and until the L1 has discarded every fill read that the
-                block sent before the reset. ``core_clk`` must run throughout.
+                block sent before the reset. ``core_clk`` must run throughout, and
+                ``axi_clk_en`` must toggle at 575 MHz throughout, power-up included, as
+                throughout ``axi_rst_n``.
 ``axi_rst_n``   4 ``axi_clk`` edges (8 ``core_clk`` cycles at 575 MHz), with ``axi_clk_en``
                 toggling throughout. The AXI master must be reset with it.
 ==============  ==============================================================================

@@ -24,7 +24,9 @@ block by a clock gate on ``core_clk`` enabled by ``axi_clk_en``. The clock
 controller drives ``axi_clk_en`` high in the ``core_clk`` cycle before each
 rising edge of the AXI master's clock. At 575 MHz ``axi_clk_en`` alternates
 high and low, so ``axi_clk`` rises on every second ``core_clk`` edge, in
-phase with the master's clock.
+phase with the master's clock. ``axi_clk_en`` is never high in two
+consecutive cycles. Outside the resets it may stay low for any time, which
+stops the AXI clock.
 
 Both resets are synchronous and active low. ``core_rst_n`` is sampled on
 ``core_clk`` and ``axi_rst_n`` on ``axi_clk``. Each passes through two
@@ -173,8 +175,11 @@ operation 3, or a field that must be 0 is not                     ``REQ_FORMAT``
 push of more than 128 words                                       ``REQ_SIZE``
 resize to a size below 0 or above 128 words, or with no frame     ``REQ_SIZE``
 pop of an empty stack                                             ``REQ_EMPTY``
-push beyond 255 frames, or push or resize to a top past 65,535    ``REQ_OVERFLOW``
+push beyond 255 frames, or push or resize to a top past 65,536    ``REQ_OVERFLOW``
 ================================================================  ==================
+
+A request with several faults is counted once, with the flag of its first row
+in the table.
 
 Requests take effect one at a time in the order in which they are accepted.
 Requests for different waves are accepted one per cycle. A request of a busy
@@ -182,8 +187,9 @@ wave is accepted and waits inside the block, and every later request waits
 behind it. ``req_ready`` is low while the block's two-entry request queue is
 full. A wave is busy while a pop of that wave waits for its caller's frame to
 be restored, while blocks of the wave are filled, while a push or resize needs
-blocks spilled first, and while payload accesses or hit records accepted
-before the request are still on their way to the arena. The same wave can be
+blocks spilled first, while payload accesses or hit records accepted
+before the request are still on their way to the arena, and, below 32 banks,
+while the wave waits for a region. The same wave can be
 pushed and popped in back-to-back cycles when none of these holds. A pop right
 after a pop of the same wave waits until the first pop has restored its
 caller's frame.
@@ -220,7 +226,7 @@ offset ``h + 2*l + 1``, where ``h`` is the frame's hit-attribute offset. If
 the second word would lie past the frame, the record is dropped, counted and
 flagged (``HIT_RANGE``). Like a payload access, a record whose top frame is
 not restored or is being filled is accepted and waits inside the block, and
-later records wait behind it.
+later records wait behind it. Hit records take effect in acceptance order.
 
 Order where requests meet
 -------------------------
@@ -239,8 +245,8 @@ one word, one frame or one resource.
      - It acts on the frame that was on top before the request.
    * - An access or hit record accepted after that request
      - It acts on the frame that is on top after the request.
-   * - A read and a write of one word on different ports
-     - Order is free. The read returns the old or the new word.
+   * - A read and a write of one word on different ports (read port ``p`` and write port ``p`` are different ports)
+     - Order is free. The read returns the old or the new word. A read accepted after a frame request of the wave that was accepted with or after the write (a resize by 0 serves) returns the new word.
    * - Two writes of one word on different ports, or a write and a hit record
      - Order is free. The word ends with one of the two values.
    * - Writes of one word on one write port
@@ -257,7 +263,7 @@ one word, one frame or one resource.
      - The counter takes the written value plus that cycle's events.
    * - An AXI write of ``ERROR_STATUS`` in the cycle of a new error
      - The new error's flag is set.
-   * - An AXI write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` while any block or frame record of any wave is in the L1, or the spill/fill engine is busy
+   * - An AXI write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` while ``STATUS[0]`` or ``STATUS[1]`` is 1
      - It is refused with SLVERR, and the register is unchanged.
 
 A push or resize that needs room waits until the L1 has accepted the spill of
@@ -327,7 +333,8 @@ The registers are 32 bits wide at word addresses. A write takes effect on the
 ``core_clk`` edge after the ``axi_clk`` edge that accepts its address and data,
 and ``wstrb`` selects the bytes written. Writes to read-only or unmapped
 addresses, and reads of unmapped ones, answer SLVERR and change nothing (read
-data 0). The slave takes one transfer at a time. The configuration, counters
+data 0). An address whose bits 1:0 are not 0 is unmapped. Bits outside the
+listed fields read 0 and ignore writes. The slave takes one transfer at a time. The configuration, counters
 and status are kept in ``core_clk`` registers that only ``core_rst_n`` resets.
 
 =======  ==================  ======  ===========  =====================================================================
@@ -340,7 +347,7 @@ Address  Name                Access  Reset        Contents
 0x010    ``SPILL_BASE_LO``   RW      0            [31:6] spill base address bits 31:6, [5:0] read 0
 0x014    ``SPILL_BASE_HI``   RW      0            [7:0] spill base address bits 39:32
 0x018    ``SPILL_STRIDE``    RW      0x00084000   [31:6] stride bits 31:6, [5:0] read 0
-0x01C    ``STATUS``          RO      0            [0] a block or record is in the L1, [1] spill/fill engine busy
+0x01C    ``STATUS``          RO      0            [0] a block or record of a frame on a stack is in the L1 and not yet read back, [1] spill/fill engine busy
 0x020    ``ERROR_STATUS``    W1C     0            flags, see below
 0x024    ``ERROR_INFO``      RO      0            last dropped item: [5:0] wave, [10:8] port, [13:12] source, [23:16] tag
 0x030    ``PUSH_COUNT``      RW      0            pushes done
@@ -358,7 +365,8 @@ Address  Name                Access  Reset        Contents
 ``REQ_EMPTY``, [3] ``REQ_OVERFLOW``, [4] ``RD_RANGE``, [5] ``WR_RANGE``, [6]
 ``HIT_RANGE``, [7] ``L1_ERROR``. ``ERROR_INFO`` source is 0 for a frame
 request, 1 for a read, 2 for a write and 3 for a hit record. Port and tag are
-0 where they do not apply.
+0 where they do not apply. Of drops from different sources close together,
+which one ``ERROR_INFO`` keeps is free.
 
 Counters wrap at 2^32. A counter counts each event once, in the ``core_clk``
 cycle in which it happens, and a write sets it to the written value (after
@@ -398,11 +406,15 @@ Both together
 
 Minimum lengths: ``core_rst_n`` four ``core_clk`` cycles, or until the L1 has
 discarded every fill read that it accepted and did not answer, whichever is
-longer. ``axi_rst_n`` four ``axi_clk`` cycles. Two register stages re-time each reset, and one more cycle
-clears the widest state, so four cycles leave at least one cycle of margin.
-After the last cycle of reset, the ports' ready outputs rise within three
-cycles of their clock, and an access that is waiting then is accepted as
-usual.
+longer. ``axi_rst_n`` four ``axi_clk`` cycles. Two register stages re-time each
+reset, and one more cycle clears the widest state, so four cycles leave at
+least one cycle of margin. ``axi_clk_en`` must toggle at 575 MHz throughout
+``core_rst_n``, power-up included, as throughout ``axi_rst_n``.
+
+After the last cycle of a core reset, ``pl_rd_req_ready``, ``pl_wr_ready``,
+``req_ready`` and ``hit_ready`` are each high in at least one of the next
+three ``core_clk`` cycles, and a transfer accepted in them can lower one
+again.
 
 Scan
 ----

@@ -555,8 +555,13 @@ that it has accepted and not answered before ``core_rst_n`` is released,
 because the engine keeps no record of reads from before the reset and would
 take a late answer as the answer to its next read. ``core_rst_n`` must
 therefore stay low for four cycles or until the L1 has discarded its reads,
-whichever is longer. The clock controller must keep ``core_clk`` running,
-and ``axi_clk_en`` toggling during an AXI reset, for the whole length.
+whichever is longer. The clock controller must keep ``core_clk`` running for
+the whole length of either reset, and ``axi_clk_en`` must toggle at 575 MHz
+throughout ``core_rst_n``, power-up included, as throughout ``axi_rst_n``.
+The AXI slave hands each register write to the core through a toggle on
+``axi_clk``, which the core reset clears only on an ``axi_clk`` edge, so a
+core reset without one leaves the core's copy unequal and the core applies the
+last write again as it leaves reset.
 
 Scan
 ----

@@ -495,7 +495,7 @@ mutant check judged equivalent and one that it set aside, as in run 28.
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record
 traffic never met the request unit's own use of the link table. The drop of a
-resize to a top past 65,535 words is now reached through a corrupted record. No
+resize to a top past 65,536 words is now reached through a corrupted record. No
 exclusion is used.
 
 The added cases catch two mutants that survived before. The one that holds bit
@@ -648,7 +648,7 @@ must stay unproven at ``count_next``. Both do.
 Not covered
 -----------
 
-A push or resize to a top past 65,535 words is reached only through a frame
+A push or resize to a top past 65,536 words is reached only through a frame
 record corrupted in the L1, since 255 frames of 128 words end at 32,640, and
 only the resize is tested that way. ``CONFLICT_COUNT`` is only checked to stay at zero in
 conflict-free traffic and to move under conflicts. A write of ``ERROR_STATUS``

@@ -60,14 +60,70 @@ proc net_pins {block} {
   return $pins
 }
 
-set block [ord::get_db_block]
-set before {}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [placed_as $inst]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc record_layout {} {
+  set block [ord::get_db_block]
+  set ::before {}
+  set ::masters {}
+  foreach inst [$block getInsts] {
+    dict set ::before [$inst getName] [placed_as $inst]
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::pins_before [net_pins $block]
 }
-set pins_before [net_pins $block]
+
+# Changed and new cells legalized with the rest locked, and new wires for every net whose pins changed,
+# moved or are new
+proc route_changes {} {
+  set block [ord::get_db_block]
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $name]
+        && [dict get $::before $name] eq [placed_as $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  set resized 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[dict get $::before $name] eq [placed_as $inst]} {
+      incr swapped
+    } else {
+      incr resized
+    }
+  }
+  puts "route_eco: $resized cells resized, $swapped on another Vt only,\
+    [expr {[llength [$block getInsts]] - [dict size $::before]}] cells added"
+
+  set nets {}
+  dict for {name joined} [net_pins $block] {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $joined} {
+      dict set nets $name [$block findNet $name]
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route_eco: [dict size $nets] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+record_layout
 global_route -start_incremental
 
 # Clock slew
@@ -139,55 +195,70 @@ repair_timing -hold -hold_margin 10 -verbose
 source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 buffer_bare_ports "routed"
 
-# Only changed and new cells move. The rest are locked while the rows are legalized.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [placed_as $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# Cells changed
-set resized 0
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[dict get $before $name] eq [placed_as $inst]} {
-    incr swapped
-  } else {
-    incr resized
-  }
-}
-puts "route_eco: $resized cells resized, $swapped on another Vt only,\
-  [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
-
-# New wires for every net whose pins changed, moved or are new
-set nets {}
-dict for {name joined} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $joined} {
-    dict set nets $name [$block findNet $name]
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route_eco: [dict size $nets] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
+route_changes
 time_routed $::env(RESULTS_DIR)/5_2_route_eco.spef
 worst_slacks "repaired"
+
+# Data slew
+# The hold repair can leave a weak hold buffer on a long net, and the new wires can add to it: in run 31
+# a BUFx2 before scan_out[17] became a HB1xp67, and sign-off read the routed net at 324.5 ps, over the
+# kit's 320 ps limit, where this extraction gave 308.0 ps. Drivers of data nets over 290 ps on the new
+# wires are made stronger, and those nets are routed again. A hold buffer has the same weak drive in every
+# size, so it becomes a BUFx2 where its paths keep 10 ps of hold, and a buffer grows one size.
+proc slow_data_drivers {aim} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {[string is double -strict $slew] && $slew > $aim} {
+          lappend found [list [$iterm getInst] [[$iterm getMTerm] getName] $slew]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set slow_drivers [slow_data_drivers 290.0]
+puts "route_eco: [llength $slow_drivers] data drivers over 290 ps"
+if {[llength $slow_drivers]} {
+  record_layout
+  global_route -start_incremental
+  set data_buffers {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set grown 0
+  foreach item $slow_drivers {
+    lassign $item inst output slew
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^HB\d+xp67_(ASAP7_75t_\w+)$} $master -> flavour]} {
+      set larger BUFx2_$flavour
+    } elseif {[regexp {^(BUF\w+)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+      set at [lsearch -exact $data_buffers $size]
+      if {$at >= 0 && $at < [llength $data_buffers] - 1} {
+        set larger [lindex $data_buffers [expr {$at + 1}]]_$flavour
+      }
+    }
+    if {$larger eq ""} {
+      puts "route_eco: $name ($master) drives [format %.1f $slew] ps and cannot grow"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+    set hold [get_property [get_pins $name/$output] slack_min]
+    if {![string is double -strict $hold] || $hold < 10.0} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      puts "route_eco: $name ($master) drives [format %.1f $slew] ps, and as $larger would leave $hold ps of hold"
+      continue
+    }
+    puts "route_eco: $name ($master) drives [format %.1f $slew] ps, now $larger with [format %.1f $hold] ps of hold"
+    incr grown
+  }
+  route_changes
+  time_routed $::env(RESULTS_DIR)/5_2_route_eco.spef
+  worst_slacks "slew repaired"
+  puts "route_eco: [llength [slow_data_drivers 290.0]] data drivers over 290 ps"
+}

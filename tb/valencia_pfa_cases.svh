@@ -418,6 +418,346 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Background spill with WATERMARK.LOW above HIGH
+  //--------------------------------------------------------------------------
+
+  // Time for the background reader, which visits every wave each 64 cycles
+  localparam int BACKGROUND_WINDOW = 1000;
+
+  // Six resident blocks are more than HIGH 4 but no more than LOW 10, so
+  // nothing may be spilled. HIGH 4 and LOW 2 then spill the four blocks
+  // under the top frame in the same window, which shows that the reader
+  // had its turn.
+  task automatic low_watermark_above_high(int wave);
+    longint checked = directed_checked;
+    longint lines_before;
+    bit [31:0] spills_before;
+    bit [31:0] spills_after;
+    bit [31:0] first_count;
+    bit [1:0] resp;
+
+    configure_l1(100, 3, 10, 0);
+    set_register(REG_WATERMARK, 32'h0000_0A04);
+    for (int i = 0; i < 3; i++) begin
+      push_frame(wave, 16, 0);
+      write_top_marked(wave);
+      wait_drained();
+    end
+    wait_quiet();
+    axi_read(REG_SPILL_COUNT, spills_before, resp);
+    first_count = spills_before;
+    lines_before = l1_spills;
+    set_register(REG_CONTROL, 32'h0000_0001);
+    wait_cycles(BACKGROUND_WINDOW);
+    wait_quiet();
+    axi_read(REG_SPILL_COUNT, spills_after, resp);
+    if (spills_after != spills_before || l1_spills != lines_before)
+      fail($sformatf("LOW above HIGH: wave %0d with 6 resident blocks, HIGH 4 and LOW 10 spilled %0d blocks (SPILL_COUNT %0d to %0d) and wrote %0d L1 lines, expected none",
+                     wave, spills_after - spills_before, spills_before, spills_after, l1_spills - lines_before));
+
+    set_register(REG_WATERMARK, 32'h0000_0204);
+    wait_cycles(BACKGROUND_WINDOW);
+    wait_quiet();
+    spills_before = spills_after;
+    axi_read(REG_SPILL_COUNT, spills_after, resp);
+    if (spills_after - spills_before != 4)
+      fail($sformatf("LOW below HIGH: wave %0d with 6 resident blocks, HIGH 4 and LOW 2 spilled %0d blocks, expected the 4 under its top frame",
+                     wave, spills_after - spills_before));
+
+    note($sformatf("LOW above HIGH: wave %0d spilled %0d blocks at HIGH 4 and LOW 10, then %0d at HIGH 4 and LOW 2",
+                   wave, spills_before - first_count, spills_after - spills_before));
+    set_register(REG_CONTROL, 32'h0);
+    set_register(REG_WATERMARK, WATERMARK_RESET);
+    for (int i = 0; i < 3; i++) begin
+      read_top_marked(wave);
+      wait_drained();
+      pop_frame(wave);
+    end
+    expect_checked(checked, 3 * 16, "LOW above HIGH");
+    wait_quiet();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Regions below 32 banks: drops behind a waiting read, and the victim
+  //--------------------------------------------------------------------------
+
+  // A read of a wave without a region is answered once a region is taken
+  // back and the frame filled, tens of cycles here. The limit stays below
+  // READ_AGE_LIMIT, so that a read that never returns is reported here.
+  localparam int REGION_ANSWER_LIMIT = 1000;
+  localparam int DROP_KINDS = 5;
+
+  int top_spills_noted[WAVES];
+
+  function automatic int top_spills(int wave);
+    return top_spills_of.exists(wave) ? int'(top_spills_of[wave]) : 0;
+  endfunction
+
+  function automatic void note_top_spills();
+    for (int w = 0; w < WAVES; w++)
+      top_spills_noted[w] = top_spills(w);
+  endfunction
+
+  // Waves whose top frame went to the L1 since note_top_spills
+  function automatic void waves_spilled(output int waves[$]);
+    waves.delete();
+    for (int w = 0; w < WAVES; w++)
+      if (top_spills(w) != top_spills_noted[w])
+        waves.push_back(w);
+  endfunction
+
+  function automatic string wave_list(int waves[$]);
+    string text = "none";
+    foreach (waves[i]) begin
+      string item = $sformatf("%0d (%0d blocks)", waves[i], top_spills(waves[i]) - top_spills_noted[waves[i]]);
+      text = i == 0 ? item : {text, ", ", item};
+    end
+    return text;
+  endfunction
+
+  // A core reset leaves every region free
+  task automatic free_all_regions();
+    core_reset(4);
+    flush_drivers();
+    wait (core_reset_high_edge > core_reset_low_edge);
+    wait_cycles(8);
+    configure_l1(100, 3, 20, 0);
+  endtask
+
+  task automatic frames_on_every_region(int regions);
+    for (int w = 0; w < regions; w++) begin
+      push_frame(w, 16, 0);
+      write_top_marked(w);
+      wait_drained();
+    end
+  endtask
+
+  // One read on each of waves 0 to count - 1 but the two skipped
+  task automatic read_waves(int count, int skipped = -1, int also_skipped = -1);
+    for (int w = 0; w < count; w++)
+      if (w != skipped && w != also_skipped)
+        queue_read(w % PORTS, w, 2);
+    wait_drained();
+  endtask
+
+  // Wave `regions` pushes onto a full arena, and the push must take back the
+  // region of exactly the expected wave, or of any one wave when expected
+  // is -1, and spill both blocks of its frame. Returns that wave, or -1.
+  task automatic push_over_full_regions(int regions, int expected, string label, output int victim);
+    int lost[$];
+    note_top_spills();
+    push_frame(regions, 16, 0);
+    wait_quiet();
+    waves_spilled(lost);
+    victim = -1;
+    if (lost.size() == 1 && top_spills(lost[0]) - top_spills_noted[lost[0]] == 2
+        && (expected < 0 || lost[0] == expected))
+      victim = lost[0];
+    else if (expected < 0)
+      fail($sformatf("%s: the push of wave %0d spilled the top frames of waves %s, expected both blocks of one wave",
+                     label, regions, wave_list(lost)));
+    else
+      fail($sformatf("%s: the push of wave %0d spilled the top frames of waves %s, expected both blocks of wave %0d",
+                     label, regions, wave_list(lost), expected));
+  endtask
+
+  task automatic drain_within(int limit, string label, output bit done);
+    longint started = cycle;
+    while (!drained() && cycle - started < limit)
+      @(posedge core_clk);
+    done = drained();
+    if (!done)
+      fail($sformatf("%s did not drain within %0d cycles", label, limit));
+  endtask
+
+  function automatic bit [63:0] dropped_request(int kind, int wave);
+    case (kind)
+      0: return pop_request(wave) | (64'd1 << 40);
+      1: return {56'd0, 6'(wave), 2'd3};
+      2: return push_request(wave, 200, 0);
+      3: return resize_request(wave, 200);
+      default: return push_request(wave, 8, 0) | (64'd1 << 35);
+    endcase
+  endfunction
+
+  function automatic int dropped_flag(int kind);
+    return kind == 2 || kind == 3 ? FLAG_REQ_SIZE : FLAG_REQ_FORMAT;
+  endfunction
+
+  function automatic string dropped_name(int kind);
+    case (kind)
+      0: return "pop with bit 40 set";
+      1: return "operation 3";
+      2: return "push of 200 words";
+      3: return "resize by +200";
+      default: return "push with bit 35 set";
+    endcase
+  endfunction
+
+  function automatic string read_outcome(int mark);
+    if (answered_cycles.exists(mark))
+      return "answered";
+    if (mark_cycle(mark) >= 0)
+      return "accepted and not answered";
+    return "not accepted";
+  endfunction
+
+  // A wave loses its region, then a read of its word 1 is accepted on read
+  // port 0 and a request of it that must be dropped `distance` edges later.
+  // The read waits at the port for a region, and the drop waits behind the
+  // read, so the read must still raise the region request itself.
+  task automatic drop_behind_region_read(int regions, int kind, int distance);
+    string label = $sformatf("drop behind a read without a region (%s, %0d edges after the read)",
+                             dropped_name(kind), distance);
+    longint checked;
+    longint number;
+    longint started;
+    int wave;
+    int mark;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] status;
+    bit [31:0] info;
+    bit [1:0] resp;
+    bit done;
+
+    free_all_regions();
+    frames_on_every_region(regions);
+    wait_quiet();
+    push_over_full_regions(regions, -1, label, wave);
+    if (wave < 0)
+      return;
+
+    // Wave 0 is the usual victim, and ERROR_INFO of its request would read 0
+    // as after reset, so a read past the frame of another wave comes first
+    queue_read(5, regions, 20);
+    wait_quiet();
+    set_register(REG_ERROR_STATUS, 32'hFF);
+    axi_read(REG_ERROR_INFO, info, resp);
+    if (info[13:12] != 2'(SOURCE_READ))
+      fail($sformatf("%s: ERROR_INFO %08x after a read past the frame of wave %0d", label, info, regions));
+    axi_read(REG_DROP_COUNT, drops_before, resp);
+    checked = directed_checked;
+    mark = new_mark();
+
+    // A thread that resumes from an AXI transfer runs after the edge's
+    // drivers and one that waits for an edge before them, so both items are
+    // queued after an edge wait to keep them the given edges apart.
+    @(posedge core_clk);
+    queue_read(0, wave, 1, 0, mark);
+    wait_cycles(distance);
+    number = issue_request(dropped_request(kind, wave));
+    started = cycle;
+    while (!answered_cycles.exists(mark) && cycle - started < REGION_ANSWER_LIMIT)
+      @(posedge core_clk);
+
+    // On a hang, whether a read of another wave and a later push still get through
+    if (!answered_cycles.exists(mark)) begin
+      int probe = new_mark();
+      bit [31:0] pushes_before;
+      bit [31:0] pushes_after;
+      axi_read(REG_PUSH_COUNT, pushes_before, resp);
+      queue_read(3, regions, 0, 0, probe);
+      void'(issue_request(push_request(regions + 1, 8, 0)));
+      wait_cycles(200);
+      axi_read(REG_PUSH_COUNT, pushes_after, resp);
+      fail($sformatf("%s: the read of wave %0d word 1 (accepted at %0d) got no answer within %0d cycles; in 200 more cycles a read of wave %0d on port 3 was %s and PUSH_COUNT moved by %0d after a push of wave %0d",
+                     label, wave, mark_cycle(mark), REGION_ANSWER_LIMIT, regions, read_outcome(probe),
+                     pushes_after - pushes_before, regions + 1));
+      free_all_regions();
+      return;
+    end
+    if (!request_cycles.exists(number) || request_cycles[number] - mark_cycle(mark) != distance)
+      fail($sformatf("%s: read accepted at %0d and request at %0d, not %0d edges apart", label, mark_cycle(mark),
+                     request_cycles.exists(number) ? request_cycles[number] : -1, distance));
+    if (!last_block_return.exists(wave) || last_block_return[wave] <= mark_cycle(mark))
+      fail($sformatf("%s: wave %0d answered its read without its frame coming back from the L1", label, wave));
+    note($sformatf("%s: wave %0d read accepted at %0d, answered at %0d", label, wave, mark_cycle(mark),
+                   answered_cycles[mark]));
+
+    // The drop counted, flagged and recorded under the wave
+    wait_quiet();
+    axi_read(REG_DROP_COUNT, drops_after, resp);
+    axi_read(REG_ERROR_STATUS, status, resp);
+    axi_read(REG_ERROR_INFO, info, resp);
+    if (drops_after != drops_before + 1 || status != 32'd1 << dropped_flag(kind) || info[5:0] != 6'(wave)
+        || info[13:12] != 2'(SOURCE_REQUEST))
+      fail($sformatf("%s: DROP_COUNT %0d to %0d, ERROR_STATUS %02x, ERROR_INFO %08x, expected one drop, flag %0d and a request of wave %0d",
+                     label, drops_before, drops_after, status, info, dropped_flag(kind), wave));
+
+    // Traffic goes on: the whole frame, the wave that took the region, two pops
+    read_top_marked(wave);
+    queue_read(1, regions, 0);
+    drain_within(REGION_ANSWER_LIMIT, {label, ": reads after the drop"}, done);
+    if (!done)
+      return;
+    void'(issue_request(pop_request(wave)));
+    void'(issue_request(pop_request(regions)));
+    drain_within(REGION_ANSWER_LIMIT, {label, ": pops after the drop"}, done);
+    if (!done)
+      return;
+    expect_checked(checked, 1 + 16, label);
+  endtask
+
+  // Below 32 banks the region goes to the new wave from the owner with the
+  // largest idle age, the lowest wave number winning a tie. The age counts
+  // 256-cycle periods and stops at 15, so gaps of 300 cycles and more put
+  // ages a whole period apart.
+  task automatic idlest_wave_loses(int regions, int variant);
+    string label = $sformatf("idlest wave loses its region, case %0d", variant);
+    longint checked;
+    int expected;
+    int victim;
+
+    free_all_regions();
+    frames_on_every_region(regions);
+    read_waves(regions);
+    if (variant == 0) begin
+      // Every wave at age 15, then waves 0 to 3 read again
+      wait_cycles(16 * 256 + 100);
+      read_waves(4);
+      wait_cycles(300);
+      expected = 4;
+    end else begin
+      // Wave 13 idle longest, wave 6 next, the others read last
+      wait_cycles(600);
+      read_waves(regions, 13);
+      wait_cycles(600);
+      read_waves(regions, 13, 6);
+      wait_cycles(300);
+      expected = 13;
+    end
+    push_over_full_regions(regions, expected, label, victim);
+    if (victim >= 0)
+      note($sformatf("%s: wave %0d lost its region", label, victim));
+
+    // The victim gets a region back and reads its own words
+    checked = directed_checked;
+    read_top_marked(expected);
+    wait_drained();
+    expect_checked(checked, 16, label);
+  endtask
+
+  task automatic region_cases();
+    bit [31:0] geometry;
+    bit [1:0] resp;
+    int regions;
+    axi_read(REG_GEOMETRY, geometry, resp);
+    regions = int'(geometry[15:8]);
+    if (regions >= WAVES)
+      return;
+    note($sformatf("region cases on %0d regions", regions));
+    for (int kind = 0; kind < DROP_KINDS; kind++)
+      for (int distance = 0; distance <= 4; distance += 2)
+        drop_behind_region_read(regions, kind, distance);
+    idlest_wave_loses(regions, 0);
+    idlest_wave_loses(regions, 1);
+    free_all_regions();
+    wait_quiet();
+    check_registers("region cases");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Dispatch
   //--------------------------------------------------------------------------
 
@@ -430,6 +770,8 @@
         both_resets_across_transfers();
       end
       "ordering": pops_behind_waiting_accesses(44, 60);
+      "spill": low_watermark_above_high(25);
+      "banks": region_cases();
       "directed": begin
         ports_meet_at_bank(3, '{30, 31, 32, 33}, 64);
         ports_meet_at_bank(20, '{34, 35, 36, 37}, 64);

@@ -120,7 +120,8 @@ module valencia_pfa_tb;
   //--------------------------------------------------------------------------
 
   // A marked access is checked word for word against directed_value, and its
-  // acceptance cycle is kept in marked_cycles
+  // acceptance cycle is kept in marked_cycles, a marked read's answer in
+  // answered_cycles
   typedef struct {
     int wave;
     int offset;
@@ -266,6 +267,7 @@ module valencia_pfa_tb;
   // Directed checks: exact word values, acceptance cycles and L1 events
   longint directed_value[longint];
   longint marked_cycles[int];
+  longint answered_cycles[int];
   longint request_cycles[longint];
   longint directed_checked = 0;
   longint directed_unknown = 0;
@@ -327,6 +329,8 @@ module valencia_pfa_tb;
           continue;
         end
         pending = pending_reads[p].pop_front();
+        if (pending.mark != 0)
+          answered_cycles[pending.mark] = cycle;
         if (!model.read_answered(pending.wave, pending.accepted))
           fail(model.why);
         if (tag != pending.tag)

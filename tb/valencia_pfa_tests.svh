@@ -115,13 +115,75 @@
     pop_frame(0);
   endtask
 
+  // Reads of word 0 accepted 1 to 6 edges after a push of 8 words, a resize
+  // by 0 or a dropped push of 200 words of the same wave, each on an idle
+  // block. A read behind a request waits for the frame copy to show that
+  // request, so these reads are not held to the 6-cycle check of the idle
+  // reads. They go into the latency figure, which sign-off judges.
+  task automatic latency_behind_requests(int wave, output int worst);
+    string kinds[3] = '{"push of 8", "resize by 0", "dropped push of 200"};
+    string summary = "read latency behind a request of the same wave, d = 1 to 6:";
+    bit [31:0] drops;
+    bit [1:0] resp;
+    worst = -1;
+    push_frame(wave, 16, 0);
+    write_top_frame(wave);
+    wait_quiet();
+    axi_read(REG_DROP_COUNT, drops, resp);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      string row = "";
+      for (int distance = 1; distance <= 6; distance++) begin
+        bit [63:0] request = kind == 0 ? push_request(wave, 8, 0)
+                           : kind == 1 ? resize_request(wave, 0) : push_request(wave, 200, 0);
+        longint number;
+        int mark;
+        int latency;
+        // Queued after edge waits only, so that the two are accepted the given edges apart
+        @(posedge core_clk);
+        number = issue_request(request);
+        wait_cycles(distance);
+        mark = new_mark();
+        queue_read(distance % PORTS, wave, 0, 0, mark);
+        wait_drained();
+        if (!answered_cycles.exists(mark) || mark_cycle(mark) - request_cycles[number] != distance) begin
+          fail($sformatf("latency behind a %s: read accepted at %0d and answered at %0d, request accepted at %0d, expected %0d edges apart",
+                         kinds[kind], mark_cycle(mark), answered_cycles.exists(mark) ? answered_cycles[mark] : -1,
+                         request_cycles[number], distance));
+          latency = -1;
+        end else begin
+          latency = int'(answered_cycles[mark] - 1 - mark_cycle(mark));
+        end
+        if (latency > worst)
+          worst = latency;
+        row = {row, $sformatf(" %0d", latency)};
+        if (kind == 0)
+          pop_frame(wave);
+        wait_cycles(16);
+      end
+      if (kind != 0)
+        summary = {summary, ","};
+      summary = {summary, " ", kinds[kind], row};
+    end
+    note(summary);
+
+    // Registers and frames as they were
+    wait_quiet();
+    set_register(REG_ERROR_STATUS, 32'hFF);
+    set_register(REG_DROP_COUNT, drops);
+    pop_frame(wave);
+    wait_quiet();
+  endtask
+
   task automatic test_workload();
     int payload_cycles;
+    int behind_requests;
     int rounds = 16;
     configure_l1(90, 8, 30, 0);
     measure_payload(payload_cycles);
+    latency_behind_requests(2, behind_requests);
     $display("FIGURE wave_payload_cycles %0d", payload_cycles);
-    $display("FIGURE read_latency_cycles %0d", latency_max);
+    $display("FIGURE read_latency_cycles %0d", behind_requests > latency_max ? behind_requests : latency_max);
 
     // Groups of eight waves: hit frames of 128 words, payload in the lower
     // half and one hit record per lane in the upper half, some waves calling

@@ -210,7 +210,11 @@ port's ready is low while its four-entry queue is full. Read responses of one
 port come back in the order in which their requests were accepted, each with
 its tag. With no bank conflict
 and the response ready, ``pl_rd_rsp_valid`` rises on the sixth rising edge
-after the edge that accepted the request, or earlier. Eight consecutive words
+after the edge that accepted the request, or earlier. A read accepted 1 to 5
+edges after a frame request of its wave, a dropped one included, waits until
+the request reaches the ports, and its response rises on the twelfth edge
+after the request was accepted, 7 to 11 edges after the read. This misses
+the requirement's 6 cycles by up to 5. Eight consecutive words
 of a frame always lie in eight different banks, so eight ports that each take
 one of eight consecutive words per cycle never conflict, and a 32-lane wave's
 16-byte-per-lane payload (64 words) moves in 8 cycles. Read port ``p`` and

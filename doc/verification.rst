@@ -162,6 +162,20 @@ reset                                  drops the rest, and the first fills after
                                        their own lines
 region taken back (below 32 banks)     a wave idle for two 256-cycle periods loses its region to
                                        a new wave, and its reads return its own words
+the idlest wave loses its region       after 16 x 256 + 100 idle cycles and reads of waves 0 to 3,
+(below 32 banks)                       wave 4 loses its region to a new wave, and with idle ages a
+                                       period apart wave 13; only that wave's blocks are spilled
+a dropped request behind a read of a   pops with bit 40 set, operation 3, a push of 200 words, a
+wave that waits for a region (below    resize by +200 and a push with bit 35 set, 0, 2 and 4 cycles
+32 banks)                              after the read: the read returns word 1 once the frame is
+                                       filled back, the drop is counted and flagged and
+                                       ``ERROR_INFO`` names the wave
+background spill with ``LOW`` above    with ``WATERMARK`` 0x0A04 and 6 resident blocks nothing is
+``HIGH``                               spilled in 1,000 cycles, then 4 blocks at 0x0204
+reads behind a frame request of their  reads of word 0 accepted 1 to 6 cycles after a push of 8
+wave                                   words, a resize by 0 or a dropped push: each is answered on
+                                       the twelfth edge after the request, and the worst feeds
+                                       ``read_latency_cycles``
 frame-copy updates owed after a        a read of the caller accepted right behind a pop returns the
 restore, at each of the 64 distances   caller's marked word within 200 cycles, for an owed update at
 from the start of the owed search      every distance from where the search starts
@@ -228,9 +242,11 @@ The review rows are those of the table in *Valencia-PFA design review*.
    * - ``+test=workload +seed=1``
      - 64-word payloads on 8 ports, isolated reads, then 16 rounds of eight waves with
        128-word hit frames, hit records, callees that spill their caller, pops with
-       reads of the caller right behind them. Prints ``wave_payload_cycles`` and
-       ``read_latency_cycles``, checks 8 cycles, at most 6 cycles of latency and no
-       conflict cycles. Activity for power.
+       reads of the caller right behind them. Reads accepted 1 to 6 cycles after a
+       push of 8 words, a resize by 0 and a dropped push of their wave. Prints
+       ``wave_payload_cycles`` and ``read_latency_cycles``, checks 8 cycles, at most
+       6 cycles of latency on the isolated reads and no conflict cycles. Activity for
+       power.
      - 10
    * - ``+test=mixed +seed=2`` and ``3``
      - 5,000 cycles of random requests, accesses and hit records on 12 waves, bank
@@ -242,7 +258,8 @@ The review rows are those of the table in *Valencia-PFA design review*.
        50% ready, 10 to 60 cycles, 5% read errors. The rate of the spill that a
        128-word push over a full region needs, 16 blocks at 32 banks
        (``spill_blocks_per_cycle``). Background spill down to the low watermark with
-       writes to the top frame.
+       writes to the top frame, and none with ``WATERMARK.LOW`` above ``HIGH`` and the
+       resident blocks between the two.
      - 3, 11, 14
    * - ``+test=hits +seed=5``
      - Hit records in and past the frame, with no frame, in the cycle of a push (fails
@@ -280,7 +297,9 @@ The review rows are those of the table in *Valencia-PFA design review*.
      - 1, 2, 7, 14 to 17
    * - ``+test=banks +seed=10``
      - 128-word frames on more waves than regions, read back, deep stacks. Below 32
-       banks first the directed region case.
+       banks first the directed region cases: the idlest wave loses its region, and
+       each of five dropped requests 0, 2 or 4 cycles behind a read of a wave that
+       waits for a region.
      - 5, 19
    * - ``+test=directed +seed=12``
      - The directed cases above other than the region case, the held reads twice
@@ -390,7 +409,8 @@ Figures
 Figure                      Run                Meaning
 ==========================  =================  ====================================================
 ``wave_payload_cycles``     workload           first offer to last acceptance of a 64-word payload
-``read_latency_cycles``     workload           accepting edge to the edge that presents rsp_valid
+``read_latency_cycles``     workload           accepting edge to the edge that presents rsp_valid,
+                                               worst of isolated reads and reads behind a request
 ``spill_blocks_per_cycle``  spill              16 blocks over the cycles between their L1 acceptances
 ==========================  =================  ====================================================
 

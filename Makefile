@@ -731,7 +731,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # are not refreshed here, so sign-off's rebuilt check sees a stale copy.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CHECKS := check-kit check-floorplan check-slvt check-clock-tree check-gds-layers check-grid-tracks scan-shift xcheck \
-  bench-four-state xcheck-netlist
+  bench-four-state xcheck-netlist bench-banks
 
 signoff:
 	status=0

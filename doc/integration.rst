@@ -10,10 +10,10 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the release 1.2 layout (commit 3721939, the layout of sign-off run 28),
-built with the same DEF in another worktree. The
-exceptions are the feed-point currents and the IR drop, which come from
-sign-off run 28 itself, as noted under Power. ``make handoff``, ``make handoff-check``,
+on the release 1.3 layout (commit 056ada7, the layout of sign-off run 31),
+built with the same DEF in another worktree. The exceptions are the port
+slacks, the feed-point currents and the IR drop, which come from sign-off run
+31 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
 that layout, and every check in them passes. ``make handoff`` followed by
 ``make handoff-figures`` reruns all of them on a new final layout.
@@ -140,20 +140,20 @@ Ports                                          Delay outside    Reason
 ``axi_clk_en``, ``scan_*`` (east)              434.5 ps         half a period of ``core_clk``
 =============================================  ===============  ==============================
 
-In release 1.2 the launch register of an output is fixed beside its pin
-before placement, which holds for 1,195 of the 1,206 functional outputs
-(``scan_out`` aside). The other 11 registers have more than two other loads
-and are left to the placer. On the release 1.2 layout every input and output
-meets its budget at the slow corner, with the worst slack of each edge below
-(sign-off's slack check in func mode on the same layout, run 27 record).
+The launch register of an output is fixed beside its pin before placement,
+which holds for 1,194 of the 1,206 functional outputs (``scan_out`` aside).
+The other 12 registers have more than two other loads and are left to the
+placer. On the release 1.3 layout every input and output meets its budget at
+the slow corner, with the worst slack of each edge below (sign-off's timing
+in func mode in run 31, by ``make boundary-report``).
 
 =====================================  =============  ==============
 Edge                                   Inputs         Outputs
 =====================================  =============  ==============
-West (``pl_*``)                        +16.5 ps       +226.3 ps
-North (``l1_*``)                       +18.0 ps       +135.5 ps
-South (``req_*``, ``hit_*``)           +11.9 ps       +241.6 ps
-East (``s_axi_*``)                     +133.8 ps      +472.5 ps
+West (``pl_*``)                        +4.1 ps        +207.0 ps
+North (``l1_*``)                       +11.9 ps       +136.0 ps
+South (``req_*``, ``hit_*``)           +15.0 ps       +258.2 ps
+East (``s_axi_*``)                     +320.2 ps      +535.3 ps
 =====================================  =============  ==============
 
 Keep-out
@@ -185,19 +185,19 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     397.3 to 430.2 ps           410.7 ps  32.8 ps                   279.5 to      251.1 to 402.4 ps
-                                                                         415.5 ps
-typical  301.0 to 333.0 ps           316.0 ps  32.0 ps                   218.1 to      196.7 to 312.1 ps
-                                                                         319.9 ps
-fast     246.9 to 280.8 ps           264.5 ps  33.9 ps                   182.8 to      165.9 to 263.7 ps
-                                                                         267.9 ps
+slow     450.3 to 492.5 ps           461.7 ps  42.2 ps                   333.0 to      301.1 to 461.8 ps
+                                                                         465.3 ps
+typical  341.9 to 383.7 ps           354.2 ps  41.8 ps                   258.6 to      234.8 to 360.4 ps
+                                                                         359.6 ps
+fast     278.4 to 324.8 ps           295.2 ps  46.4 ps                   213.8 to      194.6 to 305.6 ps
+                                                                         301.0 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
-reads time. At the slow corner their mean arrival is 306.8 ps, against
-410.7 ps for the registers. The check passes at every corner. The worst clock
-slew is 53.5 ps at the slow corner (``clkbuf_leaf_7__027855_/A``), against
-the 60 ps limit, 43.1 ps at typical and 39.1 ps at fast.
+reads time. At the slow corner their mean arrival is 353.1 ps, against
+461.7 ps for the registers. The check passes at every corner. The worst clock
+slew is 52.7 ps at the slow corner (``clkbuf_leaf_5__027842_/A``), against
+the 60 ps limit, 45.3 ps at typical and 45.2 ps at fast.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -232,19 +232,19 @@ parent times each edge against its own arc (``scripts/compare_model.tcl`` and
 2 ps more optimistic than the flat block, a margin kept for the interpolation
 of the model's tables, and lists every port where it is more than 10 ps more
 pessimistic. The ``core_clk`` and ``scan_en`` ports have no slack of their
-own and are left out. Figures from ``make handoff-compare`` on the release 1.2
+own and are left out. Figures from ``make handoff-compare`` on the release 1.3
 layout, with the comparison by edge:
 
 =======  ============  ========================  ======
 Corner   Ports timed   Model minus flat slack    Result
 =======  ============  ========================  ======
-slow     2,946         +0.5 to -1.3 ps           pass
-typical  2,946         +0.1 to -0.7 ps           pass
-fast     2,946         +0.1 to -0.7 ps           pass
+slow     2,946         +0.5 to -0.8 ps           pass
+typical  2,946         +0.2 to -0.7 ps           pass
+fast     2,946         +0.1 to -0.6 ps           pass
 =======  ============  ========================  ======
 
 A positive difference is optimism. The most optimistic edge is the rising
-setup of ``scan_out[1]`` at the slow corner (0.5 ps), and no port is more than
+setup of ``scan_out[11]`` at the slow corner (0.5 ps), and no port is more than
 10 ps pessimistic.
 
 Release 1.1's models were up to 16.3 ps optimistic (``pl_rd_rsp_ready[2]``,
@@ -264,8 +264,8 @@ hid the optimistic rising one when only each port's worse edge was compared.
 Every input and output of the flat block meets its budget at the slow corner
 (see Port budgets), and the models show no miss either.
 
-The models also carry a minimum period for ``core_clk`` of 856.6 ps at the
-slow corner, 686.3 ps at typical and 641.9 ps at fast (``make
+The models also carry a minimum period for ``core_clk`` of 856.7 ps at the
+slow corner, 670.5 ps at typical and 627.6 ps at fast (``make
 handoff-check``), each below the 869 ps period. We have not traced which
 paths set them, so the parent should not read them as the block's limit.
 
@@ -352,19 +352,20 @@ directions. Every edge of the core is then within 18.4 um of a point of each
 rail (VDD at the north edge), and the south band, which holds the four
 link-table macros and the stack table, has a row of each rail. Each point
 lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
-own net, and the parent's connection must land on that M7 strap. Release 1.2
-keeps this array and the M6 straps that release 1.1 added inside the block's
-south band.
+own net, and the parent's connection must land on that M7 strap. Releases
+1.2 and 1.3 keep this array and the M6 straps that release 1.1 added inside
+the block's south band.
 
 The currents come from sign-off's power on its workload with the SRAM
-allowance below and from the drop check's current report of run 28 (release
-1.2), by ``make feed-currents``: at each point, the sum of the currents of the
+allowance below and from the drop check's current report of run 31 (release
+1.3), by ``make feed-currents``: at each point, the sum of the currents of the
 report's resistors that leave the M7 nodes inside the point's square, or the
 nearest M7 node where the strap's nodes miss the square. The points of each
-rail carry 375.9 mA in all, and the least loaded point 0.09 mA (VDD) and
-0.06 mA (VSS); the most loaded are VDD at (109.08, 19.08) and VSS at
-(154.08, 214.08). In run 28 the drop within the block was 16.3 mV (2.32%) on
-VDD and 19.0 mV (2.72%) on VSS at worst, against 2.33% and 2.70% in run 23.
+rail carry 375.5 mA in all, and the least loaded point 0.10 mA (VDD) and
+0.07 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.82 mA and
+VSS at (154.08, 214.08) with 7.63 mA. In run 31 the drop within the block was
+16.2 mV (2.31%) on VDD and 19.0 mV (2.72%) on VSS at worst, against 2.32% and
+2.72% in run 28.
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's

@@ -9,16 +9,22 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-This is release 1.2, design commit `3721939`. **The block is signed off.** The whole
-sign-off run of this release (run 28, `make signoff` on a clean clone of
-commit `3721939`) ends in SIGNOFF PASS with 29 checks passing and nothing
-pending: setup at the slow corner is met by 11.9 ps, hold by 11.9 ps, every
-output budget by 135.5 ps or more, and the static IR drop is 2.32% on VDD
-and 2.72% on VSS. `make signoff` exits 0 with every own check passing. The
-release run on the same build (run 30, `make release`, sign-off's release
-bars) ends in SIGNOFF PASS with 30 checks passing and the same figures. The outline (core 258.714 x 336.420 um, die 260.874 x
-338.580 um), BANKS = 32, the read latency of 6 cycles, the payload of 8, the
-grid and the locked limits are those of releases 1.0 and 1.1.
+This is release 1.3, design commit `056ada7`. **The block is not signed
+off.** Its read latency misses the requirement, which signoff/pending lists:
+a read accepted 1 to 5 cycles after a frame request of its wave takes up to
+11 cycles against 6 (reads on an idle wave take 6). The whole sign-off run of
+this release (run 31, `make signoff` on a clone of commit `056ada7`) had not
+ended when this release landed. By then 23 of its checks had passed and none
+had failed, among them timing (setup at the slow corner +4.1 ps, hold
++1.0 ps), the electrical limits, the static IR drop (2.31% on VDD, 2.72% on
+VSS), DRC, equivalence, the bench, coverage and mutants. Routing, the timing
+audit (exceptions, clocks, constrained, sdc), the goals and the record were
+still running, so run 31 gives no verdict. The own checks of `make signoff`
+ran on the same DEF in the main checkout, and all pass but the bench at 20
+banks, which fails one directed region case, also listed in signoff/pending.
+The outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um),
+BANKS = 32, the payload of 8 cycles, the grid and the locked limits are those
+of releases 1.0 to 1.2.
 
 ## Releases
 
@@ -34,87 +40,100 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 | 1.0 | `0886a15` | run 17 (`make signoff`), run 18 (`make release`) | SIGNOFF OPEN, 27 checks pass, setup (-30.2 ps) and IR drop (3.64%) pending; release run SIGNOFF FAIL on those two |
 | 1.1 | `9e5e3b8` | run 23 (`make signoff`), run 24 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 | 1.2 | `3721939` | run 28 (`make signoff`), run 30 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
+| 1.3 | `056ada7` | run 31 (`make signoff`), unfinished | no verdict: 23 checks passed and none failed before the release landed, the read latency pending; no release run, since its bars allow nothing open |
 
-## Changes since release 1.1
+## Changes since release 1.2
 
-- The hand-off timing models agree with the flat block at every port and
-  edge, within +0.5 to -1.3 ps against the check's 2 ps. Release
-  1.1's were up to 16.3 ps optimistic at three inputs, because the router's
-  model writer leaves out paths through an arc between two outputs of a
-  cell, which the kit gives only the full adder `FAx1` (CON to SN) and
-  `HAxp5`. The read and write ports now take `pl_rd_rsp_ready`,
-  `pl_rd_req_valid` and `pl_wr_valid` only as a select (proven equal to
-  release 1.1's ports by `make port-equiv`, design review row 23), and
-  synthesis and the flow bar `FAx1` (runs 26 and 28).
-- Each output's launch register (1,195 of 1,206 outputs), and the 20
-  registers that `l1_req_ready` reaches through logic, are fixed beside their
-  pins before global placement. Every output now meets its budget by
-  135.5 ps or more at sign-off's slow corner, where the north link had
-  36.2 ps, without the repair's aim (run 27).
-- The repair after routing and the flow check read the routed wires before
-  the constraints, as sign-off does, and the repair aims 12 ps past zero,
-  from the spread measured against sign-off (run 25, `make
-  timing-correlation`).
-- Sign-off's DRC deck ran on four more draws of windows (run 29), and CI
-  also runs `make port-equiv` and its self-test, with sign-off's early checks
-  beside the flow's routing, so that it keeps within 30 minutes.
+- Below 32 banks a request that must be dropped, accepted right behind a
+  read of a wave whose region had been taken back, no longer stops the
+  block. The read waited at its port for a region, the dropped request
+  waited behind the read, and the request unit ignored the port's region
+  request for the wave that its apply stage held. It now ignores it only
+  while that stage holds a request without an error, or in the cycle in
+  which a dropped one rewrites the entry.
+- Below 32 banks the region is taken back from the wave with the largest
+  idle age, the lowest wave number winning a tie, as the specification
+  says. A 4-bit idle age for each wave counts 256-cycle periods since its
+  last access, hit record or request. Before, a clock sweep took the
+  region of the lowest-numbered holder that no request had used.
+- With `WATERMARK.LOW` above `HIGH`, background spill takes nothing from a
+  wave that holds LOW blocks or fewer; it took every block below the top
+  frame.
+- The workload run measures reads accepted right behind a frame request of
+  their wave, and the read-latency figure is now 11 cycles (listed as not
+  met). The bench has cases for the three faults above, each seen to fail
+  on the RTL of release 1.2, and `make signoff` runs the bench at 8, 20 and
+  40 banks as well.
+- The repair after routing has a second round for data drivers over 290 ps
+  on the new wires: in run 31 the hold repair had left two weak hold
+  buffers before `scan_out[16]` and `scan_out[17]`, one of which sign-off
+  read at 324.5 ps against the kit's 320 ps.
+- The interface, the specification and the integration notes require
+  `axi_clk_en` to toggle at 575 MHz through a core reset, and the interface
+  closes eleven points that a reader had to guess.
 
-![Routed layout of release 1.2: placement density, the 40 macros and the M6 and M7 grid (make final-picture on layout C of run 27, the DEF of run 28)](runs/routed_layout.png)
+Of these, only the background-spill change and the repair's second round
+reach the layout at 32 banks, since the region logic is not built there.
+
+![Routed layout of release 1.3: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of run 31)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 28 unless noted, `make signoff THREADS=8
-SIGNOFF_JOBS=4` on a clean clone of commit `3721939` (26 Dec, 06:53 to
-09:14) beside the locked limits. Figures marked (S) are sign-off's own, the
-rest come from the project's checks that `make signoff` runs on the same
-layout. The hand-off figures come from `make handoff` and `make
-handoff-figures`, and the port groups from `make boundary-report`, both on
-layout C of run 27, whose DEF equals run 28's; the DRC
-draws are run 29, on run 28's build. `make ci` passed 10 of 10 steps in 27
-minutes (14:25 to 14:52) on a clean clone of commit `a372a9c` beside the
-locked limits, with nothing else running (`runs/ci_a372a9c.txt`). On the same
-machine, commit `c378366` had taken 32 minutes (`runs/ci_c378366.txt`), since
-sign-off's early checks ran after the flow for 7.5 minutes; from commit
-`65f4cbe` on they run beside the clock tree and routing. The commits after
-the design commit add the port comparison to CI, reporting scripts, records
-and documents, and change how CI runs; none changes the design or the flow.
+Every figure comes from run 31 unless noted, `make signoff THREADS=8
+SIGNOFF_JOBS=4` on a clone of commit `056ada7` beside the locked limits,
+started at 02:32 on 27 Dec and still in its routing and timing-audit checks
+when this release landed at about 05:50. Its layout was built in that clone
+at commit `3a81e1f`, and the commits after it change only the bench,
+documents, signoff/pending and the list of own checks, so the layout's
+inputs are those of `056ada7`; the DEF (`c2d8af0162481cade0b422c54ed5e8a1`)
+equals the one built in the main checkout. Figures marked (S) are sign-off's
+own. The rest come from the project's checks that `make signoff` runs, which
+ran on the same DEF in the main checkout (04:19 to 04:42), since run 31 had
+not reached them. The hand-off figures come from `make handoff` and `make
+handoff-figures`, and the port groups from `make boundary-report` on run
+31's timing, all on the same DEF. The DRC draws of run 29 were on release
+1.2's layout. `make ci` passed 10 of 10 steps in 36.6 minutes (02:36 to
+03:13) on a clean clone of commit `056ada7` beside the locked limits, while
+run 31 ran beside it (`runs/ci_056ada7.txt`); the last run with nothing else
+beside it took 26.9 minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | +11.9 ps (`hit_wave[3]` to `u_hit_writer.queue_generation[2]`) (S) | met |
-| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +135.5 ps or more (north); west +226.3, south +241.6, east +472.5 ps (S, run 27) | met |
-| Input groups, func, slow corner | no group worse than release 1.1 | west +16.5 (1.1: +18.3), north +18.0 (+7.2), south +11.9 (+17.1), east +133.8 (+202.2) ps (S, run 27) | not met for west, south and east |
-| Setup, func, typical and fast; shift, every corner | slack >= 0 | +100.0 and +142.5 ps; +4,219.9 ps or more (S) | met |
-| Hold, every mode and corner | slack >= 0 | +11.9 ps, func and shift, fast corner (S) | met |
-| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items (S) | met |
-| Router DRC on M1 to M7 | 0 | 0 (S) | met |
-| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S), and on 184 of 918 in each of four more draws, seeds 1 to 4 (S, run 29) | met |
-| Clock slew, every pin, mode and corner | <= 60 ps | 53.5 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | 21.32% of 179,525 cells | met |
+| Setup, func, slow corner | slack >= 0 | +4.1 ps (`pl_rd_rsp_ready[7]` to `g_read_port[7].u_port.response_data[5]`) (S) | met |
+| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +136.0 ps or more (north); west +207.0, south +258.2, east +535.3 ps (S) | met |
+| Input groups, func, slow corner | no group worse than release 1.1 | west +4.1 (1.1: +18.3), north +11.9 (+7.2), south +15.0 (+17.1), east +320.2 (+202.2) ps (S) | not met for west and south |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +97.4 and +141.3 ps; +4,269.5 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +1.0 ps, func and shift, fast corner (`u_arena.g_bank[29].u_bank.bank_write` to `u_arena.g_bank[21].u_bank.bank_slot[3]`) (S) | met |
+| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 274.1 ps against 320 (S) | met |
+| Router DRC on M1 to M7 | 0 | 0 in the flow's report; sign-off's routing check had not ended | met in the flow, not judged by sign-off |
+| DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S); the four more draws of run 29 were on release 1.2's layout | met |
+| Clock slew, every pin, mode and corner | <= 60 ps | 52.7 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | 22.70% of 180,316 cells | met |
 | Grid share of M6 and M7 tracks | <= 20% | 12.3% and 16.7% | met |
-| Static IR drop per rail | <= 3% | 2.32% VDD at arena bank 15, 2.72% VSS at a link-table macro (S) | met |
+| Static IR drop per rail | <= 3% | 2.31% VDD, 2.72% VSS (S) | met |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
-| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `056ada7`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 138,697 (S), 24,482 registers | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 138,241 in synthesis's own count, 24,482 registers; sign-off's count comes with its report, which run 31 had not written | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
-| `bench_read_latency_cycles` | <= 6 | 6 (S) | met |
+| `bench_read_latency_cycles` | <= 6 | 11 (S): reads accepted 1 to 5 cycles after a frame request of their wave take 7 to 11; reads on an idle wave take 6 | not met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
-| Coverage, lines and branches | 90% each | 100% (1,448 of 1,448), 99.50% (592 of 595) (S) | met |
+| Bench at 8, 20 and 40 banks | all pass | 3 of 3 at 8 and 40 banks, 2 of 3 at 20: the banks run fails its earlier directed region case (`make bench-banks`) | not met at 20 banks |
+| Coverage, lines and branches | 90% each | passes; the uncovered points are the 3 branches of release 1.2 (S) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
-| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -1.3 ps (slow), +0.1 to -0.7 ps (typical and fast), 2,946 ports (`make handoff-compare`) | met |
-| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | 20, 3, 19 and 13 items pass (S) | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (S) | met |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, on run 28's build (S, run 30, 10:11 to 12:19) | met |
+| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -0.8 ps (slow), +0.2 to -0.7 ps (typical), +0.1 to -0.6 ps (fast), 2,946 ports (`make handoff-compare`) | met |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | not judged in run 31, still running; CI's early checks on the placed DEF of the same flow passed exceptions, constrained and sdc (S) | open |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | no verdict: 23 checks passed, none failed, 7 not ended when the release landed; the read latency goal fails and is pending (S) | not met |
 
-Power at the workload is 263.1 mW with the SRAM allowance (S), and the cell
-area 24,788 um2 in a core of 87,037 um2 (S).
+Sign-off's power check passed in run 31, but the power, the cell area and
+the other figures of its report come only when the run ends; release 1.2's
+were 263.1 mW and 24,788 um2 (run 28).
 
 ## Closed and open
 
@@ -126,41 +145,52 @@ kit set-up and its check, the bench with its directed runs for every
 ordering case of the review and every reset case of the requirements, and a
 flow that takes the full design from synthesis through scan, placement,
 clock tree, routing and a setup, slew and hold repair after routing to GDS,
-with hand-off views (`make handoff`) and their read-back check. In release
-1.2 the hand-off models agree with the flat block at every port and edge,
-every output meets its budget through placement rather than the repair's
-aim, and the repair and the flow check read their wires as sign-off does.
-`signoff/pending` is empty.
+with hand-off views (`make handoff`) and their read-back check. The
+hand-off models agree with the flat block at every port and edge, every
+output meets its budget through placement rather than the repair's aim, and
+the repair and the flow check read their wires as sign-off does. In release
+1.3 the three region and background-spill faults are mended, each with a
+bench case that failed on release 1.2's RTL.
 
-Open:
+Open (`signoff/pending` lists the first two):
 
+- The read latency is 11 cycles against the requirement's 6. A read
+  accepted 1 to 5 cycles after a frame request of its wave, a dropped
+  request included, waits at its port until the frame copy beside the ports
+  shows that request, which it does one edge after the request applies, and
+  is answered on the twelfth edge after the request's acceptance. Reads on
+  an idle wave take 6 cycles. Meeting it would need the request's new frame
+  at the ports within about two cycles of its acceptance, ahead of the
+  numbering, wait and apply stages; this release does not attempt it, and
+  the interface states the longer latency.
+- `make bench-banks` fails one case at 20 banks: the directed region case
+  queues wave 0's reads right behind the push that needs a region, so by the
+  specification's idle-age rule wave 1, not wave 0, loses its region. The
+  case expects wave 0 and is kept as it is. It passes at 8 banks, and the
+  new region cases pass at 8 and 20.
 - The input groups do not all keep release 1.1's slack at the slow corner:
-  west +16.5 ps (1.1: +18.3), south +11.9 ps (+17.1) and east +133.8 ps
-  (+202.2), while the north link gained (+18.0 against +7.2). Two layouts
-  of the same flow at different thread counts differed by about 12 ps at
-  these ends (run 27), so a gain or loss that small is within one layout's
-  spread. The worst end is `hit_wave[3]` into the hit writer's generation
-  select (+11.9 ps); fixing its registers beside the south pins made it
-  worse (run 27), and the RTL stand-in for that select placed badly in run
-  21, so it stays as it is.
-  The east loss has a cause of its own (run 30): the AXI slave's read data
-  registers launch `s_axi_rdata` and also end the read-select path from
-  `s_axi_araddr`. Fixed beside their pins, they left the read select, so
-  the worst of these registers stands at (258.3, 208.4) um instead of
-  (69.2, 99.1) um, and the path's data part grew from 597.8 to 677.2 ps
-  (`make port-paths`), while the `s_axi_rdata` outputs gained 211 ps. The
-  group keeps 133.8 ps.
+  west +4.1 ps (1.1: +18.3) and south +15.0 ps (+17.1), while north
+  (+11.9 against +7.2) and east (+320.2 against +202.2) gained. The worst
+  end is `pl_rd_rsp_ready[7]` into the read port's response data. Two
+  layouts of the same flow differed by about 12 ps at these ends (run 27),
+  and the layout of this release differs from release 1.2's in the
+  background-spill logic and the repair's second round, so the west loss
+  from release 1.2's +16.5 ps is within that spread; it is not traced
+  further here.
 - The repair's and the flow check's timing still differ from sign-off's by
-  the router's extraction (up to 5.7 ps optimistic on the release layout),
-  by both corners being loaded in the repair, and by two behaviours of the
-  router's timer that make outputs about 40 ps and AXI inputs about 60 ps
-  pessimistic (run 25). These are not settings, so they stay; the repair's
-  aim of 12 ps covers the first.
+  the router's extraction (up to 5.7 ps optimistic on the release 1.2
+  layout), by both corners being loaded in the repair, and by two behaviours
+  of the router's timer that make outputs about 40 ps and AXI inputs about
+  60 ps pessimistic (run 25). These are not settings, so they stay; the
+  repair's aim of 12 ps covers the first. Data slew is the same case: the
+  router read 308.0 ps where sign-off read 324.5 ps (run 31), which the
+  repair's second round now covers with an aim of 290 ps.
 - Sign-off's DRC draws cover 184 of the die's 918 windows each. The command
   does not say which windows a draw took, so the share of the die that the
-  five draws cover together is not known.
-- Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1, and 101, AXI write data taken on
-  non-accepting edges, numbered 100 in release 1.1). Both are argued in
+  draws cover together is not known, and the four extra draws of run 29 were
+  on release 1.2's layout.
+- Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1,
+  and 101, AXI write data taken on non-accepting edges). Both are argued in
   `doc/verification.rst` as changes that no check the interface supports can
   see, and stay listed.
 - The feed-point currents in the integration notes and the SRAM power in the
@@ -175,9 +205,12 @@ flow, the kit check, the payload port comparison with its self-test, every
 bench run in the four-state simulator, the flow at
 full size through detailed routing and its repair with its own checks and
 equivalence, and sign-off's early checks on the placed DEF, which start
-beside the clock tree and routing once placement is saved. `make
+beside the clock tree and routing once placement is saved. CI does not run
+the bench at 8, 20 and 40 banks, where the region cases run. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole
-sign-off command and the own checks of the final layout.
+sign-off command, the own checks of the final layout and the bench at 8, 20
+and 40 banks; it exits non-zero while any of them fails, as the bank bench
+does now.
 
 | Command | What it does |
 |---|---|
@@ -185,7 +218,7 @@ sign-off command and the own checks of the final layout.
 | `make place`, `make final` | layout to placement, or to GDS |
 | `make route-eco` | the repair after routing again, from the saved routed layout, then fill, GDS and the views |
 | `make checks` | own checks of the kit copy, floorplan, SLVT share, clock tree, flow, grid tracks |
-| `make signoff` | layout to GDS, then the whole sign-off command and the own checks of the final layout |
+| `make signoff` | layout to GDS, then the whole sign-off command, the own checks of the final layout and the bench at 8, 20 and 40 banks |
 | `make release` | sign-off's release bars on the layout that `make signoff` left |
 | `make release-rebuild RELEASE_COMMIT=<commit>` | a release's layout rebuilt from its commit in `build/releases/` (`RELEASE_TARGET=signoff` for its sign-off too) |
 | `make boundary-report` | each port group's worst input and output slack from sign-off's timing, with register-to-pin distances and repeaters (run 27) |

@@ -58,12 +58,13 @@ own checks, and changes nothing that the layout reads. ``make signoff
 THREADS=8 SIGNOFF_JOBS=4`` started there at 02:32 on 27 Dec, beside the
 locked limits, with ``make ci`` on a clean clone of ``056ada7`` beside it
 from 02:36 to 03:13. The flow found its layout up to date. When the release
-had to land, at about 05:50, 23 checks had passed and none had failed
+had to land, at about 05:40, 23 checks had passed and none had failed
 (``runs/signoff_056ada7.txt``); routing, exceptions, clocks, constrained,
 sdc, goals and record had not ended, so the run gave no verdict and wrote no
 report or record. The timing audit had spent 95 minutes on its first census
-of the ports, where run 28's whole audit took about 90 minutes on the
-machine before. The goal that fails is known from ``signoff run --only
+of the ports, and its second had reached about 1,100 of the 2,947 ports in
+each mode after another 33 minutes, where run 28's whole audit took about
+90 minutes on the machine before. The goal that fails is known from ``signoff run --only
 bench,goals`` on the same commit's bench::
 
     fail bench_read_latency_cycles: 11 (at most 6) [open: 11 cycles against 6 (workload run, seed 1): ...]

@@ -82,7 +82,7 @@ reach the layout at 32 banks, since the region logic is not built there.
 Every figure comes from run 31 unless noted, `make signoff THREADS=8
 SIGNOFF_JOBS=4` on a clone of commit `056ada7` beside the locked limits,
 started at 02:32 on 27 Dec and still in its routing and timing-audit checks
-when this release landed at about 05:50. Its layout was built in that clone
+when this release landed at about 05:40. Its layout was built in that clone
 at commit `3a81e1f`, and the commits after it change only the bench,
 documents, signoff/pending and the list of own checks, so the layout's
 inputs are those of `056ada7`; the DEF (`c2d8af0162481cade0b422c54ed5e8a1`)

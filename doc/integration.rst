@@ -10,8 +10,9 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the release 1.3 layout (commit 056ada7, the layout of sign-off run 31),
-built with the same DEF in another worktree. The exceptions are the port
+on the release 1.3 layout (commit 056ada7, the layout of sign-off runs 31
+and 32, whose DEFs are the same), built with the same DEF in another
+worktree. The exceptions are the port
 slacks, the feed-point currents and the IR drop, which come from sign-off run
 31 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
@@ -364,8 +365,8 @@ nearest M7 node where the strap's nodes miss the square. The points of each
 rail carry 375.5 mA in all, and the least loaded point 0.10 mA (VDD) and
 0.07 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.82 mA and
 VSS at (154.08, 214.08) with 7.63 mA. In run 31 the drop within the block was
-16.2 mV (2.31%) on VDD and 19.0 mV (2.72%) on VSS at worst, against 2.32% and
-2.72% in run 28.
+16.2 mV (2.31%) on VDD and 19.0 mV (2.72%) on VSS at worst, as in run 32,
+against 2.32% and 2.72% in run 28.
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's

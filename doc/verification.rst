@@ -512,12 +512,13 @@ The release run 30 on the same build drew the same 51 mutants with the same
 verdicts: 29 and 19 caught, survivors 22 and 101, and one that sign-off's
 mutant check judged equivalent and one that it set aside, as in run 28.
 
-The whole sign-off run 31 of release 1.3 (commit ``056ada7``, with the
-region and background-spill mends and the cases for them) passed the bench,
-coverage, mutant and gate-level checks too, with the same three branches
-left uncovered, and 29 of 30 and 19 of 20 mutants caught, the same two
-surviving. That run did not end, so it wrote no counts of lines and
-branches. The new cases each
+The whole sign-off run 32 of release 1.3 (design commit ``056ada7``, with
+the region and background-spill mends and the cases for them) passed the
+bench, coverage, mutant and gate-level checks too, with 1,465 of 1,465
+lines and 606 of 609 branches covered (the same three branches left), and
+29 of 30 and 19 of 20 mutants caught, the same two surviving. Run 31 of the
+same release gave the same bench, coverage and mutant verdicts before it
+was stopped unfinished. The new cases each
 failed on the RTL of release 1.2 (commit ``36650fe``): the 15 dropped
 requests behind a waiting read by a bounded wait at 8 and 20 banks, the
 idlest-wave cases by taking wave 0, and the watermark case by spilling 4

@@ -76,10 +76,12 @@ l1_req_ready cone
 29 DRC draws,         sign-off's DRC, seeds 1    n/a        n/a        n/a       n/a          pass, 4    n/a
 3721939               to 4                                                                    draws
 30 release, 3721939   release run, SIGNOFF PASS  +11.9      0          +11.9 ps  n/a          pass       24,788
-31 layout, 1c68b55   GDS, sign-off timing,      +4.1       0          +1.0 ps   n/a          0          n/a
+31 layout, 1c68b55    GDS, sign-off timing,      +4.1       0          +1.0 ps   n/a          0          n/a
                       one slew over
 31 sign-off, 056ada7  whole run, release 1.3,    +4.1       0          +1.0 ps   n/a          pass       n/a
                       unfinished, no verdict
+32 sign-off, b50db30  whole run, release 1.3,    +4.1       0          +1.0 ps   n/a          pass       24,997
+                      SIGNOFF OPEN (latency)
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
@@ -90,13 +92,13 @@ new grid; the other layouts of that record are in its table. Run 08 is the layou
 of commit ``aef704e``. Row 25 is the repair's own timing with the constraints read after the wires,
 where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps. Rows 27 with sign-off slack are sign-off's own
 figures from ``signoff run --only slack``; the ``hit_wave`` row is the repair's own timing. Rows 28
-to 31 are sign-off's own; the first row 31 is ``signoff run --only timing`` on the layout before the
+to 32 are sign-off's own; the first row 31 is ``signoff run --only timing`` on the layout before the
 repair's second round.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
-still holds the figures of run 28, since run 31 did not end. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
-``signoff_9e5e3b8.txt``, ``signoff_3721939.txt`` and ``signoff_056ada7.txt`` hold excerpts of the logs of
-runs 16, 17, 23, 28 and 31,
+holds the figures of run 32. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
+``signoff_9e5e3b8.txt``, ``signoff_3721939.txt``, ``signoff_056ada7.txt`` and ``signoff_b50db30.txt`` hold excerpts of the logs of
+runs 16, 17, 23, 28, 31 and 32,
 and ``release_0886a15.txt``, ``release_9e5e3b8.txt`` and ``release_3721939.txt`` of runs 18, 24 and 30. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt``, ``ci_9a27bec.txt``,
 ``ci_c378366.txt`` and ``ci_a372a9c.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c``, ``9a27bec``,

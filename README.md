@@ -12,16 +12,15 @@ pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 This is release 1.3, design commit `056ada7`. **The block is not signed
 off.** Its read latency misses the requirement, which signoff/pending lists:
 a read accepted 1 to 5 cycles after a frame request of its wave takes up to
-11 cycles against 6 (reads on an idle wave take 6). The whole sign-off run of
-this release (run 31, `make signoff` on a clone of commit `056ada7`) had not
-ended when this release landed. By then 23 of its checks had passed and none
-had failed, among them timing (setup at the slow corner +4.1 ps, hold
-+1.0 ps), the electrical limits, the static IR drop (2.31% on VDD, 2.72% on
-VSS), DRC, equivalence, the bench, coverage and mutants. Routing, the timing
-audit (exceptions, clocks, constrained, sdc), the goals and the record were
-still running, so run 31 gives no verdict. The own checks of `make signoff`
-ran on the same DEF in the main checkout, and all pass but the bench at 20
-banks, which fails one directed region case, also listed in signoff/pending.
+11 cycles against 6 (reads on an idle wave take 6). The whole sign-off run
+of this release (run 32, `make signoff` on a clean clone of commit
+`b50db30`, whose design, constraints and flow are those of `056ada7`) ends
+in SIGNOFF OPEN: 28 checks pass and the goals check is open on the read
+latency alone. Timing (setup at the slow corner +4.1 ps, hold +1.0 ps), the
+electrical limits, the static IR drop (2.31% on VDD, 2.72% on VSS), DRC,
+routing, the timing audit, equivalence, the bench, coverage and mutants all
+pass. The own checks of `make signoff` pass but the bench at 20 banks,
+which fails one directed region case, also listed in signoff/pending.
 The outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um),
 BANKS = 32, the payload of 8 cycles, the grid and the locked limits are those
 of releases 1.0 to 1.2.
@@ -40,7 +39,7 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 | 1.0 | `0886a15` | run 17 (`make signoff`), run 18 (`make release`) | SIGNOFF OPEN, 27 checks pass, setup (-30.2 ps) and IR drop (3.64%) pending; release run SIGNOFF FAIL on those two |
 | 1.1 | `9e5e3b8` | run 23 (`make signoff`), run 24 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 | 1.2 | `3721939` | run 28 (`make signoff`), run 30 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
-| 1.3 | `056ada7` | run 31 (`make signoff`), unfinished | no verdict: 23 checks passed and none failed before the release landed, the read latency pending; no release run, since its bars allow nothing open |
+| 1.3 | `056ada7` | run 32 (`make signoff`; run 31 did not end) | SIGNOFF OPEN, 28 checks pass, the read latency goal pending; no release run, since its bars allow nothing open |
 
 ## Changes since release 1.2
 
@@ -75,27 +74,26 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 Of these, only the background-spill change and the repair's second round
 reach the layout at 32 banks, since the region logic is not built there.
 
-![Routed layout of release 1.3: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of run 31)](runs/routed_layout.png)
+![Routed layout of release 1.3: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of runs 31 and 32)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 31 unless noted, `make signoff THREADS=8
-SIGNOFF_JOBS=4` on a clone of commit `056ada7` beside the locked limits,
-started at 02:32 on 27 Dec and still in its routing and timing-audit checks
-when this release landed at about 05:40. Its layout was built in that clone
-at commit `3a81e1f`, and the commits after it change only the bench,
-documents, signoff/pending and the list of own checks, so the layout's
-inputs are those of `056ada7`; the DEF (`c2d8af0162481cade0b422c54ed5e8a1`)
-equals the one built in the main checkout. Figures marked (S) are sign-off's
-own. The rest come from the project's checks that `make signoff` runs, which
-ran on the same DEF in the main checkout (04:19 to 04:42), since run 31 had
-not reached them. The hand-off figures come from `make handoff` and `make
-handoff-figures`, and the port groups from `make boundary-report` on run
-31's timing, all on the same DEF. The DRC draws of run 29 were on release
-1.2's layout. `make ci` passed 10 of 10 steps in 36.6 minutes (02:36 to
-03:13) on a clean clone of commit `056ada7` beside the locked limits, while
-run 31 ran beside it (`runs/ci_056ada7.txt`); the last run with nothing else
-beside it took 26.9 minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
+Every figure comes from run 32 unless noted, `make signoff THREADS=8
+SIGNOFF_JOBS=4` on a clean clone of commit `b50db30` beside the locked
+limits, 27 Dec from 06:12 to 10:46 (`runs/32_release_signoff.rst`).
+The commits after `056ada7` change only records, the README and the
+integration notes, so the layout's inputs are those of release 1.3. The
+flow rebuilt the layout from the RTL in that clone, and its DEF
+(`c2d8af0162481cade0b422c54ed5e8a1`) equals those of run 31 and the main
+checkout. Figures marked (S) are sign-off's own; the rest come from the
+project's checks that `make signoff` runs after it. The hand-off figures
+come from `make handoff` and `make handoff-figures`, and the port groups
+from `make boundary-report` on run 31's timing, all on the same DEF. The
+DRC draws of run 29 were on release 1.2's layout. `make ci` passed 10 of
+10 steps in 36.6 minutes (02:36 to 03:13) on a clean clone of commit
+`056ada7` beside the locked limits, while run 31 ran beside it
+(`runs/ci_056ada7.txt`); the last run with nothing else beside it took 26.9
+minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -105,7 +103,7 @@ beside it took 26.9 minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
 | Setup, func, typical and fast; shift, every corner | slack >= 0 | +97.4 and +141.3 ps; +4,269.5 ps or more (S) | met |
 | Hold, every mode and corner | slack >= 0 | +1.0 ps, func and shift, fast corner (`u_arena.g_bank[29].u_bank.bank_write` to `u_arena.g_bank[21].u_bank.bank_slot[3]`) (S) | met |
 | Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 274.1 ps against 320 (S) | met |
-| Router DRC on M1 to M7 | 0 | 0 in the flow's report; sign-off's routing check had not ended | met in the flow, not judged by sign-off |
+| Router DRC on M1 to M7 | 0 | 0 violations, 0 shorts, 0 of 185,354 signal nets open (S) | met |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S); the four more draws of run 29 were on release 1.2's layout | met |
 | Clock slew, every pin, mode and corner | <= 60 ps | 52.7 ps at the slow corner | met |
 | SLVT share of cells | <= 25% | 22.70% of 180,316 cells | met |
@@ -118,22 +116,24 @@ beside it took 26.9 minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
 | Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `056ada7`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 138,241 in synthesis's own count, 24,482 registers; sign-off's count comes with its report, which run 31 had not written | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 138,201 in sign-off's count (S), 138,241 in synthesis's own, 24,482 registers | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
 | `bench_read_latency_cycles` | <= 6 | 11 (S): reads accepted 1 to 5 cycles after a frame request of their wave take 7 to 11; reads on an idle wave take 6 | not met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
 | Bench at 8, 20 and 40 banks | all pass | 3 of 3 at 8 and 40 banks, 2 of 3 at 20: the banks run fails its earlier directed region case (`make bench-banks`) | not met at 20 banks |
-| Coverage, lines and branches | 90% each | passes; the uncovered points are the 3 branches of release 1.2 (S) | met |
+| Coverage, lines and branches | 90% each | 100% of 1,465 lines, 99.5% (606 of 609) branches; the uncovered points are the 3 branches of release 1.2 (S) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
 | Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -0.8 ps (slow), +0.2 to -0.7 ps (typical), +0.1 to -0.6 ps (fast), 2,946 ports (`make handoff-compare`) | met |
-| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | not judged in run 31, still running; CI's early checks on the placed DEF of the same flow passed exceptions, constrained and sdc (S) | open |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | no verdict: 23 checks passed, none failed, 7 not ended when the release landed; the read latency goal fails and is pending (S) | not met |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | exceptions 3 of 3, clocks 13 of 13, constrained 19 of 19, sdc 20 of 20 items (S) | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the goals check is open on the read latency, which is pending (S) | not met |
 
-Sign-off's power check passed in run 31, but the power, the cell area and
-the other figures of its report come only when the run ends; release 1.2's
-were 263.1 mW and 24,788 um2 (run 28).
+Sign-off's power on its workload run at the typical corner is 262.8 mW, of
+which 198.5 mW is in the SRAM macros (an estimate, from the SRAM power
+allowance) and 5.8 mW leakage; the cell area is 24,997 um2 over 180,316
+placed cells, and the wire length 2,661,578 um (run 32; release 1.2: 263.1
+mW, 24,788 um2, run 28).
 
 ## Closed and open
 

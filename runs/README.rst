@@ -105,4 +105,5 @@ excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``6
 ``c378366`` and ``a372a9c`` beside the locked limits. The last two ran on a new machine, slower than the one
 before, one after the other with nothing else running: 31.7 minutes with sign-off's early checks after the
 flow, and 26.9 minutes with them beside the clock tree and routing. ``ci_056ada7.txt`` holds excerpts of
-``make ci`` on a clean clone of ``056ada7``, 36.6 minutes with run 31 running beside it.
+``make ci`` on a clean clone of ``056ada7``, 36.6 minutes with run 31 running beside it. ``ci_0628115.txt`` holds excerpts of
+``make ci`` on a clean clone of ``0628115``, the records of run 32, 30.3 minutes with nothing else running.

@@ -90,10 +90,9 @@ project's checks that `make signoff` runs after it. The hand-off figures
 come from `make handoff` and `make handoff-figures`, and the port groups
 from `make boundary-report` on run 31's timing, all on the same DEF. The
 DRC draws of run 29 were on release 1.2's layout. `make ci` passed 10 of
-10 steps in 36.6 minutes (02:36 to 03:13) on a clean clone of commit
-`056ada7` beside the locked limits, while run 31 ran beside it
-(`runs/ci_056ada7.txt`); the last run with nothing else beside it took 26.9
-minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
+10 steps in 30.3 minutes (10:47 to 11:17) on a clean clone of commit
+`0628115` beside the locked limits, with nothing else running
+(`runs/ci_0628115.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -113,7 +112,7 @@ minutes on commit `a372a9c` (`runs/ci_a372a9c.txt`).
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
-| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `056ada7`) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `0628115`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
 | Synthesized cells | about 133,000 (first estimate 85,000) | 138,201 in sign-off's count (S), 138,241 in synthesis's own, 24,482 registers | met |

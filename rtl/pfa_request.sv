@@ -1305,12 +1305,13 @@ module pfa_request #(
   end
 
   // Events
-  logic any_l1;
-
+  // l1_used is 1 from the edge after the L1 takes a block or record, when the
+  // stack table's mark moves, so that with the register in the register file
+  // STATUS[0] rises in the cycle in which STATUS[1] falls
   always_comb begin
-    any_l1 = 1'b0;
+    l1_used = 1'b0;
     for (int w = 0; w < 64; w++) begin
-      any_l1 = any_l1 || (mark[w] != '0) || (record_low[w] != 8'd1);
+      l1_used = l1_used || (mark[w] != '0) || (record_low[w] != 8'd1);
     end
   end
 
@@ -1320,13 +1321,11 @@ module pfa_request #(
       pop_done <= 1'b0;
       resize_done <= 1'b0;
       drop_valid <= 1'b0;
-      l1_used <= 1'b0;
     end else begin
       push_done <= applying && (operation == OP_PUSH);
       pop_done <= applying && (operation == OP_POP);
       resize_done <= applying && (operation == OP_RESIZE);
       drop_valid <= apply_done && (error != '0);
-      l1_used <= any_l1;
     end
   end
 

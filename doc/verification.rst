@@ -172,6 +172,13 @@ wave that waits for a region (below    resize by +200 and a push with bit 35 set
                                        ``ERROR_INFO`` names the wave
 background spill with ``LOW`` above    with ``WATERMARK`` 0x0A04 and 6 resident blocks nothing is
 ``HIGH``                               spilled in 1,000 cycles, then 4 blocks at 0x0204
+one line into an empty L1, and an      a block (an 8-word push on a full region) or a record (a
+AXI access near the edge E at which    ninth frame of size 0) goes to the L1 alone; a write of
+the L1 takes it                        ``SPILL_BASE_LO`` accepted at each edge from E-12 to E+8
+                                       and a read of ``STATUS`` at each edge from E to E+8: from
+                                       E on the write gets SLVERR and leaves the register, the
+                                       read is not 0, and a write taken before E sends the line to
+                                       the new area, from which it is read back
 reads behind a frame request of their  reads of word 0 accepted 1 to 6 cycles after a push of 8
 wave                                   words, a resize by 0 or a dropped push: each is answered on
                                        the twelfth edge after the request, and the worst feeds
@@ -209,7 +216,9 @@ A write of ``SPILL_BASE_*`` or ``SPILL_STRIDE`` must get SLVERR while anything
 is in the L1, while the block offers a line on the link, or while an L1 read is
 outstanding. It must get OKAY when nothing is in the L1, no request waits and
 the link has been idle for 64 cycles. Between the two the bench follows the
-answer. Besides that the bench checks the reset windows of both resets, that
+answer from the first edge that shows the response, so that the L1
+addresses of the lines sent after it are judged against the area that the
+block uses. Besides that the bench checks the reset windows of both resets, that
 AXI outputs change only after ``axi_clk`` edges, that no ready follows an input
 within the cycle (inputs are inverted between edges in the mixed runs), that
 ``awready`` and ``wready`` rise together, each AXI response, and all registers
@@ -259,7 +268,8 @@ The review rows are those of the table in *Valencia-PFA design review*.
        128-word push over a full region needs, 16 blocks at 32 banks
        (``spill_blocks_per_cycle``). Background spill down to the low watermark with
        writes to the top frame, and none with ``WATERMARK.LOW`` above ``HIGH`` and the
-       resident blocks between the two.
+       resident blocks between the two. A spill-area write and a ``STATUS`` read at each
+       edge around the L1's taking of one block or record.
      - 3, 11, 14
    * - ``+test=hits +seed=5``
      - Hit records in and past the frame, with no frame, in the cycle of a push (fails

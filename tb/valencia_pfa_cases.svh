@@ -758,6 +758,163 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // The spill area and STATUS around the L1's taking of one line
+  //--------------------------------------------------------------------------
+
+  // From the edge E at which the L1 takes a block or record until that line
+  // is read back, STATUS[0] or STATUS[1] is 1, so a write of SPILL_BASE_LO is
+  // refused with the register unchanged, and a read of STATUS is not 0. Each
+  // trial sends one line into an empty L1: the deepest block of a wave whose
+  // region is full, under an 8-word push, or the record of the first of
+  // eight frames of size 0, under a ninth. One AXI access is accepted near E,
+  // and the trials aim at every acceptance edge from E-12 to E+8 for writes
+  // and from E to E+8 for reads. A write accepted before E may be taken; the
+  // line must then go to the new area, which the model's decode of each L1
+  // address checks, and the read back must find it there.
+  localparam int AREA_FIRST_OFFSET = -12;
+  localparam int AREA_LAST_OFFSET = 8;
+  localparam int AREA_ATTEMPTS = 8;
+  localparam bit [31:0] AREA_MOVED_BASE = 32'h4000_0000;
+
+  function automatic string edge_name(int offset);
+    return offset == 0 ? "E" : offset > 0 ? $sformatf("E+%0d", offset) : $sformatf("E-%0d", -offset);
+  endfunction
+
+  task automatic one_line_setup(int wave, bit record);
+    if (record) begin
+      for (int i = 0; i < 8; i++)
+        push_frame(wave, 0, 0);
+    end else begin
+      int filler = (model.region_words / BLOCK_WORDS - MAX_FRAME_WORDS / BLOCK_WORDS) * BLOCK_WORDS;
+      push_frame(wave, MAX_FRAME_WORDS, 0);
+      write_top_frame(wave);
+      if (filler > 0) begin
+        push_frame(wave, filler, 0);
+        write_top_frame(wave);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // One trial: the access is accepted about delay cycles after the push is
+  // issued (before it, for a negative delay); offset is its acceptance edge
+  // less E, or AREA_FIRST_OFFSET - 1 when the trial sent other than one line.
+  // The L1 takes the line when it is first offered, or a cycle later for a
+  // phase of 1.
+  task automatic one_line_trial(int wave, bit record, bit read, int delay, int phase, output int offset);
+    string what = record ? "record" : "block";
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit [1:0] write_resp;
+    bit completed;
+    longint lines_before;
+    longint accepted;
+
+    one_line_setup(wave, record);
+    axi_read(REG_STATUS, status, resp);
+    if (status != 0)
+      fail($sformatf("one line: STATUS reads %08x before the %s of wave %0d goes to the L1, expected 0",
+                     status, what, wave));
+    lines_before = l1_spills;
+    status = 0;
+    write_resp = RESP_OKAY;
+    // A phase of 1 has the L1 take the line one cycle after it is offered,
+    // which moves E by one core_clk cycle against the AXI clock's edges
+    l1_ready_follows = phase != 0;
+    fork
+      begin
+        if (delay > 0)
+          wait_cycles(delay);
+        if (read) begin
+          axi_read(REG_STATUS, status, resp);
+          accepted = axi_read_accepted;
+        end else begin
+          axi_write_checked(REG_SPILL_BASE_LO, AREA_MOVED_BASE, 4'hF, write_resp, completed);
+          accepted = axi_write_accepted;
+        end
+      end
+      begin
+        longint number;
+        if (delay < 0)
+          wait_cycles(-delay);
+        number = issue_request(push_request(wave, record ? 0 : BLOCK_WORDS, 0));
+        wait_accepted(number);
+      end
+    join
+    if (!record)
+      write_top_frame(wave);
+    wait_quiet();
+    l1_ready_follows = 0;
+
+    if (l1_spills != lines_before + 1) begin
+      fail($sformatf("one line: the push on wave %0d wrote %0d L1 lines, expected 1", wave, l1_spills - lines_before));
+      offset = AREA_FIRST_OFFSET - 1;
+    end else begin
+      offset = int'(accepted - last_l1_write_cycle);
+    end
+    if (read) begin
+      if (offset >= 0 && status[1:0] == 2'b00)
+        fail($sformatf("one line: a read of STATUS accepted at %s, after the L1 took the %s of wave %0d at E, returned 0",
+                       edge_name(offset), what, wave));
+    end else begin
+      axi_read(REG_SPILL_BASE_LO, value, resp);
+      if (offset >= 0 && (write_resp != RESP_SLVERR || value != 32'h0))
+        fail($sformatf("one line: a write of SPILL_BASE_LO accepted at %s, after the L1 took the %s of wave %0d at E, answered %0d and left %08x, expected SLVERR and 0",
+                       edge_name(offset), what, wave, write_resp, value));
+    end
+
+    // Read back from the area that the line went to, then the area back at 0
+    pop_all(wave, !record);
+    wait_quiet();
+    set_register(REG_SPILL_BASE_LO, 32'h0);
+  endtask
+
+  task automatic one_line_cases(int wave, bit record, bit read);
+    string what = {record ? "record" : "block", read ? ", STATUS read" : ", SPILL_BASE_LO write"};
+    int first = read ? 0 : AREA_FIRST_OFFSET;
+    bit seen[int];
+    string missed = "";
+    int lag;
+    int trials = 0;
+
+    configure_l1(100, 3, 6, 0);
+    // The first trial measures how far E lies behind the access for a delay of 0
+    one_line_trial(wave, record, read, 0, 0, lag);
+    lag = -lag;
+    trials++;
+    for (int target = first; target <= AREA_LAST_OFFSET; target++) begin
+      for (int attempt = 0; attempt < AREA_ATTEMPTS && !seen.exists(target); attempt++) begin
+        int delay = target + lag + attempt % 2;
+        int offset;
+        one_line_trial(wave, record, read, delay, attempt % 2, offset);
+        trials++;
+        if (offset >= AREA_FIRST_OFFSET) begin
+          seen[offset] = 1;
+          lag = delay - attempt % 2 - offset;
+        end
+      end
+    end
+    for (int target = first; target <= AREA_LAST_OFFSET; target++)
+      if (!seen.exists(target))
+        missed = {missed, " ", edge_name(target)};
+    if (missed != "")
+      fail($sformatf("one line (%s, wave %0d): no trial was accepted at%s", what, wave, missed));
+    else
+      note($sformatf("one line (%s, wave %0d): %0d trials, accepted at every edge from %s to %s",
+                   what, wave, trials, edge_name(first), edge_name(AREA_LAST_OFFSET)));
+  endtask
+
+  task automatic one_line_area_cases();
+    one_line_cases(26, 0, 0);
+    one_line_cases(26, 0, 1);
+    one_line_cases(27, 1, 0);
+    one_line_cases(27, 1, 1);
+    wait_quiet();
+    check_registers("one line cases");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Dispatch
   //--------------------------------------------------------------------------
 
@@ -770,7 +927,10 @@
         both_resets_across_transfers();
       end
       "ordering": pops_behind_waiting_accesses(44, 60);
-      "spill": low_watermark_above_high(25);
+      "spill": begin
+        low_watermark_above_high(25);
+        one_line_area_cases();
+      end
       "banks": region_cases();
       "directed": begin
         ports_meet_at_bank(3, '{30, 31, 32, 33}, 64);

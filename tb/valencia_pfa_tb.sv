@@ -249,6 +249,7 @@ module valencia_pfa_tb;
   typedef struct {
     bit [1:0] resp;
     bit either;
+    bit decided;
     bit [31:0] data;
     bit [3:0] strobe;
     bit [11:0] address;
@@ -273,6 +274,10 @@ module valencia_pfa_tb;
   longint directed_unknown = 0;
   longint record_reads_of[int];
   longint last_record_return[int];
+  longint last_l1_write_cycle = -1;
+  // When set, l1_req_ready is high only in cycles after one with l1_req_valid
+  // high, so that the L1 takes each line one cycle after it is first offered
+  bit l1_ready_follows = 0;
   longint last_block_return[int];
   longint top_spills_of[int];
   int l1_discard_delay = 0;
@@ -522,6 +527,7 @@ module valencia_pfa_tb;
       last_progress = cycle;
       l1_idle_cycles = 0;
       if (l1_req_write) begin
+        last_l1_write_cycle = cycle;
         l1_memory[key] = l1_req_data;
         l1_generation_of[key] = l1_generation;
         l1_spills++;
@@ -632,6 +638,7 @@ module valencia_pfa_tb;
       expect_item.strobe = s_axi_wstrb;
       expect_item.accepted = cycle;
       expect_item.either = 0;
+      expect_item.decided = 0;
       if (model.spill_area_register(s_axi_awaddr) && model.register_writable(s_axi_awaddr)
           && !spill_engine_surely_busy() && spill_engine_maybe_busy())
         expect_item.either = 1;
@@ -656,16 +663,25 @@ module valencia_pfa_tb;
       axi_read_predicted = expect_item.data;
       axi_read_expect.push_back(expect_item);
     end
+    // A write that the engine's state left open is decided by bresp, which
+    // is set at the handshake: the model follows it from the first edge that
+    // shows the response, ahead of the L1 transfers that the area serves
+    if (checks_on && s_axi_bvalid && axi_write_expect.size() != 0 && axi_write_expect[0].either
+        && !axi_write_expect[0].decided) begin
+      if (s_axi_bresp == RESP_OKAY)
+        model.register_store(axi_write_expect[0].address, axi_write_expect[0].data, axi_write_expect[0].strobe);
+      else if (s_axi_bresp != RESP_SLVERR)
+        fail($sformatf("AXI write of 0x%03x answered %0d", axi_write_expect[0].address, s_axi_bresp));
+      axi_write_expect[0].decided = 1;
+    end
     if (checks_on && s_axi_bvalid && s_axi_bready) begin
       if (axi_write_expect.size() == 0)
         fail("AXI write response with no write accepted");
       else begin
         axi_expect_t expect_item = axi_write_expect.pop_front();
         if (expect_item.either) begin
-          if (s_axi_bresp == RESP_OKAY)
-            model.register_store(expect_item.address, expect_item.data, expect_item.strobe);
-          else if (s_axi_bresp != RESP_SLVERR)
-            fail($sformatf("AXI write of 0x%03x answered %0d", expect_item.address, s_axi_bresp));
+          if (!expect_item.decided)
+            fail($sformatf("AXI write of 0x%03x answered before its response showed", expect_item.address));
         end else if (s_axi_bresp != expect_item.resp)
           fail($sformatf("AXI write of 0x%03x answered %0d, expected %0d", expect_item.address, s_axi_bresp,
                          expect_item.resp));
@@ -759,7 +775,7 @@ module valencia_pfa_tb;
     // L1: back-pressure and in-order read data. Reads that the L1 accepted
     // are discarded while the core reset is low, as the link requires, after
     // l1_discard_delay cycles in which it may still answer them.
-    l1_req_ready <= chance(l1_ready_pct);
+    l1_req_ready <= l1_ready_follows ? l1_req_valid : chance(l1_ready_pct);
     core_reset_low_cycles = core_rst_n ? 0 : core_reset_low_cycles + 1;
     if (!core_rst_n && core_reset_low_cycles > l1_discard_delay) begin
       l1_reads_dropped += l1_reads.size();

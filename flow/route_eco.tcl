@@ -186,6 +186,73 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 worst_slacks "setup repaired"
 source $::env(PROJECT_DIR)/flow/limit_slvt.tcl
 
+# Late clock for registers that their inputs hold back
+# Where the sizing above leaves a register's data pin short of the aim while the paths from its outputs
+# have ample slack, the register is clocked later: its clock pins move behind a buffer on the same leaf
+# net, placed among them. In the first layout of commit 5924c05 the hit writer's queue of wave
+# generations stood beside the logic that reads it, about 120 um from the table that hit_wave selects
+# from, and its data pins missed by up to 19.3 ps at the slow corner while its outputs kept 190 ps or
+# more. A register takes a buffer while its outputs keep 100 ps of setup and its data pins 30 ps of hold,
+# at most three in series.
+proc late_clock_registers {aim} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $aim] {
+    set end [get_full_name [$path endpoint]]
+    if {![regexp {^(.*)/D$} $end -> name]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set output_slack 1e9
+    foreach pin [get_pins -quiet $name/*] {
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $output_slack} {
+          set output_slack $slack
+        }
+      }
+    }
+    set hold [get_property [get_pins $name/D] slack_min]
+    if {$output_slack < 100.0 || ![string is double -strict $hold] || $hold < 30.0} {
+      puts [format "route_eco: %s misses by %.1f ps, but its outputs keep %.1f ps and its data pin %s ps of hold" \
+        $name [expr {$aim - [$path slack]}] $output_slack $hold]
+      continue
+    }
+    dict lappend found [get_full_name [get_nets -of_objects $clock_pin]] $name
+  }
+  return $found
+}
+
+set late_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+for {set round 1} {$round <= 3} {incr round} {
+  set groups [late_clock_registers $::env(ROUTE_SETUP_MARGIN)]
+  if {![dict size $groups]} {
+    break
+  }
+  dict for {net names} $groups {
+    set pins {}
+    set xs 0.0
+    set ys 0.0
+    foreach name $names {
+      lappend pins [get_pins $name/CLK]
+      lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set at [list [expr {$xs / [llength $names] / $units}] [expr {$ys / [llength $names] / $units}]]
+    set buffer [insert_buffer -buffer_cell $late_buffer -load_pins $pins -location $at \
+      -buffer_name late_clock -net_name late_clock]
+    set late_net [get_full_name [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]]
+    [[ord::get_db_block] findNet $late_net] setSigType CLOCK
+    puts "route_eco: round $round, [llength $names] registers on $net clocked later through $late_net: $names"
+  }
+  worst_slacks "late clock round $round"
+}
+
 # Hold at the fast corner
 # The flow drops HOLD_SLACK_MARGIN after the tree, so the margin is set here. Sign-off read the worst scan
 # hold path 3 ps worse than this extraction, and the new buffers' wires add a little once routed.

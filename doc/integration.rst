@@ -10,11 +10,10 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the release 1.3 layout (commit 056ada7, the layout of sign-off runs 31
-and 32, whose DEFs are the same), built with the same DEF in another
-worktree. The exceptions are the port
-slacks, the feed-point currents and the IR drop, which come from sign-off run
-31 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
+on the release 1.4 layout (commit a98dc6f, the layout of sign-off run 33,
+whose DEF a clean clone of that commit rebuilt exactly). The exceptions are
+the port slacks, the feed-point currents and the IR drop, which come from
+sign-off run 33 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
 that layout, and every check in them passes. ``make handoff`` followed by
 ``make handoff-figures`` reruns all of them on a new final layout.
@@ -144,17 +143,17 @@ Ports                                          Delay outside    Reason
 The launch register of an output is fixed beside its pin before placement,
 which holds for 1,194 of the 1,206 functional outputs (``scan_out`` aside).
 The other 12 registers have more than two other loads and are left to the
-placer. On the release 1.3 layout every input and output meets its budget at
+placer. On the release 1.4 layout every input and output meets its budget at
 the slow corner, with the worst slack of each edge below (sign-off's timing
-in func mode in run 31, by ``make boundary-report``).
+in func mode in run 33, by ``make boundary-report``).
 
 =====================================  =============  ==============
 Edge                                   Inputs         Outputs
 =====================================  =============  ==============
-West (``pl_*``)                        +4.1 ps        +207.0 ps
-North (``l1_*``)                       +11.9 ps       +136.0 ps
-South (``req_*``, ``hit_*``)           +15.0 ps       +258.2 ps
-East (``s_axi_*``)                     +320.2 ps      +535.3 ps
+West (``pl_*``)                        +14.4 ps       +226.1 ps
+North (``l1_*``)                       +7.5 ps        +113.4 ps
+South (``req_*``, ``hit_*``)           +12.3 ps       +256.2 ps
+East (``s_axi_*``)                     +118.7 ps      +536.7 ps
 =====================================  =============  ==============
 
 Keep-out
@@ -171,7 +170,7 @@ Clocks
 
 ``core_clk`` is the only clock pin. The parent's tree drives it at 0.869 ns
 in functional mode and 10 ns in scan shift. Inside, the block's own tree
-reaches 24,522 sinks through 49 clock gates.
+reaches 24,521 sinks through 49 clock gates.
 
 The insertion delay and skew below come from ``make handoff-clock``, which runs
 the project's clock tree check on the final layout in functional mode at each
@@ -186,19 +185,33 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     450.3 to 492.5 ps           461.7 ps  42.2 ps                   333.0 to      301.1 to 461.8 ps
-                                                                         465.3 ps
-typical  341.9 to 383.7 ps           354.2 ps  41.8 ps                   258.6 to      234.8 to 360.4 ps
-                                                                         359.6 ps
-fast     278.4 to 324.8 ps           295.2 ps  46.4 ps                   213.8 to      194.6 to 305.6 ps
-                                                                         301.0 ps
+slow     405.8 to 493.5 ps           418.9 ps  87.7 ps                   286.0 to      251.6 to 457.8 ps
+                                                                         412.4 ps
+typical  309.7 to 378.4 ps           322.1 ps  68.7 ps                   223.0 to      197.6 to 351.9 ps
+                                                                         316.0 ps
+fast     252.5 to 316.2 ps           269.7 ps  63.7 ps                   186.1 to      167.1 to 295.0 ps
+                                                                         264.4 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
-reads time. At the slow corner their mean arrival is 353.1 ps, against
-461.7 ps for the registers. The check passes at every corner. The worst clock
-slew is 52.7 ps at the slow corner (``clkbuf_leaf_5__027842_/A``), against
-the 60 ps limit, 45.3 ps at typical and 45.2 ps at fast.
+reads time. At the slow corner their mean arrival is 311.4 ps, against
+418.9 ps for the registers. The check passes at every corner. The worst clock
+slew is 53.5 ps at the slow corner (``clkbuf_2_3_0__027817_/A``), against
+the 60 ps limit, 46.6 ps at typical and 43.7 ps at fast.
+The six registers of the hit writer's generation queue
+(``u_hit_writer.queue_generation``) are clocked late on purpose: the repair
+after routing puts them behind one to three buffers on their leaf, because
+their data comes late from ``hit_wave`` while their outputs have time to
+spare. They take the latest arrivals at the slow corner, 465.7 to 493.5 ps,
+against 450.6 ps for the latest other register (the flow's own timer on the
+final layout, which gives the same latest arrival as the check), so without
+them the register skew there is 44.8 ps. They take the input ``hit_wave``,
+and sign-off run 33 found them 69.5 ps (slow), 52.8 ps (typical) and 43.8 ps
+(fast) from the mean of the block's 4,200 port registers, against its limit
+of 43.45 ps. The timing models carry their own clock arrivals, so the
+models and the flat block still agree at ``hit_wave`` (``make
+handoff-compare``), but the rule is not met, and the next layout is to
+bring them back within it.
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -233,19 +246,19 @@ parent times each edge against its own arc (``scripts/compare_model.tcl`` and
 2 ps more optimistic than the flat block, a margin kept for the interpolation
 of the model's tables, and lists every port where it is more than 10 ps more
 pessimistic. The ``core_clk`` and ``scan_en`` ports have no slack of their
-own and are left out. Figures from ``make handoff-compare`` on the release 1.3
+own and are left out. Figures from ``make handoff-compare`` on the release 1.4
 layout, with the comparison by edge:
 
 =======  ============  ========================  ======
 Corner   Ports timed   Model minus flat slack    Result
 =======  ============  ========================  ======
-slow     2,946         +0.5 to -0.8 ps           pass
-typical  2,946         +0.2 to -0.7 ps           pass
-fast     2,946         +0.1 to -0.6 ps           pass
+slow     2,946         +0.5 to -1.1 ps           pass
+typical  2,946         +0.1 to -0.8 ps           pass
+fast     2,946         +0.1 to -0.7 ps           pass
 =======  ============  ========================  ======
 
 A positive difference is optimism. The most optimistic edge is the rising
-setup of ``scan_out[11]`` at the slow corner (0.5 ps), and no port is more than
+setup of ``scan_out[5]`` at the slow corner (0.5 ps), and no port is more than
 10 ps pessimistic.
 
 Release 1.1's models were up to 16.3 ps optimistic (``pl_rd_rsp_ready[2]``,
@@ -354,19 +367,19 @@ rail (VDD at the north edge), and the south band, which holds the four
 link-table macros and the stack table, has a row of each rail. Each point
 lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
 own net, and the parent's connection must land on that M7 strap. Releases
-1.2 and 1.3 keep this array and the M6 straps that release 1.1 added inside
+1.2 to 1.4 keep this array and the M6 straps that release 1.1 added inside
 the block's south band.
 
 The currents come from sign-off's power on its workload with the SRAM
-allowance below and from the drop check's current report of run 31 (release
-1.3), by ``make feed-currents``: at each point, the sum of the currents of the
+allowance below and from the drop check's current report of run 33 (release
+1.4), by ``make feed-currents``: at each point, the sum of the currents of the
 report's resistors that leave the M7 nodes inside the point's square, or the
 nearest M7 node where the strap's nodes miss the square. The points of each
-rail carry 375.5 mA in all, and the least loaded point 0.10 mA (VDD) and
-0.07 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.82 mA and
-VSS at (154.08, 214.08) with 7.63 mA. In run 31 the drop within the block was
-16.2 mV (2.31%) on VDD and 19.0 mV (2.72%) on VSS at worst, as in run 32,
-against 2.32% and 2.72% in run 28.
+rail carry 377.4 mA in all, and the least loaded point 0.10 mA (VDD) and
+0.08 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.82 mA and
+VSS at (154.08, 244.08) with 7.65 mA. In run 33 the drop within the block was
+16.6 mV (2.37%) on VDD and 19.0 mV (2.71%) on VSS at worst, against 2.31%
+and 2.72% in run 32 (release 1.3).
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's
@@ -407,11 +420,11 @@ writes each chain's length and inversion to ``work/chains/chains.txt``.
 =================================  ======  =======
 Chains                             Flops   Inverts
 =================================  ======  =======
-0 and 16                           766     no
-the other 30                       765     yes
+0                                  766     no
+the other 31                       765     yes
 =================================  ======  =======
 
-All 24,482 scan flip-flops of the hand-off netlist lie on a chain.
+All 24,481 scan flip-flops of the hand-off netlist lie on a chain.
 
 The SRAMs are not scanned. In functional mode ``scan_en`` must be held low.
 

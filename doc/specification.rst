@@ -518,6 +518,12 @@ setup slack to spare. Each port and bank clock gate drives registers spread
 over much of the die, so it sits several levels above them, and its enable
 is timed against a clock pin about 250 ps earlier than the registers at the
 slow corner. The run record "Clock tree structure" gives these figures.
+After routing, the repair puts a register whose data pin stays short of its
+aim, while its outputs keep 100 ps of setup and its data pin 30 ps of hold,
+behind one to three buffers on its own leaf net, so that it is clocked
+later; in release 1.4 that holds for the six registers of the hit writer's
+generation queue, which ``hit_wave`` reaches through a table on the far
+side of the hit writer.
 
 The flow can instead copy each port and bank gate for every group of 24 of
 its registers, and build a trunk from the clock pin to a tap in the middle

@@ -541,6 +541,21 @@ is chosen, and wave 1 loses its region where the case expects wave 0. It
 passes at 8 banks. Only ``make signoff`` runs the bench at 8, 20 and 40
 banks; CI does not.
 
+The whole sign-off run 33 of release 1.4 (design commit ``a98dc6f``, with
+the spill-area mend and its case) passed the bench, coverage, mutant and
+gate-level checks too, with 1,463 of 1,463 lines and 606 of 609
+branches covered (the same three branches left), and 29 of 30 and 19 of 20 mutants
+caught; the same two survive, numbered 22 and 100 in this draw. The one-line cases failed on the
+RTL of release 1.3 (commit ``056ada7``) in both spill runs at 32 banks, each
+of the four variants at E+3: the write was answered OKAY and left
+``SPILL_BASE_LO`` at 0x40000000, and the read returned 0. They pass on the
+new RTL at 8, 20, 32 and 40 banks; they were not run on the old RTL below 32
+banks. Their checks that the old RTL did not trip, the count of lines sent
+and the empty ``STATUS`` before each trial, were seen to fail with a wrong
+expectation in a scratch copy, and their check that every edge was reached
+failed while the case was written, until the L1 model could take a line one
+cycle after it is offered.
+
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record
 traffic never met the request unit's own use of the link table. The drop of a

@@ -9,21 +9,30 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-This is release 1.3, design commit `056ada7`. **The block is not signed
+This is release 1.4, design commit `a98dc6f`. **The block is not signed
 off.** Its read latency misses the requirement, which signoff/pending lists:
 a read accepted 1 to 5 cycles after a frame request of its wave takes up to
 11 cycles against 6 (reads on an idle wave take 6). The whole sign-off run
-of this release (run 32, `make signoff` on a clean clone of commit
-`b50db30`, whose design, constraints and flow are those of `056ada7`) ends
-in SIGNOFF OPEN: 28 checks pass and the goals check is open on the read
-latency alone. Timing (setup at the slow corner +4.1 ps, hold +1.0 ps), the
-electrical limits, the static IR drop (2.31% on VDD, 2.72% on VSS), DRC,
-routing, the timing audit, equivalence, the bench, coverage and mutants all
-pass. The own checks of `make signoff` pass but the bench at 20 banks,
-which fails one directed region case, also listed in signoff/pending.
+of this release (run 33, `make signoff` in the main checkout at commit
+`a98dc6f`, whose final DEF a clean clone of that commit rebuilt exactly)
+ends in SIGNOFF FAIL: 27 checks pass, the clocks check fails, and the
+goals check is open on the read latency. The clocks check fails on port
+skew: six registers of the hit writer, which the repair after routing now
+clocks later to close their setup, take the input `hit_wave`, and sign-off
+allows a port register at most 43.45 ps from the mean of the port
+registers; they stand up to 69.5 ps from it at the slow corner. Timing
+(setup at the slow corner +7.5 ps, hold +11.9 ps), the electrical limits,
+the static IR drop (2.37% on VDD, 2.71% on VSS), DRC, routing, the rest of
+the timing audit, equivalence, the bench, coverage and mutants all pass.
+The own checks of `make signoff` pass but two, both listed in
+signoff/pending: the bench at 20 banks, which fails one directed
+region case, and the floorplan check, whose utilization at placement is
+62.6% against its band of 56% +- 6. signoff/pending now lists the
+port-skew item as well, so that the next run reads it as open until a
+layout mends it.
 The outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um),
 BANKS = 32, the payload of 8 cycles, the grid and the locked limits are those
-of releases 1.0 to 1.2.
+of releases 1.0 to 1.3.
 
 ## Releases
 
@@ -40,8 +49,39 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 | 1.1 | `9e5e3b8` | run 23 (`make signoff`), run 24 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 | 1.2 | `3721939` | run 28 (`make signoff`), run 30 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 | 1.3 | `056ada7` | run 32 (`make signoff`; run 31 did not end) | SIGNOFF OPEN, 28 checks pass, the read latency goal pending; no release run, since its bars allow nothing open |
+| 1.4 | `a98dc6f` | run 33 (`make signoff`) | SIGNOFF FAIL, 27 checks pass, clocks failed (port skew of the six late-clocked hit writer registers), the read latency goal pending; no release run |
 
-## Changes since release 1.2
+## Changes since release 1.3
+
+- A write of `SPILL_BASE_*` or `SPILL_STRIDE` is refused from the edge at
+  which the L1 takes a block or record until that line is read back. The
+  request unit registered its flag for a line in the L1 before the
+  register file registered it again, so `STATUS[0]` rose one cycle after
+  `STATUS[1]` fell: a write accepted three `core_clk` edges after the L1
+  took the only line in it was answered OKAY and moved the spill area under
+  that line, and a `STATUS` read there returned 0. The flag now reaches the
+  register file without its own register.
+- The spill runs of the bench accept a spill-area write at each edge from
+  E-12 to E+8 and a `STATUS` read at each edge from E to E+8 around the
+  L1's taking of one block or one record, E being that edge; the four
+  variants failed at E+3 on release 1.3's RTL. The bench's model follows a
+  spill-area write whose answer the engine's state leaves open from the
+  first edge that shows the response, and its L1 can take a line one cycle
+  after it is offered.
+- The repair after routing clocks a register later when its data pin stays
+  short of the aim while its outputs keep 100 ps of setup and its data pin
+  30 ps of hold: its clock pins move behind a buffer on the same leaf,
+  placed among them, up to three in series. The new RTL's layout placed
+  the hit writer's generation queue 120 um from the table that `hit_wave`
+  selects from, and its data pins missed by up to 19.3 ps at the slow
+  corner; six registers now sit behind one to three buffers each. Those
+  registers take a port, so the step breaks sign-off's port-skew rule
+  (see Open).
+- At placement the cells, taps and buffers take 62.6% of the core, against
+  61.9% in release 1.3, above the floorplan check's band of 56% +- 6; the
+  miss is listed in signoff/pending.
+
+## Changes in release 1.3
 
 - Below 32 banks a request that must be dropped, accepted right behind a
   read of a wave whose region had been taken back, no longer stops the
@@ -74,65 +114,63 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 Of these, only the background-spill change and the repair's second round
 reach the layout at 32 banks, since the region logic is not built there.
 
-![Routed layout of release 1.3: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of runs 31 and 32)](runs/routed_layout.png)
+![Routed layout of release 1.4: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of run 33)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 32 unless noted, `make signoff THREADS=8
-SIGNOFF_JOBS=4` on a clean clone of commit `b50db30` beside the locked
-limits, 27 Dec from 06:12 to 10:46 (`runs/32_release_signoff.rst`).
-The commits after `056ada7` change only records, the README and the
-integration notes, so the layout's inputs are those of release 1.3. The
-flow rebuilt the layout from the RTL in that clone, and its DEF
-(`c2d8af0162481cade0b422c54ed5e8a1`) equals those of run 31 and the main
-checkout. Figures marked (S) are sign-off's own; the rest come from the
-project's checks that `make signoff` runs after it. The hand-off figures
-come from `make handoff` and `make handoff-figures`, and the port groups
-from `make boundary-report` on run 31's timing, all on the same DEF. The
-DRC draws of run 29 were on release 1.2's layout. `make ci` passed 10 of
-10 steps in 30.3 minutes (10:47 to 11:17) on a clean clone of commit
-`0628115` beside the locked limits, with nothing else running
-(`runs/ci_0628115.txt`).
+Every figure comes from run 33 unless noted, `make signoff THREADS=8
+SIGNOFF_JOBS=4` in the main checkout at commit `a98dc6f` beside the locked
+limits, 27 Dec from 13:19 to 16:25 (`runs/33_release_signoff.rst`). Its
+layout was built there at 8 threads by the stages of `make final` and `make
+route-eco`, and a clean clone of `a98dc6f` rebuilt the same final DEF
+(`150382d9e86791c1ecfbc35974ad3216`). Figures marked (S) are sign-off's
+own; the rest come from the project's checks that `make signoff` runs after
+it. The hand-off figures come from `make handoff` and `make
+handoff-figures`, and the port groups from `make boundary-report` on run
+33's timing, all on the same DEF. The DRC draws of run 29 were on release
+1.2's layout. `make ci` passed 10 of 10 steps in 31.1 minutes on a clean
+clone of commit `6171fc8` beside the locked limits, with run 33 running
+beside it (`runs/ci_6171fc8.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | +4.1 ps (`pl_rd_rsp_ready[7]` to `g_read_port[7].u_port.response_data[5]`) (S) | met |
-| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +136.0 ps or more (north); west +207.0, south +258.2, east +535.3 ps (S) | met |
-| Input groups, func, slow corner | no group worse than release 1.1 | west +4.1 (1.1: +18.3), north +11.9 (+7.2), south +15.0 (+17.1), east +320.2 (+202.2) ps (S) | not met for west and south |
-| Setup, func, typical and fast; shift, every corner | slack >= 0 | +97.4 and +141.3 ps; +4,269.5 ps or more (S) | met |
-| Hold, every mode and corner | slack >= 0 | +1.0 ps, func and shift, fast corner (`u_arena.g_bank[29].u_bank.bank_write` to `u_arena.g_bank[21].u_bank.bank_slot[3]`) (S) | met |
-| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 274.1 ps against 320 (S) | met |
-| Router DRC on M1 to M7 | 0 | 0 violations, 0 shorts, 0 of 185,354 signal nets open (S) | met |
+| Setup, func, slow corner | slack >= 0 | +7.5 ps (`l1_rsp_data[26]` to the staging SRAM `u_spill_fill.g_stage[0].u_sram.u_ram`, an estimate on typical-only SRAM views) (S) | met |
+| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +113.4 ps or more (north); west +226.1, south +256.2, east +536.7 ps (S) | met |
+| Input groups, func, slow corner | no group worse than release 1.1 | west +14.4 (1.1: +18.3), north +7.5 (+7.2), south +12.3 (+17.1), east +118.7 (+202.2) ps (S) | not met for west, south and east |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +82.1 and +123.0 ps; +4,211.6 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +11.9 ps, func and shift, fast corner (`g_read_port[3].u_port.look_wave[0]` to `g_write_port[3].u_port.drop_valid`) (S) | met |
+| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 248.6 ps against 320 (S) | met |
+| Router DRC on M1 to M7 | 0 | 0 violations, 0 shorts, 0 of 189,555 signal nets open (S) | met |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S); the four more draws of run 29 were on release 1.2's layout | met |
-| Clock slew, every pin, mode and corner | <= 60 ps | 52.7 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | 22.70% of 180,316 cells | met |
+| Clock slew, every pin, mode and corner | <= 60 ps | 53.5 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | 23.56% of 184,517 cells | met |
+| Utilization at placement | 56% +- 6 points (the floorplan check's band; the requirement starts at 56%) | 62.6% of the core (release 1.3: 61.9%) | not met, listed in signoff/pending |
 | Grid share of M6 and M7 tracks | <= 20% | 12.3% and 16.7% | met |
-| Static IR drop per rail | <= 3% | 2.31% VDD, 2.72% VSS (S) | met |
+| Static IR drop per rail | <= 3% | 2.37% VDD, 2.71% VSS (S) | met |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
-| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `0628115`) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `6171fc8`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
-| Synthesized cells | about 133,000 (first estimate 85,000) | 138,201 in sign-off's count (S), 138,241 in synthesis's own, 24,482 registers | met |
+| Synthesized cells | about 133,000 (first estimate 85,000) | 137,841 in sign-off's count (S), 24,481 registers | met |
 | `bench_wave_payload_cycles` | <= 8 | 8 (S) | met |
 | `bench_read_latency_cycles` | <= 6 | 11 (S): reads accepted 1 to 5 cycles after a frame request of their wave take 7 to 11; reads on an idle wave take 6 | not met |
 | Bench runs | all pass | 12 of 12 (S), and 12 of 12 in the four-state simulator | met |
 | Bench at 8, 20 and 40 banks | all pass | 3 of 3 at 8 and 40 banks, 2 of 3 at 20: the banks run fails its earlier directed region case (`make bench-banks`) | not met at 20 banks |
-| Coverage, lines and branches | 90% each | 100% of 1,465 lines, 99.5% (606 of 609) branches; the uncovered points are the 3 branches of release 1.2 (S) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S) | met |
+| Coverage, lines and branches | 90% each | 100% of 1,463 lines, 99.5% (606 of 609) branches; the uncovered points are the 3 branches of release 1.2 (S) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S); survivors 22 and 100 | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
-| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -0.8 ps (slow), +0.2 to -0.7 ps (typical), +0.1 to -0.6 ps (fast), 2,946 ports (`make handoff-compare`) | met |
-| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | exceptions 3 of 3, clocks 13 of 13, constrained 19 of 19, sdc 20 of 20 items (S) | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the goals check is open on the read latency, which is pending (S) | not met |
+| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -1.1 ps (slow), +0.1 to -0.8 ps (typical), +0.1 to -0.7 ps (fast), 2,946 ports (`make handoff-compare`) | met |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20 items; clocks 10 of 13: `core_clk` port skew 69.5 ps (slow), 52.8 (typical), 43.8 (fast) against 43.45 ps, at `u_hit_writer.queue_generation[2]`, 6, 3 and 2 of 4,200 port registers over (S) | not met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks failed on port skew, the goals check is open on the read latency, which is pending (S) | not met |
 
-Sign-off's power on its workload run at the typical corner is 262.8 mW, of
-which 198.5 mW is in the SRAM macros (an estimate, from the SRAM power
-allowance) and 5.8 mW leakage; the cell area is 24,997 um2 over 180,316
-placed cells, and the wire length 2,661,578 um (run 32; release 1.2: 263.1
-mW, 24,788 um2, run 28).
+Sign-off's power on its workload run at the typical corner is 264.2 mW,
+with the SRAM macros' share an estimate from the SRAM power allowance; the
+cell area is 25,237 um2, and the wire length 2,756,360 um (run 33; release
+1.3: 262.8 mW, 24,997 um2, 2,661,578 um, run 32).
 
 ## Closed and open
 
@@ -149,9 +187,21 @@ hand-off models agree with the flat block at every port and edge, every
 output meets its budget through placement rather than the repair's aim, and
 the repair and the flow check read their wires as sign-off does. In release
 1.3 the three region and background-spill faults are mended, each with a
-bench case that failed on release 1.2's RTL.
+bench case that failed on release 1.2's RTL, and in release 1.4 the
+spill-area refusal, with a bench case that failed on release 1.3's RTL.
 
-Open (`signoff/pending` lists the first two):
+Open (`signoff/pending` lists the first four):
+
+- Sign-off's clocks check fails on port skew. The repair after routing
+  clocks the six registers of the hit writer's generation queue later,
+  behind one to three buffers, to close their setup from `hit_wave`; they
+  are port registers, and stand 69.5 ps (slow), 52.8 ps (typical) and
+  43.8 ps (fast) from the mean of the 4,200 port registers of `core_clk`,
+  against 43.45 ps. Without the step, the layout of this RTL missed setup
+  there by 19.3 ps in the flow's report. Closing both needs the step to
+  leave port registers within the rule and those paths shortened another
+  way, such as placing the registers next to the selection that feeds them;
+  that is the next layout's work.
 
 - The read latency is 11 cycles against the requirement's 6. A read
   accepted 1 to 5 cycles after a frame request of its wave, a dropped
@@ -167,18 +217,27 @@ Open (`signoff/pending` lists the first two):
   specification's idle-age rule wave 1, not wave 0, loses its region. The
   case expects wave 0 and is kept as it is. It passes at 8 banks, and the
   new region cases pass at 8 and 20.
+- The floorplan check fails: at placement the cells, taps and buffers with
+  the macros take 62.6% of the frozen core, against the check's band of
+  56% +- 6 points (release 1.3: 61.9%). The outline and the placement
+  settings did not change; the new RTL, with one register fewer, led
+  synthesis and placement's repair to about 600 um2 more cells, which is
+  not traced further here.
 - The input groups do not all keep release 1.1's slack at the slow corner:
-  west +4.1 ps (1.1: +18.3) and south +15.0 ps (+17.1), while north
-  (+11.9 against +7.2) and east (+320.2 against +202.2) gained. The worst
-  end is `pl_rd_rsp_ready[7]` into the read port's response data. Two
-  layouts of the same flow differed by about 12 ps at these ends (run 27),
-  and the layout of this release differs from release 1.2's in the
-  background-spill logic and the repair's second round, so the west loss
-  from release 1.2's +16.5 ps is within that spread; it is not traced
-  further here.
+  west +14.4 ps (1.1: +18.3), south +12.3 ps (+17.1) and east +118.7 ps
+  (+202.2), while north (+7.5 against +7.2) holds. The worst input end is
+  `l1_rsp_data[26]` into a staging SRAM (north, +7.5 ps), and the south
+  group's is `hit_wave[2]` into the hit writer's generation queue (+12.3
+  ps), the registers that the repair clocks later. Two layouts of the same
+  flow differed by about 12 ps at these ends (run 27), and the new RTL
+  placed this layout anew; the losses are not traced further here.
+- Six registers of the hit writer are clocked up to 43 ps after the latest
+  other register at the slow corner, on purpose, so the register skew in
+  the integration notes is 87.7 ps where it would be 44.8 ps without them.
 - The repair's and the flow check's timing still differ from sign-off's by
   the router's extraction (up to 5.7 ps optimistic on the release 1.2
-  layout), by both corners being loaded in the repair, and by two behaviours
+  layout; on this layout the flow's final report read +8.1 ps and
+  sign-off +7.5 ps at the slow corner), by both corners being loaded in the repair, and by two behaviours
   of the router's timer that make outputs about 40 ps and AXI inputs about
   60 ps pessimistic (run 25). These are not settings, so they stay; the
   repair's aim of 12 ps covers the first. Data slew is the same case: the
@@ -189,7 +248,8 @@ Open (`signoff/pending` lists the first two):
   draws cover together is not known, and the four extra draws of run 29 were
   on release 1.2's layout.
 - Two mutants of the draw survive (22, `won_valid` of bank 16 reset to 1,
-  and 101, AXI write data taken on non-accepting edges). Both are argued in
+  and 100, AXI write data taken on non-accepting edges; the latter was 101
+  in release 1.3's draw). Both are argued in
   `doc/verification.rst` as changes that no check the interface supports can
   see, and stay listed.
 - The feed-point currents in the integration notes and the SRAM power in the
@@ -209,7 +269,8 @@ the bench at 8, 20 and 40 banks, where the region cases run. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole
 sign-off command, the own checks of the final layout and the bench at 8, 20
 and 40 banks; it exits non-zero while any of them fails, as the bank bench
-does now.
+and the floorplan check do now. CI reports a failing flow check that
+signoff/pending lists and goes on.
 
 | Command | What it does |
 |---|---|

@@ -113,4 +113,5 @@ before, one after the other with nothing else running: 31.7 minutes with sign-of
 flow, and 26.9 minutes with them beside the clock tree and routing. ``ci_056ada7.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``056ada7``, 36.6 minutes with run 31 running beside it. ``ci_0628115.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``0628115``, the records of run 32, 30.3 minutes with nothing else running. ``ci_6171fc8.txt`` holds excerpts of
-``make ci`` on a clean clone of ``6171fc8``, 31.1 minutes with run 33 running beside it.
+``make ci`` on a clean clone of ``6171fc8``, 31.1 minutes with run 33 running beside it. ``ci_5a7d920.txt`` holds excerpts of
+``make ci`` on a clean clone of ``5a7d920``, the records of run 33, 22.1 minutes with nothing else running.

@@ -130,7 +130,9 @@ handoff-figures`, and the port groups from `make boundary-report` on run
 33's timing, all on the same DEF. The DRC draws of run 29 were on release
 1.2's layout. `make ci` passed 10 of 10 steps in 31.1 minutes on a clean
 clone of commit `6171fc8` beside the locked limits, with run 33 running
-beside it (`runs/ci_6171fc8.txt`).
+beside it (`runs/ci_6171fc8.txt`), and in 22.1 minutes on a clean clone of
+commit `5a7d920`, the run 33 records, with nothing else running
+(`runs/ci_5a7d920.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -151,7 +153,7 @@ beside it (`runs/ci_6171fc8.txt`).
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
-| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `6171fc8`) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `5a7d920`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
 | Synthesized cells | about 133,000 (first estimate 85,000) | 137,841 in sign-off's count (S), 24,481 registers | met |

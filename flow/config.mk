@@ -50,7 +50,13 @@ export BOUNDARY_INPUTS ?= 0
 # generation registers behind hit_wave are not: fixed beside the south pins, they took the 64-entry select
 # behind them away from its table, and the repair after routing ended at -35.3 ps (run 27).
 export LATE_INPUTS ?= l1_req_ready
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# The hit writer's generation registers take a 64-way select of its generation table, which hit_wave
+# drives from the south edge. Global placement puts the select beside the table and the registers beside
+# the logic that reads them, about 120 um away, and the wire back cost those registers about 50 ps at the
+# slow corner. They are moved beside the select after the first global placement, with the cells that feed
+# them alone, and the resize and detailed placement legalize them there.
+export CONE_REGISTERS ?= u_hit_writer.queue_generation*
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree and the repair behind it
@@ -117,7 +123,8 @@ export GND_NETS_VOLTAGES =
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(OUTLINE_FILE) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(LAYER_PARASITICS_FILE) \
   $(REPAIR_SETTINGS_TCL)
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/cone_registers.tcl \
+  $(PROJECT_DIR)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT_DIR)/flow/clock_gates.tcl $(PROJECT_DIR)/flow/clock_tree.tcl \
   $(POST_CTS_TCL) $(PROJECT_DIR)/flow/limit_slvt.tcl $(PROJECT_DIR)/flow/port_buffers.tcl $(DESIGN_CONFIG)
 $(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

@@ -131,7 +131,41 @@ global_route -start_incremental
 # 60 ps limit at the slow corner. Their drivers grow one size at a time, on the same wires, until every
 # load pin is under 55 ps. The margin covers the change of the wires when the grown cells are routed again.
 # Clock gates grow too: a larger buffer behind a gate loads the gate's output, and in run 19's layout that
-# took the gate of bank 10 from 59.5 to 76.6 ps.
+# took the gate of bank 10 from 59.5 to 76.6 ps. A driver at the largest size hands its slow loads to a
+# new buffer halfway to them, which costs those loads about one buffer's delay.
+proc split_clock_net {inst flavour aim} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x0 y0
+  set pins {}
+  set xs 0.0
+  set ys 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins [$load getName]]
+      if {[get_property $pin slew_max] > $aim} {
+        lappend pins $pin
+        lassign [[$load getInst] getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+    }
+  }
+  set count [llength $pins]
+  set at [list [expr {($x0 + $xs / $count) / 2.0 / $units}] [expr {($y0 + $ys / $count) / 2.0 / $units}]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_$flavour] 0] -load_pins $pins -location $at \
+    -buffer_name clock_split -net_name clock_split
+  set split_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  [$block findNet $split_net] setSigType CLOCK
+  puts "route_eco: [$inst getName] drives $count slow loads through $split_net, at $at um"
+}
+
 set clock_sizes {
   BUF {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -142,12 +176,19 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $item inst slew
     set master [[$inst getMaster] getName]
     set larger ""
+    set flavour ""
     if {[regexp {^(BUF|ICG)(\w*)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
       set sizes [dict get $clock_sizes $kind]
       set at [lsearch -exact $sizes $kind$size]
       if {$at < [llength $sizes] - 1 && ($at >= 0 || $kind eq "BUF")} {
         set larger [lindex $sizes [expr {$at + 1}]]_$flavour
       }
+    }
+    if {$larger eq "" && $flavour ne ""} {
+      puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps and cannot grow"
+      split_clock_net $inst $flavour 55.0
+      incr grown
+      continue
     }
     if {$larger eq ""} {
       puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps and cannot grow"
@@ -157,7 +198,7 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "route_eco: [$inst getName] ($master) drives [format %.1f $slew] ps, now $larger"
     incr grown
   }
-  puts "route_eco: round $round, $grown clock drivers made larger"
+  puts "route_eco: round $round, $grown clock drivers made larger or split"
   if {!$grown} {
     break
   }
@@ -189,11 +230,37 @@ source $::env(PROJECT_DIR)/flow/limit_slvt.tcl
 # Late clock for registers that their inputs hold back
 # Where the sizing above leaves a register's data pin short of the aim while the paths from its outputs
 # have ample slack, the register is clocked later: its clock pins move behind a buffer on the same leaf
-# net, placed among them. In the first layout of commit 5924c05 the hit writer's queue of wave
-# generations stood beside the logic that reads it, about 120 um from the table that hit_wave selects
-# from, and its data pins missed by up to 19.3 ps at the slow corner while its outputs kept 190 ps or
-# more. A register takes a buffer while its outputs keep 100 ps of setup and its data pins 30 ps of hold,
-# at most three in series.
+# net, placed among them. A register takes a buffer while its outputs keep 100 ps of setup and its data
+# pins 30 ps of hold, at most three in series. Sign-off holds registers on port paths within 5% of the
+# period (43.45 ps) of their mean clock arrival, so such a register takes a buffer only while its clock
+# arrives at most 10 ps after that mean at the slow corner. One buffer adds about 20 ps, which leaves
+# some 13 ps of the rule for the difference between this extraction and sign-off's.
+proc port_registers {} {
+  set names {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[regexp {^(.*)/D$} [get_full_name $pin] -> name]} {
+      dict set names $name 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[regexp {^(.*)/(CLK|Q|QN)$} [get_full_name $pin] -> name] && [llength [get_pins -quiet $name/CLK]]} {
+      dict set names $name 1
+    }
+  }
+  if {![dict size $names]} {
+    error "route_eco: no register found on a port path"
+  }
+  return $names
+}
+
+proc mean_clock_arrival {names} {
+  set sum 0.0
+  dict for {name flag} $names {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [dict size $names]}
+}
+
 proc late_clock_registers {aim} {
   set found {}
   foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
@@ -205,6 +272,14 @@ proc late_clock_registers {aim} {
     set clock_pin [get_pins -quiet $name/CLK]
     if {[llength $clock_pin] != 1} {
       continue
+    }
+    if {[dict exists $::port_registers $name]} {
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival > $::port_mean + 10.0} {
+        puts [format "route_eco: %s misses by %.1f ps, but it is a port register clocked %.1f ps after their mean" \
+          $name [expr {$aim - [sta::time_sta_ui [$path slack]]}] [expr {$arrival - $::port_mean}]]
+        continue
+      }
     }
     set output_slack 1e9
     foreach pin [get_pins -quiet $name/*] {
@@ -218,7 +293,7 @@ proc late_clock_registers {aim} {
     set hold [get_property [get_pins $name/D] slack_min]
     if {$output_slack < 100.0 || ![string is double -strict $hold] || $hold < 30.0} {
       puts [format "route_eco: %s misses by %.1f ps, but its outputs keep %.1f ps and its data pin %s ps of hold" \
-        $name [expr {$aim - [$path slack]}] $output_slack $hold]
+        $name [expr {$aim - [sta::time_sta_ui [$path slack]]}] $output_slack $hold]
       continue
     }
     dict lappend found [get_full_name [get_nets -of_objects $clock_pin]] $name
@@ -226,6 +301,9 @@ proc late_clock_registers {aim} {
   return $found
 }
 
+set ::port_registers [port_registers]
+set ::port_mean [mean_clock_arrival $::port_registers]
+puts [format "route_eco: %d port registers, mean clock arrival %.1f ps" [dict size $::port_registers] $::port_mean]
 set late_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 for {set round 1} {$round <= 3} {incr round} {
   set groups [late_clock_registers $::env(ROUTE_SETUP_MARGIN)]
@@ -329,3 +407,31 @@ if {[llength $slow_drivers]} {
   worst_slacks "slew repaired"
   puts "route_eco: [llength [slow_data_drivers 290.0]] data drivers over 290 ps"
 }
+
+# Vt on the final wires
+# New wires on the changed nets shift the delays of the nets beside them too, by up to 10 ps at the slow
+# corner. A last setup repair on the final wires swaps cells to faster Vt, and limit_slvt.tcl then holds the
+# share again. The repair's Vt moves also take cells of another size, some of them barred from the flow
+# (INVx1 to INVxp67, BUFx2 to HB2xp67), so every cell that changed more than its Vt goes back, and the
+# wires stay as they are.
+record_layout
+unset_dont_use $fast_cells
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+source $::env(PROJECT_DIR)/flow/limit_slvt.tcl
+set swapped 0
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::before $name]} {
+    error "route_eco: the last setup repair added $name"
+  }
+  if {[dict get $::before $name] ne [placed_as $inst]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $::masters $name]] 0]
+    incr restored
+  } elseif {[dict get $::masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+puts "route_eco: $swapped cells on another Vt, $restored cells of another size restored"
+worst_slacks "Vt swapped"

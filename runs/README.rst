@@ -87,6 +87,14 @@ l1_req_ready cone
                       repair after routing
 33 sign-off, a98dc6f  whole run, release 1.4,    +7.5       0          +11.9 ps  n/a          pass       25,237
                       SIGNOFF FAIL (port skew)
+34 layout, 5a65537    GDS, generation registers  +1.6       n/a        +12.3 ps  n/a          0          n/a
+                      moved, clock slew 70.8 ps
+34 layout, clock net  GDS, no late port          -0.6       n/a        +12.3 ps  n/a          0          n/a
+split                 registers
+34 layout, 296e17d    GDS, late port registers   +4.5       0          +12.3 ps  n/a          0          n/a
+                      within the rule, Vt pass
+34 sign-off, 296e17d  whole run, release 1.5,    +5.6       0          +12.0 ps  n/a          pass       25,292
+                      SIGNOFF OPEN (latency)
 ====================  =========================  =========  =========  ========  ===========  =========  ==========
 
 The CI row comes from ``make ci`` on a clean clone of commit ``a65d749``;
@@ -99,12 +107,13 @@ where the flow check read +9.8 ps and sign-off (run 23) +7.2 ps. Rows 27 with si
 figures from ``signoff run --only slack``; the ``hit_wave`` row is the repair's own timing. Rows 28
 to 32 are sign-off's own; the first row 31 is ``signoff run --only timing`` on the layout before the
 repair's second round. The two layout rows 33 are the flow's final report (hold: the repair's own timing),
-and the sign-off row 33 is sign-off's own.
+and the sign-off row 33 is sign-off's own. The three layout rows 34 are the flow check
+(``make check-flow``) on each final layout, and the sign-off row 34 is sign-off's own.
 
 ``signoff.csv`` is written by sign-off's ``--record`` in ``make signoff``, and
-holds the figures of run 33. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
-``signoff_9e5e3b8.txt``, ``signoff_3721939.txt``, ``signoff_056ada7.txt``, ``signoff_b50db30.txt`` and ``signoff_a98dc6f.txt`` hold excerpts of the logs of
-runs 16, 17, 23, 28, 31, 32 and 33,
+holds the figures of run 34. ``signoff_daf96d3.txt``, ``signoff_0886a15.txt``,
+``signoff_9e5e3b8.txt``, ``signoff_3721939.txt``, ``signoff_056ada7.txt``, ``signoff_b50db30.txt``, ``signoff_a98dc6f.txt`` and ``signoff_296e17d.txt`` hold excerpts of the logs of
+runs 16, 17, 23, 28, 31, 32, 33 and 34,
 and ``release_0886a15.txt``, ``release_9e5e3b8.txt`` and ``release_3721939.txt`` of runs 18, 24 and 30. ``ci_10c6ef3.txt``, ``ci_b3a40fa.txt``, ``ci_695342b.txt``, ``ci_9e5e3b8.txt``, ``ci_b4f2a9c.txt``, ``ci_9a27bec.txt``,
 ``ci_c378366.txt`` and ``ci_a372a9c.txt`` hold
 excerpts of ``make ci`` on clean clones of commits ``10c6ef3``, ``b3a40fa``, ``695342b``, ``9e5e3b8``, ``b4f2a9c``, ``9a27bec``,
@@ -114,4 +123,5 @@ flow, and 26.9 minutes with them beside the clock tree and routing. ``ci_056ada7
 ``make ci`` on a clean clone of ``056ada7``, 36.6 minutes with run 31 running beside it. ``ci_0628115.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``0628115``, the records of run 32, 30.3 minutes with nothing else running. ``ci_6171fc8.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``6171fc8``, 31.1 minutes with run 33 running beside it. ``ci_5a7d920.txt`` holds excerpts of
-``make ci`` on a clean clone of ``5a7d920``, the records of run 33, 22.1 minutes with nothing else running.
+``make ci`` on a clean clone of ``5a7d920``, the records of run 33, 22.1 minutes with nothing else running. ``ci_296e17d.txt`` holds excerpts of
+``make ci`` on a clean clone of ``296e17d``, 27.9 minutes with run 34 running beside it.

@@ -10,10 +10,10 @@ around it. What the ports and registers do is given in the Valencia-PFA
 interface, and the design behind them in the Valencia-PFA specification.
 
 Every figure in these notes comes from the make target named beside it, run
-on the release 1.4 layout (commit a98dc6f, the layout of sign-off run 33,
+on the release 1.5 layout (commit 296e17d, the layout of sign-off run 34,
 whose DEF a clean clone of that commit rebuilt exactly). The exceptions are
 the port slacks, the feed-point currents and the IR drop, which come from
-sign-off run 33 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
+sign-off run 34 itself, as noted beside them. ``make handoff``, ``make handoff-check``,
 ``make handoff-figures`` and ``make handoff-check-selftest`` were last run on
 that layout, and every check in them passes. ``make handoff`` followed by
 ``make handoff-figures`` reruns all of them on a new final layout.
@@ -141,19 +141,19 @@ Ports                                          Delay outside    Reason
 =============================================  ===============  ==============================
 
 The launch register of an output is fixed beside its pin before placement,
-which holds for 1,194 of the 1,206 functional outputs (``scan_out`` aside).
-The other 12 registers have more than two other loads and are left to the
-placer. On the release 1.4 layout every input and output meets its budget at
+which holds for 1,193 of the 1,206 functional outputs (``scan_out`` aside).
+The other 13 registers have more than two other loads and are left to the
+placer. On the release 1.5 layout every input and output meets its budget at
 the slow corner, with the worst slack of each edge below (sign-off's timing
-in func mode in run 33, by ``make boundary-report``).
+in func mode in run 34, by ``make boundary-report``).
 
 =====================================  =============  ==============
 Edge                                   Inputs         Outputs
 =====================================  =============  ==============
-West (``pl_*``)                        +14.4 ps       +226.1 ps
-North (``l1_*``)                       +7.5 ps        +113.4 ps
-South (``req_*``, ``hit_*``)           +12.3 ps       +256.2 ps
-East (``s_axi_*``)                     +118.7 ps      +536.7 ps
+West (``pl_*``)                        +7.2 ps        +185.7 ps
+North (``l1_*``)                       +5.6 ps        +116.2 ps
+South (``req_*``, ``hit_*``)           +12.9 ps       +245.0 ps
+East (``s_axi_*``)                     +118.2 ps      +541.0 ps
 =====================================  =============  ==============
 
 Keep-out
@@ -185,33 +185,31 @@ arcs lie below the arrivals in the table, which include the BUFx2 driver.
 Corner   Registers, first to last    Mean      Register skew             Macros        Model clock tree
                                                                                        path, at 0 ps slew
 =======  ==========================  ========  ========================  ============  ====================
-slow     405.8 to 493.5 ps           418.9 ps  87.7 ps                   286.0 to      251.6 to 457.8 ps
-                                                                         412.4 ps
-typical  309.7 to 378.4 ps           322.1 ps  68.7 ps                   223.0 to      197.6 to 351.9 ps
-                                                                         316.0 ps
-fast     252.5 to 316.2 ps           269.7 ps  63.7 ps                   186.1 to      167.1 to 295.0 ps
-                                                                         264.4 ps
+slow     437.0 to 488.7 ps           452.8 ps  51.7 ps                   322.5 to      290.6 to 458.3 ps
+                                                                         441.1 ps
+typical  329.0 to 375.6 ps           348.6 ps  46.6 ps                   249.2 to      225.7 to 352.7 ps
+                                                                         339.7 ps
+fast     269.3 to 314.0 ps           292.0 ps  44.8 ps                   209.7 to      190.6 to 295.4 ps
+                                                                         283.9 ps
 =======  ==========================  ========  ========================  ============  ====================
 
 The macros are clocked ahead of the registers on purpose, to give the SRAM
-reads time. At the slow corner their mean arrival is 311.4 ps, against
-418.9 ps for the registers. The check passes at every corner. The worst clock
-slew is 53.5 ps at the slow corner (``clkbuf_2_3_0__027817_/A``), against
-the 60 ps limit, 46.6 ps at typical and 43.7 ps at fast.
-The six registers of the hit writer's generation queue
-(``u_hit_writer.queue_generation``) are clocked late on purpose: the repair
-after routing puts them behind one to three buffers on their leaf, because
-their data comes late from ``hit_wave`` while their outputs have time to
-spare. They take the latest arrivals at the slow corner, 465.7 to 493.5 ps,
-against 450.6 ps for the latest other register (the flow's own timer on the
-final layout, which gives the same latest arrival as the check), so without
-them the register skew there is 44.8 ps. They take the input ``hit_wave``,
-and sign-off run 33 found them 69.5 ps (slow), 52.8 ps (typical) and 43.8 ps
-(fast) from the mean of the block's 4,200 port registers, against its limit
-of 43.45 ps. The timing models carry their own clock arrivals, so the
-models and the flat block still agree at ``hit_wave`` (``make
-handoff-compare``), but the rule is not met, and the next layout is to
-bring them back within it.
+reads time. At the slow corner their mean arrival is 344.5 ps, against
+452.8 ps for the registers. The check passes at every corner. The worst clock
+slew is 52.2 ps at the slow corner (``clkbuf_leaf_0__027850_/A``), against
+the 60 ps limit, 43.7 ps at typical and 40.8 ps at fast.
+The repair after routing clocks 41 registers later on purpose, behind one or
+two buffers on their leaf, because their data comes late while their
+outputs have time to spare. Of these, 21 are port registers, among them four
+of the hit writer's generation queue (``u_hit_writer.queue_generation``)
+behind ``hit_wave``. A port register takes such a buffer only while its clock
+arrives at most 10 ps after the port registers' mean at the slow corner, so
+that it stays within sign-off's port-skew limit of 43.45 ps. In the flow's
+timing the farthest port register (``u_frame_copy.write_first[3]``) stands
+35.6 ps after that mean at the slow corner, and sign-off run 34 passed the
+rule at every corner. The timing models carry each register's own clock
+arrival, so the models and the flat block agree at these ports too (``make
+handoff-compare``).
 
 The AXI4-Lite port runs on ``axi_clk``, which the block makes with a clock
 gate on ``core_clk``. The clock controller drives ``axi_clk_en`` high in the
@@ -246,19 +244,19 @@ parent times each edge against its own arc (``scripts/compare_model.tcl`` and
 2 ps more optimistic than the flat block, a margin kept for the interpolation
 of the model's tables, and lists every port where it is more than 10 ps more
 pessimistic. The ``core_clk`` and ``scan_en`` ports have no slack of their
-own and are left out. Figures from ``make handoff-compare`` on the release 1.4
+own and are left out. Figures from ``make handoff-compare`` on the release 1.5
 layout, with the comparison by edge:
 
 =======  ============  ========================  ======
 Corner   Ports timed   Model minus flat slack    Result
 =======  ============  ========================  ======
-slow     2,946         +0.5 to -1.1 ps           pass
-typical  2,946         +0.1 to -0.8 ps           pass
+slow     2,946         +0.5 to -0.8 ps           pass
+typical  2,946         +0.2 to -0.7 ps           pass
 fast     2,946         +0.1 to -0.7 ps           pass
 =======  ============  ========================  ======
 
 A positive difference is optimism. The most optimistic edge is the rising
-setup of ``scan_out[5]`` at the slow corner (0.5 ps), and no port is more than
+setup of ``scan_out[8]`` at the slow corner (0.5 ps), and no port is more than
 10 ps pessimistic.
 
 Release 1.1's models were up to 16.3 ps optimistic (``pl_rd_rsp_ready[2]``,
@@ -367,19 +365,19 @@ rail (VDD at the north edge), and the south band, which holds the four
 link-table macros and the stack table, has a row of each rail. Each point
 lies on the crossing of a 0.544 um M6 strap and a 0.544 um M7 strap of its
 own net, and the parent's connection must land on that M7 strap. Releases
-1.2 to 1.4 keep this array and the M6 straps that release 1.1 added inside
+1.2 to 1.5 keep this array and the M6 straps that release 1.1 added inside
 the block's south band.
 
 The currents come from sign-off's power on its workload with the SRAM
-allowance below and from the drop check's current report of run 33 (release
-1.4), by ``make feed-currents``: at each point, the sum of the currents of the
+allowance below and from the drop check's current report of run 34 (release
+1.5), by ``make feed-currents``: at each point, the sum of the currents of the
 report's resistors that leave the M7 nodes inside the point's square, or the
 nearest M7 node where the strap's nodes miss the square. The points of each
-rail carry 377.4 mA in all, and the least loaded point 0.10 mA (VDD) and
-0.08 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.82 mA and
-VSS at (154.08, 244.08) with 7.65 mA. In run 33 the drop within the block was
-16.6 mV (2.37%) on VDD and 19.0 mV (2.71%) on VSS at worst, against 2.31%
-and 2.72% in run 32 (release 1.3).
+rail carry 376.5 mA in all, and the least loaded point 0.10 mA (VDD) and
+0.08 mA (VSS); the most loaded are VDD at (109.08, 19.08) with 8.78 mA and
+VSS at (154.08, 244.08) with 7.66 mA. In run 34 the drop within the block was
+16.2 mV (2.31%) on VDD and 18.9 mV (2.70%) on VSS at worst, against 2.37%
+and 2.71% in run 33 (release 1.4).
 The points over the link-table macros and the arena carry the most. The
 array is part of the block's abstract, so a parent whose bumps or straps
 cannot reach these places must agree a new array, and the block's

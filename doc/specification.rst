@@ -521,9 +521,12 @@ slow corner. The run record "Clock tree structure" gives these figures.
 After routing, the repair puts a register whose data pin stays short of its
 aim, while its outputs keep 100 ps of setup and its data pin 30 ps of hold,
 behind one to three buffers on its own leaf net, so that it is clocked
-later; in release 1.4 that holds for the six registers of the hit writer's
-generation queue, which ``hit_wave`` reaches through a table on the far
-side of the hit writer.
+later. A register on a port path takes such a buffer only while its clock
+arrives at most 10 ps after the mean of the port registers at the slow
+corner, because sign-off holds every port register within 43.45 ps (5% of
+the period) of that mean. In release 1.5 the repair clocks 41 registers
+later through 32 buffers, and the farthest port register stands 35.6 ps
+from the mean in the flow's timing.
 
 The flow can instead copy each port and bank gate for every group of 24 of
 its registers, and build a trunk from the clock pin to a tap in the middle
@@ -576,7 +579,12 @@ Full scan uses 32 chains of about equal length, about 700 flip-flops each at
 the expected 22,000, from ``scan_in[c]`` to ``scan_out[c]`` on the east edge.
 Every ``DFFHQN`` is swapped for ``SDFH`` after the floorplan, and the chains
 are stitched by location after a first global placement, so ``scan_out`` is
-0 in the RTL. SDFH has only an inverted output, so a chain with an odd
+0 in the RTL. Before the stitching, the six registers of the hit writer's
+generation queue move beside the 64-way select of the generation table
+that feeds them, with the cells that feed them alone. The placer puts them
+beside the logic that reads them, about 120 um from the select, and the
+wire back cost their setup from ``hit_wave`` about 50 ps at the slow
+corner. SDFH has only an inverted output, so a chain with an odd
 number of flip-flops inverts. In
 shift mode ``scan_en`` reaches the SE pin of every clock gate, all registers
 shift on one clock, and no lockup latch is needed. A chain shifts in about

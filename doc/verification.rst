@@ -554,7 +554,11 @@ banks. Their checks that the old RTL did not trip, the count of lines sent
 and the empty ``STATUS`` before each trial, were seen to fail with a wrong
 expectation in a scratch copy, and their check that every edge was reached
 failed while the case was written, until the L1 model could take a line one
-cycle after it is offered.
+cycle after it is offered. The whole sign-off run 34 of release 1.5 (design
+commit ``296e17d``, the same RTL in a new layout) gave the same figures: the
+bench, coverage, mutant and gate-level checks pass, 1,463 of 1,463 lines and
+606 of 609 branches are covered, and 29 of 30 and 19 of 20 mutants are
+caught, with survivors 22 and 100.
 
 The branches left are the record engine waiting for the link table or for the
 request unit to take a fetched record. Neither wait came up, because record

@@ -9,30 +9,27 @@ its deepest blocks spill to the L1 over a 512-bit link and are filled back on
 pops. The block is laid out flat on ASAP7's seven-metal stack (M1 to M7) at
 1.15 GHz (`core_clk` 0.869 ns), with 40 SRAM macros.
 
-This is release 1.4, design commit `a98dc6f`. **The block is not signed
+This is release 1.5, design commit `296e17d`. **The block is not signed
 off.** Its read latency misses the requirement, which signoff/pending lists:
 a read accepted 1 to 5 cycles after a frame request of its wave takes up to
 11 cycles against 6 (reads on an idle wave take 6). The whole sign-off run
-of this release (run 33, `make signoff` in the main checkout at commit
-`a98dc6f`, whose final DEF a clean clone of that commit rebuilt exactly)
-ends in SIGNOFF FAIL: 27 checks pass, the clocks check fails, and the
-goals check is open on the read latency. The clocks check fails on port
-skew: six registers of the hit writer, which the repair after routing now
-clocks later to close their setup, take the input `hit_wave`, and sign-off
-allows a port register at most 43.45 ps from the mean of the port
-registers; they stand up to 69.5 ps from it at the slow corner. Timing
-(setup at the slow corner +7.5 ps, hold +11.9 ps), the electrical limits,
-the static IR drop (2.37% on VDD, 2.71% on VSS), DRC, routing, the rest of
-the timing audit, equivalence, the bench, coverage and mutants all pass.
-The own checks of `make signoff` pass but two, both listed in
-signoff/pending: the bench at 20 banks, which fails one directed
-region case, and the floorplan check, whose utilization at placement is
-62.6% against its band of 56% +- 6. signoff/pending now lists the
-port-skew item as well, so that the next run reads it as open until a
-layout mends it.
+of this release (run 34, `make signoff` in the main checkout at commit
+`296e17d`, whose placed and final DEF a clean clone of that commit rebuilt
+exactly) ends in SIGNOFF OPEN: 28 checks pass, and the goals check is open
+on the read latency alone. Timing (setup at the slow corner +5.6 ps, hold
++12.0 ps), port skew (29.3 ps at most against 43.45 ps), the electrical
+limits, the static IR drop (2.31% on VDD, 2.70% on VSS), DRC, routing, the
+rest of the timing audit, equivalence, the bench, coverage and mutants all
+pass. The own checks of `make signoff` pass but two, both listed in
+signoff/pending: the bench at 20 banks, which fails one directed region
+case, and the floorplan check, whose utilization at placement is 62.6%
+against its band of 56% +- 6. Release 1.5 carries the RTL of release 1.4
+in a new layout, which closes the hit writer's paths from `hit_wave` by
+placement instead of clocking its port registers later than sign-off's
+port-skew rule allows.
 The outline (core 258.714 x 336.420 um, die 260.874 x 338.580 um),
 BANKS = 32, the payload of 8 cycles, the grid and the locked limits are those
-of releases 1.0 to 1.3.
+of releases 1.0 to 1.4.
 
 ## Releases
 
@@ -50,8 +47,31 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 | 1.2 | `3721939` | run 28 (`make signoff`), run 30 (`make release`) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks |
 | 1.3 | `056ada7` | run 32 (`make signoff`; run 31 did not end) | SIGNOFF OPEN, 28 checks pass, the read latency goal pending; no release run, since its bars allow nothing open |
 | 1.4 | `a98dc6f` | run 33 (`make signoff`) | SIGNOFF FAIL, 27 checks pass, clocks failed (port skew of the six late-clocked hit writer registers), the read latency goal pending; no release run |
+| 1.5 | `296e17d` | run 34 (`make signoff`) | SIGNOFF OPEN, 28 checks pass, the read latency goal pending; no release run, since its bars allow nothing open |
 
-## Changes since release 1.3
+## Changes since release 1.4
+
+The RTL is that of release 1.4; the layout and the repair after routing
+changed.
+
+- After the first global placement, the six registers of the hit writer's
+  generation queue move beside the 64-way select of the generation table
+  that feeds them, with the cells that feed them alone
+  (`flow/cone_registers.tcl`). The placer put them beside the logic that
+  reads them, about 120 um from the select, and on release 1.4's first
+  layout their setup from `hit_wave` missed by 19.3 ps.
+- The repair after routing clocks a port register later only while its
+  clock arrives at most 10 ps after the port registers' mean at the slow
+  corner, so that one buffer leaves it within sign-off's 43.45 ps. Release
+  1.4's six late registers stood up to 69.5 ps from that mean.
+- A clock driver that is already the largest buffer and still drives a pin
+  over 55 ps hands its slow loads to a new buffer halfway to them; one tree
+  net of the new placement read 70.8 ps at the slow corner.
+- A last setup repair on the final wires swaps cells to faster Vt and keeps
+  every wire, since rerouting the changed nets moves the delays of the nets
+  beside them by up to 10 ps.
+
+## Changes in release 1.4
 
 - A write of `SPILL_BASE_*` or `SPILL_STRIDE` is refused from the edge at
   which the L1 takes a block or record until that line is read back. The
@@ -74,9 +94,9 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
   placed among them, up to three in series. The new RTL's layout placed
   the hit writer's generation queue 120 um from the table that `hit_wave`
   selects from, and its data pins missed by up to 19.3 ps at the slow
-  corner; six registers now sit behind one to three buffers each. Those
-  registers take a port, so the step breaks sign-off's port-skew rule
-  (see Open).
+  corner; six registers sat behind one to three buffers each. Those
+  registers take a port, so the step broke sign-off's port-skew rule,
+  which release 1.5 mends.
 - At placement the cells, taps and buffers take 62.6% of the core, against
   61.9% in release 1.3, above the floorplan check's band of 56% +- 6; the
   miss is listed in signoff/pending.
@@ -114,46 +134,44 @@ exactly run 23's DEF (`449db1be01d5e66daf00df1a8dd6d6a7`).
 Of these, only the background-spill change and the repair's second round
 reach the layout at 32 banks, since the region logic is not built there.
 
-![Routed layout of release 1.4: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of run 33)](runs/routed_layout.png)
+![Routed layout of release 1.5: placement density, the 40 macros and the M6 and M7 grid (make final-picture on the DEF of run 34)](runs/routed_layout.png)
 
 ## Targets and measured results
 
-Every figure comes from run 33 unless noted, `make signoff THREADS=8
-SIGNOFF_JOBS=4` in the main checkout at commit `a98dc6f` beside the locked
-limits, 27 Dec from 13:19 to 16:25 (`runs/33_release_signoff.rst`). Its
+Every figure comes from run 34 unless noted, `make signoff THREADS=8
+SIGNOFF_JOBS=4` in the main checkout at commit `296e17d` beside the locked
+limits, 27 Dec from 18:55 to 22:13 (`runs/34_release_signoff.rst`). Its
 layout was built there at 8 threads by the stages of `make final` and `make
-route-eco`, and a clean clone of `a98dc6f` rebuilt the same final DEF
-(`150382d9e86791c1ecfbc35974ad3216`). Figures marked (S) are sign-off's
+route-eco`, and a clean clone of `296e17d` rebuilt the same final DEF
+(`4e6a1ae20fe205bb49050ac6cb843d1e`). Figures marked (S) are sign-off's
 own; the rest come from the project's checks that `make signoff` runs after
 it. The hand-off figures come from `make handoff` and `make
 handoff-figures`, and the port groups from `make boundary-report` on run
-33's timing, all on the same DEF. The DRC draws of run 29 were on release
-1.2's layout. `make ci` passed 10 of 10 steps in 31.1 minutes on a clean
-clone of commit `6171fc8` beside the locked limits, with run 33 running
-beside it (`runs/ci_6171fc8.txt`), and in 22.1 minutes on a clean clone of
-commit `5a7d920`, the run 33 records, with nothing else running
-(`runs/ci_5a7d920.txt`).
+34's timing, all on the same DEF. The DRC draws of run 29 were on release
+1.2's layout. `make ci` passed 10 of 10 steps in 27.9 minutes on a clean
+clone of commit `296e17d` beside the locked limits, with run 34 running
+beside it (`runs/ci_296e17d.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, slow corner | slack >= 0 | +7.5 ps (`l1_rsp_data[26]` to the staging SRAM `u_spill_fill.g_stage[0].u_sram.u_ram`, an estimate on typical-only SRAM views) (S) | met |
-| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +113.4 ps or more (north); west +226.1, south +256.2, east +536.7 ps (S) | met |
-| Input groups, func, slow corner | no group worse than release 1.1 | west +14.4 (1.1: +18.3), north +7.5 (+7.2), south +12.3 (+17.1), east +118.7 (+202.2) ps (S) | not met for west, south and east |
-| Setup, func, typical and fast; shift, every corner | slack >= 0 | +82.1 and +123.0 ps; +4,211.6 ps or more (S) | met |
-| Hold, every mode and corner | slack >= 0 | +11.9 ps, func and shift, fast corner (`g_read_port[3].u_port.look_wave[0]` to `g_write_port[3].u_port.drop_valid`) (S) | met |
-| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 248.6 ps against 320 (S) | met |
-| Router DRC on M1 to M7 | 0 | 0 violations, 0 shorts, 0 of 189,555 signal nets open (S) | met |
+| Setup, func, slow corner | slack >= 0 | +5.6 ps (`l1_rsp_data[17]` to the staging SRAM `u_spill_fill.g_stage[2].u_sram.u_ram`, an estimate on typical-only SRAM views) (S) | met |
+| Output budgets, func, slow corner | slack >= 0, and 10 ps or more without the repair's aim | +116.2 ps or more (north); west +185.7, south +245.0, east +541.0 ps (S) | met |
+| Input groups, func, slow corner | no group worse than release 1.1 | west +7.2 (1.1: +18.3), north +5.6 (+7.2), south +12.9 (+17.1), east +118.2 (+202.2) ps (S) | not met |
+| Setup, func, typical and fast; shift, every corner | slack >= 0 | +77.0 and +116.5 ps; +4,217.4 ps or more (S) | met |
+| Hold, every mode and corner | slack >= 0 | +12.0 ps, func and shift, fast corner (`g_write_port[0].u_port.fresh_wave[1]` to `g_write_port[0].u_port.fresh_wave[2]`, a scan path) (S) | met |
+| Port buffers, slew, capacitance | sign-off electrical | 13 of 13 items, worst data slew 280.7 ps against 320 (S) | met |
+| Router DRC on M1 to M7 | 0 | 0 violations, 0 shorts, 0 of 189,417 signal nets open (S) | met |
 | DRC, sign-off's deck | no rule beyond a stock block's | passes on 184 of 918 windows (S); the four more draws of run 29 were on release 1.2's layout | met |
-| Clock slew, every pin, mode and corner | <= 60 ps | 53.5 ps at the slow corner | met |
-| SLVT share of cells | <= 25% | 23.56% of 184,517 cells | met |
+| Clock slew, every pin, mode and corner | <= 60 ps | 52.2 ps at the slow corner | met |
+| SLVT share of cells | <= 25% | 22.99% of 184,379 cells | met |
 | Utilization at placement | 56% +- 6 points (the floorplan check's band; the requirement starts at 56%) | 62.6% of the core (release 1.3: 61.9%) | not met, listed in signoff/pending |
 | Grid share of M6 and M7 tracks | <= 20% | 12.3% and 16.7% | met |
-| Static IR drop per rail | <= 3% | 2.37% VDD, 2.71% VSS (S) | met |
+| Static IR drop per rail | <= 3% | 2.31% VDD, 2.70% VSS (S) | met |
 | Layers in the GDS and the abstract | none above M7 | M1 to M7 only | met |
 | Technology files | only removals | check passes | met |
 | Die area | <= 88,327 um2 | 88,327 um2 (260.874 x 338.580 um) (S) | met |
 | Equivalence with the RTL | equal | synthesized and routed netlists (S) | met |
-| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `5a7d920`) | met |
+| Payload ports against release 1.1 | equal in every state | 993 and 652 compared bits proven (`make port-equiv`, CI on `296e17d`) | met |
 | Scan shift through every chain | all pass | 32 chains of 765 or 766 flops | met |
 | Control outputs after reset | never unknown | four-state check passes on the RTL and on the final netlist | met |
 | Synthesized cells | about 133,000 (first estimate 85,000) | 137,841 in sign-off's count (S), 24,481 registers | met |
@@ -165,14 +183,14 @@ commit `5a7d920`, the run 33 records, with nothing else running
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (S); survivors 22 and 100 | met |
 | Gate-level bench, synthesized and final netlists | all runs pass | every run passes (S) | met |
 | Hand-off views | agree, nothing above M7 | 2,948 ports agree in LEF, three models, netlists, pin order (`make handoff-check`) | met |
-| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -1.1 ps (slow), +0.1 to -0.8 ps (typical), +0.1 to -0.7 ps (fast), 2,946 ports (`make handoff-compare`) | met |
-| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20 items; clocks 10 of 13: `core_clk` port skew 69.5 ps (slow), 52.8 (typical), 43.8 (fast) against 43.45 ps, at `u_hit_writer.queue_generation[2]`, 6, 3 and 2 of 4,200 port registers over (S) | not met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks failed on port skew, the goals check is open on the read latency, which is pending (S) | not met |
+| Hand-off models against the flat block, each edge | within 2 ps optimistic | +0.5 to -0.8 ps (slow), +0.2 to -0.7 ps (typical), +0.1 to -0.7 ps (fast), 2,946 ports (`make handoff-compare`) | met |
+| Timing audit: constraints, exceptions, unconstrained paths, clocks | pass | exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20, clocks 13 of 13 items; `core_clk` port skew 29.3 ps (slow, `u_frame_copy.write_first[3]`), 23.0 (typical), 19.6 (fast) against 43.45 ps, 4,201 port registers (S) | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the goals check is open on the read latency, which is pending (S) | not met |
 
-Sign-off's power on its workload run at the typical corner is 264.2 mW,
+Sign-off's power on its workload run at the typical corner is 263.5 mW,
 with the SRAM macros' share an estimate from the SRAM power allowance; the
-cell area is 25,237 um2, and the wire length 2,756,360 um (run 33; release
-1.3: 262.8 mW, 24,997 um2, 2,661,578 um, run 32).
+cell area is 25,292 um2, and the wire length 2,787,714 um (run 34; release
+1.4: 264.2 mW, 25,237 um2, 2,756,360 um, run 33).
 
 ## Closed and open
 
@@ -191,19 +209,10 @@ the repair and the flow check read their wires as sign-off does. In release
 1.3 the three region and background-spill faults are mended, each with a
 bench case that failed on release 1.2's RTL, and in release 1.4 the
 spill-area refusal, with a bench case that failed on release 1.3's RTL.
+Release 1.5 lays that RTL out with every port register within sign-off's
+port-skew rule.
 
-Open (`signoff/pending` lists the first four):
-
-- Sign-off's clocks check fails on port skew. The repair after routing
-  clocks the six registers of the hit writer's generation queue later,
-  behind one to three buffers, to close their setup from `hit_wave`; they
-  are port registers, and stand 69.5 ps (slow), 52.8 ps (typical) and
-  43.8 ps (fast) from the mean of the 4,200 port registers of `core_clk`,
-  against 43.45 ps. Without the step, the layout of this RTL missed setup
-  there by 19.3 ps in the flow's report. Closing both needs the step to
-  leave port registers within the rule and those paths shortened another
-  way, such as placing the registers next to the selection that feeds them;
-  that is the next layout's work.
+Open (`signoff/pending` lists the first three):
 
 - The read latency is 11 cycles against the requirement's 6. A read
   accepted 1 to 5 cycles after a frame request of its wave, a dropped
@@ -225,21 +234,17 @@ Open (`signoff/pending` lists the first four):
   settings did not change; the new RTL, with one register fewer, led
   synthesis and placement's repair to about 600 um2 more cells, which is
   not traced further here.
-- The input groups do not all keep release 1.1's slack at the slow corner:
-  west +14.4 ps (1.1: +18.3), south +12.3 ps (+17.1) and east +118.7 ps
-  (+202.2), while north (+7.5 against +7.2) holds. The worst input end is
-  `l1_rsp_data[26]` into a staging SRAM (north, +7.5 ps), and the south
-  group's is `hit_wave[2]` into the hit writer's generation queue (+12.3
-  ps), the registers that the repair clocks later. Two layouts of the same
-  flow differed by about 12 ps at these ends (run 27), and the new RTL
-  placed this layout anew; the losses are not traced further here.
-- Six registers of the hit writer are clocked up to 43 ps after the latest
-  other register at the slow corner, on purpose, so the register skew in
-  the integration notes is 87.7 ps where it would be 44.8 ps without them.
+- The input groups do not keep release 1.1's slack at the slow corner:
+  west +7.2 ps (1.1: +18.3), north +5.6 ps (+7.2), south +12.9 ps (+17.1)
+  and east +118.2 ps (+202.2). The worst input end is `l1_rsp_data[17]`
+  into a staging SRAM (north). Against release 1.4 the west group lost
+  7.2 ps and the north group 1.9 ps on the new placement and tree, and the
+  south group gained 0.6 ps. Two layouts of the same flow differed by about
+  12 ps at these ends (run 27); the losses are not traced further here.
 - The repair's and the flow check's timing still differ from sign-off's by
   the router's extraction (up to 5.7 ps optimistic on the release 1.2
-  layout; on this layout the flow's final report read +8.1 ps and
-  sign-off +7.5 ps at the slow corner), by both corners being loaded in the repair, and by two behaviours
+  layout; on this layout the flow check read +4.5 ps and sign-off +5.6 ps
+  at the slow corner), by both corners being loaded in the repair, and by two behaviours
   of the router's timer that make outputs about 40 ps and AXI inputs about
   60 ps pessimistic (run 25). These are not settings, so they stay; the
   repair's aim of 12 ps covers the first. Data slew is the same case: the

@@ -1,8 +1,8 @@
 Generation registers beside their select, release 1.5
 =====================================================
 
-Run 33 signed off the RTL of release 1.4 on every check but one: its clocks
-check failed on port skew, because the repair after routing had clocked the
+Run 33, the sign-off of release 1.4, failed one check besides the pending
+read-latency goal: its clocks check failed on port skew, because the repair after routing had clocked the
 six registers of the hit writer's generation queue later to close their
 setup from ``hit_wave``, and those port registers then stood up to 69.5 ps
 from the port registers' mean against sign-off's 43.45 ps. This record
@@ -12,11 +12,11 @@ keeps every port register within the rule, and its whole sign-off, run 34.
 The path and its fix
 --------------------
 
-On release 1.4's first layout the path ran from ``hit_wave[2]`` (south
-edge, x = 77 um) through four repeaters east to the 64-way select of the
+On release 1.4's first layout the path ran from ``hit_wave`` (south edge,
+x = 75 to 77 um) through four repeaters east to the 64-way select of the
 announced generations beside their table (x = 191 to 194 um, y = 27 to
 41 um), and from the select's increment through four more repeaters back
-west to the registers at x = 69 to 71 um, y = 75 to 78 um, beside the
+west to the registers at x = 69 to 70 um, y = 75 to 79 um, beside the
 queue's wave registers and the logic that reads them. The wire back took
 about 50 ps at the slow corner. The placer put the registers there because
 most of their connections are on the reading side, and the repair after
@@ -56,13 +56,14 @@ input read 70.8 ps (slow), 66.5 ps (typical) and 65.7 ps (fast) against
 
 The repair now hands the slow loads of such a driver to a ``BUFx12f`` halfway
 to them. That cleared the tree (52.2 ps at worst), but the final wires left
-the flow check at -0.6 ps (``u_frame_copy.probe_busy``) with a dozen port
-registers within a few picoseconds of zero, none of which the late clock was
-allowed to take.
+the flow check at -0.6 ps (``u_frame_copy.probe_busy``), and before the last
+reroute 36 port registers stood short of the repair's 12 ps aim, none of
+which the late clock was allowed to take.
 
 Sign-off's rule allows a port register 43.45 ps from the mean of the port
-registers, and most of those registers were clocked near or before that
-mean. The repair now counts the port registers (4,269, those behind an input
+registers, and those registers stood close to that mean (for example
+``g_write_port[2].u_port.request_ready`` 5.1 ps before it and
+``u_hit_writer.queue_generation[5]`` 8.7 ps after it). The repair now counts the port registers (4,269, those behind an input
 or ahead of an output) and their mean clock arrival at the slow corner, and
 lets a port register take a late buffer only while its clock arrives at most
 10 ps after that mean; one buffer adds about 20 ps. Rerouting the changed

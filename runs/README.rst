@@ -124,4 +124,5 @@ flow, and 26.9 minutes with them beside the clock tree and routing. ``ci_056ada7
 ``make ci`` on a clean clone of ``0628115``, the records of run 32, 30.3 minutes with nothing else running. ``ci_6171fc8.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``6171fc8``, 31.1 minutes with run 33 running beside it. ``ci_5a7d920.txt`` holds excerpts of
 ``make ci`` on a clean clone of ``5a7d920``, the records of run 33, 22.1 minutes with nothing else running. ``ci_296e17d.txt`` holds excerpts of
-``make ci`` on a clean clone of ``296e17d``, 27.9 minutes with run 34 running beside it.
+``make ci`` on a clean clone of ``296e17d``, 27.9 minutes with run 34 running beside it. ``ci_1d1a965.txt`` holds excerpts of
+``make ci`` on a clean clone of ``1d1a965``, the records of run 34, 24.4 minutes with nothing else running.

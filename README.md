@@ -150,7 +150,9 @@ handoff-figures`, and the port groups from `make boundary-report` on run
 34's timing, all on the same DEF. The DRC draws of run 29 were on release
 1.2's layout. `make ci` passed 10 of 10 steps in 27.9 minutes on a clean
 clone of commit `296e17d` beside the locked limits, with run 34 running
-beside it (`runs/ci_296e17d.txt`).
+beside it (`runs/ci_296e17d.txt`), and in 24.4 minutes on a clean clone of
+commit `1d1a965`, the run 34 records, with nothing else running
+(`runs/ci_1d1a965.txt`).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
